@@ -1,0 +1,452 @@
+Interface
+=========
+
+Chaldene-HMP receives 64-bin per-pixel histograms from the four column-quarter
+lanes of the front end and sends 2x2, 4x4 and 8x8 region histograms to the
+peak detector. This document defines every port and register of the top and of
+the two partitions, and the outcome wherever two requests can meet on one
+address or resource. Numbers that verification needs are given here once.
+Sizes come from package ``hmp_pkg``.
+
+Conventions
+-----------
+
+Every bus uses valid/ready. A transfer happens on a rising ``clk`` edge at
+which both valid and ready are high. Valid, once raised, is not required to
+stay high, and the block never assumes it does. A bin is an unsigned 16-bit
+count. Bin ``i`` of a 128-bit word sits at bits ``16*i+15 : 16*i``. Cycle
+numbers count rising edges of ``clk``.
+
+Top ports
+---------
+
+Front-end lanes
+~~~~~~~~~~~~~~~
+
+There are four lanes, ``fe0_`` to ``fe3_``. Lane ``q`` carries column quarter
+``q`` (columns ``64*q`` to ``64*q+63``), lane 0 at the west.
+
+============== ===== ===== ======================================================
+port           dir   width meaning
+============== ===== ===== ======================================================
+``feN_valid``  in    1     beat offered
+``feN_ready``  out   1     beat accepted when high with valid
+``feN_data``   in    128   eight bins of one pixel
+``feN_offset`` in    4     time offset of the pixel, read on the pixel's first beat
+``feN_sof``    in    1     first beat of a frame
+============== ===== ===== ======================================================
+
+A pixel is eight beats. Beat ``k`` carries bins ``8*k`` to ``8*k+7``. The two
+pixels of a column pair, A (even column) and B (odd column), alternate beat by
+beat: A0, B0, A1, B1, up to A7, B7, so a column pair takes 16 beats. A row of
+a quarter is the 32 column pairs in column order, 512 beats. A frame is
+``R`` rows, where ``R`` is the configured rows per frame, a multiple of 8 from
+8 to 256.
+
+The offset of a pixel is read on its beat 0 (A0 or B0). On other beats it is
+ignored. ``feN_sof`` must be high on beat A0 of pair 0 of row 0 and low on
+every other beat. The lane counts beats to know the pixel, pair, row and frame,
+and the count decides. A beat whose ``sof`` disagrees with the count sets the
+lane's framing error flag in the status and is otherwise processed by its
+count. After ``rst_n`` the first accepted beat on each lane is beat A0 of row
+0 of a frame.
+
+Peak detector
+~~~~~~~~~~~~~
+
+============== ===== ===== ======================================================
+port           dir   width meaning
+============== ===== ===== ======================================================
+``pd_valid``   out   1     beat offered
+``pd_ready``   in    1     beat accepted when high with valid
+``pd_data``    out   256   sixteen bins
+``pd_level``   out   2     0 for 2x2, 1 for 4x4, 2 for 8x8
+``pd_x``       out   7     region column at that level
+``pd_y``       out   7     region row at that level
+``pd_last``    out   1     last beat of a histogram
+``pd_eof``     out   1     last beat of a frame
+============== ===== ===== ======================================================
+
+A histogram is four beats. Beat ``j`` carries bins ``16*j`` to ``16*j+15``.
+Beats of one histogram are never interleaved with another histogram. Valid may
+fall between beats of a histogram. ``pd_level``, ``pd_x`` and ``pd_y`` are
+the same on all four beats.
+
+Region coordinates count over the whole sensor. A 2x2 region ``(x, y)``
+covers columns ``2x`` and ``2x+1`` and rows ``2y`` and ``2y+1``, so ``x``
+runs from 0 to 127. A 4x4 region covers columns ``4x`` to ``4x+3`` and rows
+``4y`` to ``4y+3`` (``x`` from 0 to 63). An 8x8 region covers columns ``8x``
+to ``8x+7`` and rows ``8y`` to ``8y+7`` (``x`` from 0 to 31). ``y`` runs
+to ``R/2-1``, ``R/4-1`` or ``R/8-1``.
+
+A frame of ``R`` rows gives ``64*R`` 2x2, ``16*R`` 4x4 and ``4*R`` 8x8
+histograms, each exactly once. ``pd_eof`` is high on the last beat of the
+last histogram of the frame and on no other beat.
+
+Passing depth bus
+~~~~~~~~~~~~~~~~~
+
+``depth_in[287:0]`` is registered twice and leaves as ``depth_out[287:0]``
+exactly two cycles later, whatever the rest of the block does. It has no
+valid, no ready and no reset. The registers are a west stage beside the
+``depth_in`` pins and an east stage beside the ``depth_out`` pins.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+============== ===== ==========================================================
+port           dir   meaning
+============== ===== ==========================================================
+``ring_clk``   in    100 MHz ring clock, asynchronous to ``clk``
+``ring_rst_n`` in    ring reset, asserted low, asynchronous assertion
+``cfg_in``     in    serial data in
+``cfg_shift``  in    shift enable
+``cfg_update`` in    apply the configuration and capture the status
+``cfg_out``    out   serial data out, ring bit 0
+============== ===== ==========================================================
+
+The ring is a 32-bit shift register on ``ring_clk``. On a rising edge with
+``cfg_shift`` high it shifts toward bit 0: bit 31 takes ``cfg_in`` and
+``cfg_out`` shows the new bit 0. A host therefore writes and reads bit 0
+first.
+
+===== ============= ========================================================
+bits  field         meaning
+===== ============= ========================================================
+4:0   ``rows_code`` rows per frame is ``8*(rows_code+1)``; reset value 31
+7:5   reserved      copied with the configuration, no effect
+23:8  ``frames``    frames completed (``pd_eof`` beats accepted), wraps
+27:24 ``sof_err``   framing error flag of lanes 3 to 0, sticky
+31:28 reserved      read as 0
+===== ============= ========================================================
+
+An update is a four-phase request and acknowledge between the clocks. On a
+rising ``ring_clk`` edge with ``cfg_update`` high, ``cfg_shift`` low and the
+handshake idle, ring bits 7:0 are copied into the shadow register and the
+request rises. The core copies the shadow into its configuration register and
+captures the status in the same cycle, then raises the acknowledge. When the
+ring sees the acknowledge it loads the captured status into ring bits 31:8
+and drops the request, and the core drops the acknowledge when it sees the
+request low. The handshake is idle when the request is low and the
+synchronized acknowledge is low. An update given while it is not idle, or
+with ``cfg_shift`` high, is ignored. The host waits 8 ``ring_clk`` cycles
+after ``cfg_update`` before it shifts or updates again. The status that it
+then shifts out was captured at that update.
+
+A new configuration takes effect at a frame start and is the same for all
+four quarters within a frame. It is chosen at the first beat of a frame on
+the first lane to start that frame, from the configuration register as it
+stands in that cycle. Each quarter switches at its own first beat of that
+frame.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============== ===== ==========================================================
+port           dir   meaning
+============== ===== ==========================================================
+``clk``        in    core clock, 1.0 GHz
+``rst_n``      in    core reset, asserted low, asynchronous assertion
+============== ===== ==========================================================
+
+``rst_n`` is synchronized in the top by a two-stage synchronizer with
+asynchronous clear. Its output passes one distribution register in the top
+and one local register in each partition and in the top's own logic, so every
+core register sees the reset at the same depth, four cycles after assertion.
+The reset is synchronous inside the partitions.
+
+``feN_ready`` and ``pd_valid`` are forced low by an AND with the
+synchronizer output from the moment ``rst_n`` falls. The gate opens only
+from a register that rises one cycle after every partition has left reset.
+With ``rst_n`` released before rising edge 0, the first beat can be accepted
+at rising edge 5.
+
+``ring_rst_n`` is synchronized to ``ring_clk`` in the same way, with depth
+two. The first shift after its release may come on the third rising
+``ring_clk`` edge after release. Shifts on the first two edges are ignored.
+
+What each reset does:
+
+============== =============================================================
+reset          effect
+============== =============================================================
+``rst_n``      every core register returns to its reset value: the
+               configuration to 256 rows, all counters, flags, queues and
+               pipelines to empty, the acknowledge low. Bank contents are
+               kept but are never read before being written. A frame in
+               progress is dropped, and the next beat on each lane is the
+               first beat of a frame. An update whose request is high and
+               not yet acknowledged is completed after release.
+``ring_rst_n`` the ring register, the request and the ring side of the
+               handshake clear. The shadow register keeps its value. The
+               core keeps its configuration, and a copy that has already
+               happened stands. The core drops its acknowledge when it sees
+               the request low.
+both           both of the above
+============== =============================================================
+
+Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``ring_rst_n`` low for
+4 ``ring_clk`` cycles. The ``rst_n`` figure covers the synchronizer (2), the
+distribution (2), the port gate (1) and the deepest pipeline, which clears in
+one cycle because the reset is synchronous, with margin. The ``ring_rst_n``
+figure covers the ring synchronizer (2) and the time the core needs to see
+the request fall and drop its acknowledge (under 5 ``clk`` cycles), so the
+handshake is idle at release.
+
+Scan and test
+~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+port           dir   width meaning
+============== ===== ===== =====================================================
+``scan_en``    in    1     shift enable of every scan chain
+``test_mode``  in    1     forces every clock gate open
+``scan_in``    in    24    chain inputs
+``scan_out``   out   24    chain outputs
+============== ===== ===== =====================================================
+
+Chains 0 to 15 are four in each slice (slice ``s`` has chains ``4s`` to
+``4s+3``), chains 16 to 19 are in the level engine and 20 to 23 in the top.
+Chains 0 to 22 are on ``clk``. Chain 23 holds the ring registers and is on
+``ring_clk``. Every register except the synchronizers is on a chain. In
+functional use ``scan_en`` and ``test_mode`` are low.
+
+Throughput and latency
+----------------------
+
+With every lane offering a beat in every cycle and ``pd_ready`` held high,
+every lane accepts one beat per cycle, so a row takes 512 cycles, and no
+``hold`` is raised. The output order is then: during a quarter's odd rows its
+2x2 histograms leave as they finish, served round robin over quarters, which
+with lanes in step gives quarter 0, 1, 2, 3 for each column pair. The 4x4 and
+8x8 histograms of a row band leave after the band's last add has returned.
+With lanes not in step the order within a quarter stays as given below, and
+the order between quarters is free.
+
+Within a quarter the order is fixed:
+
+- 2x2 histograms in row order, and within a row in column-pair order;
+- for each 4x4 row band ``y4``, its 16 regions in column order; when ``y4``
+  is odd (the band ends an 8x8 band), 8x8 region ``l`` follows 4x4 region
+  ``2l+1``;
+- a 4x4 or 8x8 histogram leaves after the 2x2 histograms of the band's last
+  row only as far as the buffers require; it may come before or after any of
+  the later 2x2 histograms.
+
+After the last beat of a frame has been accepted on all lanes, every
+histogram of that frame and the ``pd_eof`` beat leave within 1,024 cycles
+with ``pd_ready`` held high. They do not wait for more input.
+
+``pd_eof`` separates frames. No histogram of frame ``N+1`` leaves before the
+``pd_eof`` beat of frame ``N`` has been accepted. A quarter whose next-frame
+histograms are waiting is held, and the other quarters go on.
+
+A level-engine ``ADD`` or ``RD`` returns within 9 cycles of its request
+without contention, at every bank (the latency table below).
+
+Partition ports
+---------------
+
+Slice (``hmp_slice``)
+~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ==================================================
+port                 dir   width meaning
+==================== ===== ===== ==================================================
+``clk``              in    1     core clock
+``rst_n``            in    1     synchronous reset, low active, from the top's distribution register
+``scan_en``          in    1     scan shift enable
+``test_mode``        in    1     clock gates open
+``scan_in``          in    4     chain inputs
+``scan_out``         out   4     chain outputs
+``fe_valid``         in    1     lane beat offered
+``fe_ready``         out   1     lane beat accepted; driven by a register
+``fe_data``          in    128   lane bins
+``fe_offset``        in    4     pixel offset
+``fe_sof``           in    1     frame start flag
+``hold``             in    1     stop local operations
+``ctl_rows``         in    5     rows code of the slice's current frame
+``stat_frame``       out   1     parity of frames started
+``stat_sof_err``     out   1     one-cycle pulse on a framing error
+``sreq_valid``       in    1     crossbar request
+``sreq_bank``        in    1     bank 0 or 1 of this slice
+``sreq_op``          in    2     ``WR`` 0, ``ADD`` 1, ``RD`` 2
+``sreq_addr``        in    8     bank word
+``sreq_tag``         in    9     returned unchanged
+``sreq_data``        in    128   word to write or add
+``sret_valid``       out   1     return
+``sret_xbar``        out   1     1 for a crossbar operation, 0 for a local one
+``sret_bank``        out   1     bank that made it
+``sret_op``          out   2     operation
+``sret_addr``        out   8     bank word
+``sret_tag``         out   9     request tag, or the local tag
+``sret_data``        out   128   sum or stored word
+==================== ===== ===== ==================================================
+
+Every output is driven by a register, except ``scan_out`` after stitching.
+
+``stat_frame`` is 0 after reset and toggles in the cycle after the slice
+accepts the first beat of each frame. ``ctl_rows`` must be the configuration
+of the frame given by ``stat_frame``. The slice reads it only at the end of
+a row, which is never within 8 cycles of a toggle.
+
+The slice splits its beats into column pair ``p`` (0 to 31), word ``k`` (0 to
+7) and row ``r``. It shifts each pixel by its offset: output bin ``j`` of the
+pixel is input bin ``j-o``, zero for ``j < o``, and input bins above
+``63-o`` are dropped. It then adds the two shifted pixels of the pair bin by
+bin with saturation at 65535, which gives 2x1 word ``k``. The word goes to
+bank ``(k+p) mod 2`` of the slice, at address ``4p + k/2`` (integer
+division). On even rows it is written (``WR``). On odd rows it is added
+(``ADD``), the 2x2 sum is written back in place and returned with
+``sret_xbar`` low and the local tag:
+
+========= =======================================================
+tag bits  meaning
+========= =======================================================
+8         parity of the frame, ``stat_frame`` when the beat came
+7         the row is the last of its frame
+6:0       ``r/2``, the 2x2 region row
+========= =======================================================
+
+From a local return the level engine recovers ``p = addr/4`` and
+``k = 2*(addr mod 4) + (bank XOR (p mod 2))``.
+
+A slice holds each lane beat for alignment. Ingress stalls (``fe_ready``
+low) only when the bank's local queue is full.
+
+Banks and their operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is one 256-word by 128-bit store made of two ``fakeram_256x64``
+(bins 0 to 3 in the first, 4 to 7 in the second), with its own read-add-write
+unit. A bank reads in its read slots and writes in its write slots. Bank 0
+reads in cycles with an even count since reset and writes in odd ones; bank
+1 is one cycle later. Every operation takes one read slot and the write slot
+three cycles after it.
+
+========== ====== ========================== ===========================
+operation  reads  writes                     returns
+========== ====== ========================== ===========================
+``WR``     no     the data                   nothing
+``ADD``    yes    saturating sum, bin by bin the sum
+``RD``     yes    nothing                    the stored word
+========== ====== ========================== ===========================
+
+Outcomes where requests meet:
+
+- An operation sees the effect of every earlier operation on the same bank
+  and address, in the order in which they took their read slots. The
+  read-add-write unit forwards the word of the operation in the previous
+  read slot of that bank when its write has not yet happened, whether that
+  operation came from the crossbar or from the local queue.
+- A crossbar request takes the bank's next read slot. A local operation takes
+  a read slot that no crossbar request wants. The crossbar and local
+  operations on one address are therefore ordered by read slot, crossbar
+  first in a tie.
+- Each bank has its own inlet register for crossbar requests. The top sends
+  at most one crossbar request to a bank in any four cycles, so the inlet is
+  always empty when a request arrives. A request into a full inlet is an
+  error that the slice's assertion reports.
+- Local operations wait in a four-entry queue per bank, in order.
+- ``hold`` stops only local operations from leaving the queues. Crossbar
+  requests still reach the banks of a held slice. After ``hold`` rises at
+  the slice, no local operation takes a read slot from the next cycle on.
+- Returns leave one per cycle at most; bank 1's returns come one cycle after
+  bank 0's slot, so the two never collide.
+
+Level engine (``hmp_level_engine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ===== ===== ================================================
+port                    dir   width meaning
+======================= ===== ===== ================================================
+``clk``, ``rst_n``,     in          as for the slice
+``scan_en``,
+``test_mode``
+``scan_in``             in    4     chain inputs
+``scan_out``            out   4     chain outputs
+``lreqN_valid``         out   1     request N (N is 0 or 1), from a register
+``lreqN_ready``         in    1     the top takes the request; from a register
+``lreqN_bank``          out   3     bank ``2*slice + bank``
+``lreqN_op``            out   2     operation
+``lreqN_addr``          out   8     bank word
+``lreqN_tag``           out   9     returned unchanged
+``lreqN_data``          out   128   word
+``lretS_valid``         in    1     return of slice S (S from 0 to 3)
+``lretS_xbar``          in    1     as ``sret_xbar``
+``lretS_bank``          in    1     as ``sret_bank``
+``lretS_op``            in    2     as ``sret_op``
+``lretS_addr``          in    8     as ``sret_addr``
+``lretS_tag``           in    9     as ``sret_tag``
+``lretS_data``          in    128   as ``sret_data``
+``lhold``               out   4     hold of quarter 3 to 0, from a register
+``pd_*``                            as at the top, ``pd_valid`` ungated
+======================= ===== ===== ================================================
+
+The level engine receives every return of slice ``q`` on ``lretq_``, so
+quarter ``q`` is slice ``q``. It never sends two requests for one bank within
+four cycles, nor two requests for one slice in one cycle. The top enforces
+both rules again.
+
+Coarse slots. 4x4 region ``x`` (``x = 16q + i``, ``i`` from 0 to 15) keeps
+word ``k`` at address ``128 + x`` of bank ``(x + k + 2*floor(x/16)) mod 8``.
+8x8 region ``x`` (``x = 8q + l``) keeps word ``k`` at address ``192 + x`` of
+bank ``(x + k + 2*floor(x/8)) mod 8``. Bank ``b`` is bank ``b mod 2`` of
+slice ``b/2``.
+
+Merging. When the finished 2x2 words ``k`` of column pairs ``2i`` and
+``2i+1`` of quarter ``q`` have both returned, their saturating sum is sent to
+4x4 slot ``(16q+i, k)``: ``WR`` when the 2x2 region row is even, ``ADD`` when
+odd. The return of that ``ADD`` is the finished 4x4 word. When the finished
+4x4 words ``k`` of regions ``2l`` and ``2l+1`` have both returned, their sum
+goes to 8x8 slot ``(8q+l, k)``: ``WR`` when the 4x4 region row is even,
+``ADD`` when odd. A region is finished when all eight of its ``ADD`` returns
+have come. The 2x2 words of the two pairs, and the 4x4 words of the two
+regions, may return in either order.
+
+Slot flags. Each 4x4 and 8x8 slot has a flag that is set when its region is
+finished and cleared when all eight read-back words of it have returned. A
+``WR`` to a slot whose flag is set waits in its quarter's merge queue. A
+waiting write never delays a read-back. Each quarter has its own merge
+queue, and any queue head whose bank is free may be sent.
+
+Read-back. A finished region is read by eight ``RD`` requests, sent when the
+read-back buffer has room for all eight words, and leaves as one histogram.
+Read-back starts as soon as the region is finished and never waits for input.
+
+Hold. ``lhold[q]`` is raised when quarter ``q``'s 2x2 output share or merge
+queue is near full, with room left for every return already on its way
+(after ``lhold[q]`` rises, at most 8 more local returns of slice ``q``
+arrive). While a merge write waits on an unread slot, read-back histograms
+leave ahead of 2x2 histograms.
+
+Top
+~~~
+
+Between the level engine and the slices the top has, for each request port,
+a two-entry queue whose not-full state drives ``lreqN_ready``, and a
+scheduler. In each cycle the scheduler sends each queue head whose bank has
+had no request in the last three cycles and whose slice is not taken in this
+cycle by the other port, the older head first. A slice's ``sreq_`` is the
+granted head. Each slice's return passes one return register in the top on
+its way to ``lret``. ``lhold`` passes one register to the slice's ``hold``.
+
+Latency of a level-engine request without contention:
+
+==================================== ========= ===================
+register                             cycle     place
+==================================== ========= ===================
+request out                          0         level engine
+request queue (crossbar, scheduler)  1         top
+bank inlet                           2         slice
+SRAM address captured                3 or 4    bank, read slot
+read data with sum                   4 or 5    bank
+slice return out                     5 or 6    slice
+return register                      6 or 7    top
+return in                            7 or 8    level engine
+==================================== ========= ===================
+
+The top keeps two frame configurations, indexed by frame parity. When a
+slice's ``stat_frame`` changes to a parity that no slice has yet started, the
+top copies the configuration register into that parity's entry. Each slice's
+``ctl_rows`` is the entry of its own ``stat_frame``.

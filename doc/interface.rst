@@ -114,7 +114,7 @@ first.
 bits  field         meaning
 ===== ============= ========================================================
 4:0   ``rows_code`` rows per frame is ``8*(rows_code+1)``; reset value 31
-7:5   reserved      copied with the configuration, no effect
+7:5   reserved      kept in the ring, no effect
 23:8  ``frames``    frames completed (``pd_eof`` beats accepted), wraps
 27:24 ``sof_err``   framing error flag of lanes 3 to 0, sticky
 31:28 reserved      read as 0
@@ -122,8 +122,8 @@ bits  field         meaning
 
 An update is a four-phase request and acknowledge between the clocks. On a
 rising ``ring_clk`` edge with ``cfg_update`` high, ``cfg_shift`` low and the
-handshake idle, ring bits 7:0 are copied into the shadow register and the
-request rises. The core copies the shadow into its configuration register and
+handshake idle, ring bits 4:0 are copied into the shadow register and the
+request rises. Bits 7:5 are not copied. The core copies the shadow into its configuration register and
 captures the status in the same cycle, then raises the acknowledge. When the
 ring sees the acknowledge it loads the captured status into ring bits 31:8
 and drops the request, and the core drops the acknowledge when it sees the
@@ -170,15 +170,18 @@ What each reset does:
 ============== =============================================================
 reset          effect
 ============== =============================================================
-``rst_n``      every core register returns to its reset value: the
-               configuration to 256 rows, all counters, flags, queues and
-               pipelines to empty, the acknowledge low. Bank contents are
-               kept but are never read before being written. A frame in
-               progress is dropped, and the next beat on each lane is the
-               first beat of a frame. An update whose request is high and
-               not yet acknowledged is completed after release.
-``ring_rst_n`` the ring register, the request and the ring side of the
-               handshake clear. The shadow register keeps its value. The
+``rst_n``      every core control register returns to its reset value:
+               the configuration to 256 rows, all counters, flags, queues
+               and pipelines to empty, the acknowledge low. Bank contents
+               and the captured status are data and are kept, but are
+               never used before being written. A frame in progress is
+               dropped, and the next beat on each lane is the first beat
+               of a frame. An update whose request is still high when the
+               reset ends is applied after release, even if it had been
+               acknowledged before the reset.
+``ring_rst_n`` the ring register and the request clear. The shadow
+               register keeps its value, and the acknowledge synchronizer
+               keeps following the core's acknowledge. The
                core keeps its configuration, and a copy that has already
                happened stands. The core drops its acknowledge when it sees
                the request low.
@@ -285,7 +288,7 @@ port                 dir   width meaning
 
 Every output is driven by a register, except ``scan_out`` after stitching.
 
-``stat_frame`` is 0 after reset and toggles in the cycle after the slice
+``stat_frame`` is 0 after reset and toggles two cycles after the slice
 accepts the first beat of each frame. ``ctl_rows`` must be the configuration
 of the frame given by ``stat_frame``. The slice reads it only at the end of
 a row, which is never within 8 cycles of a toggle.
@@ -312,7 +315,8 @@ From a local return the level engine recovers ``p = addr/4`` and
 ``k = 2*(addr mod 4) + (bank XOR (p mod 2))``.
 
 A slice holds each lane beat for alignment. Ingress stalls (``fe_ready``
-low) only when the bank's local queue is full.
+low) only when the bank that the next word goes to has no free queue entry,
+counting the words already on their way to it.
 
 Banks and their operations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

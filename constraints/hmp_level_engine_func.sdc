@@ -1,0 +1,8 @@
+create_clock -name clk -period 1000 [get_ports clk]
+
+# scan chains are idle in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their enables in functional mode
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/hmp_level_engine_ports.sdc

@@ -1,0 +1,147 @@
+source flow/setup.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $level
+read_checked_sdc $::env(SDC)
+if {$unmatched} { stage_fail "$unmatched constraint queries match nothing" }
+
+# core from the synthesized area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $::env(SITE)]
+    if {$site_master ne "NULL"} break
+}
+set site $::env(SITE)
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+if {[info exists fixed_core_height]} {
+    set core_height $fixed_core_height
+}
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# macros need two rows of them stacked with their halos
+if {[llength $macros]} {
+    set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+    set stack [expr {int(ceil([llength $macros] / double([llength $macro_columns])))}]
+    set least_rows [expr {int(ceil(($stack * $macro_height + $macro_halo + $macro_north_room) / $row_height))}]
+    if {$rows < $least_rows} {
+        set rows $least_rows
+        set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+    }
+}
+
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source $::env(TRACKS_SCRIPT)
+align_tracks
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+puts [format "core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.3f" \
+    [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $cell_area $macro_area \
+    [expr {($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
+
+# macros: bank b, ram r stands in row b from the south and column r from the west
+set placed_macros {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[(\d+)\\?\].*g_ram\\?\[(\d+)\\?\]} $name -> bank ram]} {
+        stage_fail "macro $name has no bank and ram index"
+    }
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set column [llength $macro_columns]
+    set x [expr {$core_ux - $column * $width - ($column - 1) * $macro_channel}]
+    set x [expr {$x + $ram * ($width + $macro_channel)}]
+    set y [expr {$core_ly + $bank * $height}]
+    set orientation [lindex $macro_columns $ram 1]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    lappend placed_macros $inst
+}
+foreach inst $placed_macros {
+    $inst setPlacementStatus FIRM
+}
+
+# macro legality
+proc check_macros {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db] getTech]
+    set manufacturing [$grid getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_fail "macro [$inst getName] leaves the core"
+        }
+        if {[$box xMin] % $manufacturing || [$box yMin] % $manufacturing} {
+            stage_fail "macro [$inst getName] is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                stage_fail "macros [$inst getName] and $other overlap"
+            }
+        }
+        lappend boxes [$inst getName] $box
+    }
+}
+check_macros $block
+
+# rows beside the macros stay clear by the halo
+tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by interface
+set edge_length(top) [expr {$core_ux - $core_lx + 2 * $core_margin}]
+set edge_length(bottom) $edge_length(top)
+set edge_length(left) [expr {$core_uy - $core_ly + 2 * $core_margin}]
+set edge_length(right) $edge_length(left)
+foreach group $pin_groups {
+    lassign $group edge first last patterns
+    set ports {}
+    foreach pattern $patterns {
+        lappend ports {*}[get_ports $pattern]
+    }
+    if {$first eq "macros"} {
+        set macro_top 0
+        foreach inst $placed_macros {
+            set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / double($dbu))}]
+        }
+        set begin [expr {$macro_top + $macro_halo}]
+    } else {
+        set begin [expr {$first * $edge_length($edge)}]
+    }
+    set end [expr {$last * $edge_length($edge)}]
+    set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1 \
+    -min_distance 1 -min_distance_in_tracks
+
+write_stage floorplan

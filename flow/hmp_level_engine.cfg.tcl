@@ -1,0 +1,36 @@
+# floorplan
+set utilization 0.58
+set aspect_ratio 0.55
+
+# the engine stands between the south slices, as tall as they are
+set fixed_core_height 104.22
+set core_margin 0.54
+set macro_halo 2.0
+set macro_channel 0.0
+set macro_north_room 0.0
+set tap_distance 25
+set macro_columns {}
+
+# pins by interface: edge, first and last share of the edge, ports
+set pin_layer_horizontal M4
+set pin_layer_vertical {M3 M5}
+set pin_groups {
+    {bottom 0.02 0.98 {pd_*}}
+    {top 0.02 0.98 {clk lreq* lret* lhold* rst_n scan_en test_mode scan_in* scan_out*}}
+}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set chain_count 4
+set chain_clock clk
+
+# placement
+set place_density 0.66
+
+# power grid
+set strap_pitch 5.4
+set macro_strap_pitch 2.7
+set synchronizer_patterns {}

@@ -1,0 +1,39 @@
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.30
+set core_margin 0.54
+set macro_halo 2.0
+set macro_channel 20.0
+set macro_north_room 18.0
+set tap_distance 25
+
+# macro columns along the east edge, from the south
+# the west column is mirrored so both columns face the channel between them
+set macro_columns {
+    {west MY}
+    {east R0}
+}
+
+# pins by interface: edge, first and last share of the edge, ports
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+    {top 0.55 0.98 {fe_valid fe_ready fe_data* fe_offset* fe_sof}}
+    {right macros 0.99 {clk sreq_* sret_* hold ctl_rows* stat_* rst_n scan_en test_mode scan_in* scan_out*}}
+}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set chain_count 4
+set chain_clock clk
+
+# placement
+set place_density 0.62
+
+# power grid
+set strap_pitch 5.4
+set macro_strap_pitch 2.7
+set synchronizer_patterns {}

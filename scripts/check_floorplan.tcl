@@ -1,0 +1,215 @@
+# reads the placed database of a level and holds it to its settings
+set level $::env(LEVEL)
+source $::env(CFG)
+read_db $::env(PLACED)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set faults {}
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAIL $text"
+}
+proc um {value} { expr {$value / $::dbu} }
+
+# utilization of the floorplan, cells and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} continue
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
+if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
+    fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
+}
+
+# threshold flavours
+set share [expr {$cells ? double($slvt) / $cells : 0}]
+puts [format "slvt %d of %d cells (%.1f%%)" $slvt $cells [expr {100 * $share}]]
+if {$share > 0.28} { fault "slvt share [format %.3f $share] over 0.28" }
+
+# macros: fixed, pins toward open rows, rows cut by the halo
+set pin_side {R0 left MY right MX left R180 right}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set orientation [$inst getOrient]
+    if {![dict exists $pin_side $orientation]} {
+        fault "[$inst getName] stands $orientation"
+        continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fault "[$inst getName] is not fixed" }
+    set side [dict get $pin_side $orientation]
+    set open [expr {$side eq "left" ? [um [expr {[$box xMin] - [$core xMin]}]] : [um [expr {[$core xMax] - [$box xMax]}]]}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {$side eq "left" && [$other_box xMax] <= [$box xMin]} {
+            set open [expr {min($open, [um [expr {[$box xMin] - [$other_box xMax]}]])}]
+        }
+        if {$side eq "right" && [$other_box xMin] >= [$box xMax]} {
+            set open [expr {min($open, [um [expr {[$other_box xMin] - [$box xMax]}]])}]
+        }
+    }
+    if {$open < 2 * $macro_halo + 5.0} {
+        fault "[$inst getName] faces a wall: [format %.1f $open] um of rows on its pin side"
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= [$box xMin] - $macro_halo * $dbu || [$row_box xMin] >= [$box xMax] + $macro_halo * $dbu} continue
+        if {[$row_box yMax] <= [$box yMin] - $macro_halo * $dbu || [$row_box yMin] >= [$box yMax] + $macro_halo * $dbu} continue
+        fault "row [$row getName] lies in the halo of [$inst getName]"
+    }
+}
+
+# every row piece has a tap
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend taps $y $x
+    }
+}
+set bare 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set found 0
+    if {[dict exists $taps [$row_box yMin]]} {
+        foreach x [dict get $taps [$row_box yMin]] {
+            if {$x >= [$row_box xMin] && $x < [$row_box xMax]} { set found 1; break }
+        }
+    }
+    if {!$found} { incr bare }
+}
+if {$bare} { fault "$bare rows have no tap" }
+
+# pins by side and layer
+set die [$block getDieArea]
+foreach group $pin_groups {
+    lassign $group edge first last patterns
+    set layers [expr {$edge in {top bottom} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set hit 1 }
+        }
+        if {!$hit} continue
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                set layer [[$shape getTechLayer] getName]
+                set on_edge [dict get {top yMax bottom yMin left xMin right xMax} $edge]
+                if {$edge in {top right} && [$shape $on_edge] != [$die $on_edge] || $edge in {bottom left} && [$shape $on_edge] != [$die $on_edge]} {
+                    fault "pin $name is not on the $edge edge"
+                }
+                if {$layer ni $layers} { fault "pin $name is on $layer, not $layers" }
+            }
+        }
+    }
+}
+
+# routing layers and supply pins
+set highest 0
+set top_layer [lindex [split $signal_layers -] 1]
+set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set routing [[$shape getTechLayer] getRoutingLevel]
+            if {$routing > $top_level} { fault "pin [$bterm getName] is above $top_layer" }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { fault "supply wire of [$net getName] above $top_layer" }
+        }
+    }
+}
+
+# scan chains from scan_in to scan_out, through buffers and inverters that repair added
+proc chain_step {net port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} { return [list "" $port] }
+            }
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] ""] }
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+                    lappend further [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $further
+    }
+    return {"" ""}
+}
+set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm scan_in\[$chain\]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fault "scan_in\[$chain\] is missing"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {1} {
+        lassign [chain_step $net "scan_out\[$chain\]"] next end
+        if {$next eq "" || $end ne ""} break
+        incr length
+        dict set on_chain [$next getName] $chain
+        set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {$end eq ""} { fault "chain $chain does not reach scan_out\[$chain\], it stops at net [$net getName]" }
+    lappend lengths $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr flops
+        if {![dict exists $on_chain [$inst getName]]} { fault "[$inst getName] is on no chain" }
+    } elseif {[string match DFF* $master]} {
+        set exempt 0
+        foreach pattern $synchronizer_patterns {
+            if {[string match $pattern [$inst getName]]} { set exempt 1 }
+        }
+        if {!$exempt} { fault "[$inst getName] is no scan flop" }
+    }
+}
+puts "chains [llength $lengths], lengths $lengths, scan flops $flops"
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    fault "chains are unbalanced: $lengths"
+}
+
+if {[llength $faults]} {
+    puts "check_floorplan $level: [llength $faults] faults"
+    exit 1
+}
+puts "check_floorplan $level: pass"

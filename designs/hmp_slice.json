@@ -1,0 +1,78 @@
+{
+  "top": "hmp_slice",
+  "files": [
+    "rtl/hmp_pkg.sv",
+    "rtl/hmp_sat_add.sv",
+    "rtl/hmp_clock_gate.sv",
+    "rtl/hmp_sram_256x64.sv",
+    "rtl/hmp_local_queue.sv",
+    "rtl/hmp_bank.sv",
+    "rtl/hmp_align.sv",
+    "rtl/hmp_pair_adder.sv",
+    "rtl/hmp_ingress.sv",
+    "rtl/hmp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hmp_tb",
+    "files": [
+      "rtl/hmp_pkg.sv",
+      "rtl/hmp_config.sv",
+      "rtl/hmp_depth_stage.sv",
+      "rtl/hmp_formatter.sv",
+      "rtl/hmp_level_engine.sv",
+      "rtl/hmp_level_sequencer.sv",
+      "rtl/hmp_merge_queue.sv",
+      "rtl/hmp_pair_merge.sv",
+      "rtl/hmp_readback_buffer.sv",
+      "rtl/hmp_request_picker.sv",
+      "rtl/hmp_request_xbar.sv",
+      "rtl/hmp_reset.sv",
+      "rtl/hmp_return_regs.sv",
+      "rtl/hmp_ring.sv",
+      "rtl/hmp_share.sv",
+      "rtl/hmp_sync.sv",
+      "rtl/hmp_top.sv",
+      "tb/hmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hmp_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hmp_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

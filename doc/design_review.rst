@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans and the design's own hazards. A second set of cases (S1 to S6) came
+from a later reading of the plan. Each row gives the failing case, its
+severity, the fix now in :doc:`specification` and :doc:`interface`, and the
+test or run that covers it. Runs that belong to the first full layout pass
+are named as such and are open until that pass has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one bank map for all quarters, four quarters in step send word
+       ``k`` of the same region to one bank, and a 16-cycle burst of 32
+       operations leaves 12 waiting for up to 20 cycles.
+     - serious
+     - The quarter term ``2*floor(x/16)`` (4x4) and ``2*floor(x/8)`` (8x8)
+       in the bank index. 8x8 operations fill the idle half of each region
+       period.
+     - ``tests/hmp_latency_tb.sv`` asserts one crossbar request per bank in
+       four cycles under the in-step workload and prints the queue
+       high-water mark. Bench run ``+test=workload`` checks 512 cycles per
+       row.
+   * - R2
+     - Requests for bank 0 and then bank 1 of one slice on consecutive
+       cycles. With one inlet register the waiting bank 0 request is
+       replaced.
+     - serious
+     - An inlet register per bank.
+     - The slice's inlet assertion in every simulation. Read-back issues
+       back-to-back reads to both banks of every slice in every bench run
+       with 4x4 output.
+   * - R3
+     - Lane 0 stalls in an odd row. One hold for all slices stops slice 0
+       too, and its words never come.
+     - serious
+     - A buffer share and a hold per quarter, a read-back share, free
+       order between quarters.
+     - Bench runs with each lane stalled alone for 1, 100, 1,000 and
+       10,000 cycles at four row phases, with a watchdog.
+   * - R4
+     - The read-back of the last band waits for the next frame's input.
+     - serious
+     - Read-back starts when the band's last add has returned. ``pd_eof``
+       marks the frame's last beat.
+     - Bench run with one frame and then idle lanes, at 8 and 256 rows,
+       bounded at 1,024 cycles.
+   * - R5
+     - A registered reset keeps ready high for three edges after
+       ``rst_n`` falls, and beats are accepted and lost.
+     - serious
+     - Ready and valid are ANDed with the asynchronously asserted
+       synchronizer output.
+     - ``tests/hmp_reset_tb.sv`` port monitors with ``rst_n`` at random
+       phases, and the four-state reset simulation
+       (``scripts/xprop_reset.sh``).
+   * - R6
+     - A configuration change mid-frame crosses clocks unqualified, and a
+       status read can be torn.
+     - serious
+     - Ring shadow, four-phase request and acknowledge through
+       ``hmp_sync``, core copy while the shadow is held, status captured on
+       the synchronized request.
+     - ``tests/hmp_reset_tb.sv`` ring writes at random phases and within
+       one cycle of a frame start, resets in each handshake cycle, status
+       read across a carry.
+   * - R7
+     - Identical slices leave the north gap a wide empty channel.
+     - serious
+     - The north gap is sized to the top's logic and the north slices sit
+       further in. End strips of at most 12 um hold the passing-bus stages
+       and the ring controller.
+     - Project floorplan check on the first top floorplan and the early
+       sign-off run of the placed top (first full pass).
+   * - R8
+     - 344 west pins do not fit the 12 um channel mouth.
+     - serious
+     - The passing bus enters and leaves on the north-row end strips. Scan
+       and test pins go on the north edge over the north gap.
+     - Pin placement with region constraints, the pin-side check and
+       global-route overflow at the bus entry (first full pass).
+   * - R9
+     - A 1.5% and 1.5% IR split leaves the top short of its real drop.
+     - serious
+     - 1.0% in each partition and 2.0% at the top.
+     - Sign-off IR at each level and the project's sum of partition and
+       top drops (first full pass).
+   * - R10
+     - The kit's SRAM model ORs a write into the old word.
+     - minor
+     - The project's own true-overwrite model in every simulation and as
+       the sign-off macro model.
+     - Bench run with rows 0 to 3 of nonzero data in every bank.
+   * - R11
+     - A ring shift on the first edge after ring reset release is lost.
+     - minor
+     - The first shift may come on the third ``ring_clk`` edge after
+       release.
+     - ``tests/hmp_reset_tb.sv`` shifts on that edge and one edge earlier.
+   * - R12
+     - A gated register whose enable is low in reset keeps an unknown
+       value.
+     - minor
+     - Every clock-gate enable is ORed with the reset.
+     - Four-state reset simulation.
+   * - R13
+     - Lanes 1 and 2 jog sideways in the channel beside the passing bus.
+     - minor
+     - Lane pins at the inner end of each slice's north edge. Lanes 1 and 2
+       come down the north gap. Channel layers assigned.
+     - Global route of the first top placement with the congestion map at
+       the channel crossings (first full pass).
+   * - S1
+     - Lane 3 pauses in the last row of frame ``N`` while the other quarters
+       send frame ``N+1`` histograms with the same coordinates before frame
+       ``N``'s ``pd_eof``.
+     - serious
+     - Histograms carry the frame parity. Next-frame histograms wait for the
+       current ``pd_eof``, and the quarter is held by its full share while
+       crossbar requests still reach its banks.
+     - Bench run with lane 3 late at a frame boundary.
+   * - S2
+     - Output ready low in row 8, then row 9's 2x2 output fills the output,
+       no share fills, and 4x4 writes wait on unread slots until the merge
+       queue overflows or the block hangs.
+     - serious
+     - Hold also from merge-queue occupancy. Read-back has its own queue and
+       goes first while a merge write waits on an unread slot.
+     - Bench back-pressure run with long ready-low stretches in even rows
+       after an 8x8 band, and the level engine's queue-overflow assertions.
+   * - S3
+     - With lanes out of step no single cycle is every quarter's frame
+       start, so a configuration change splits a frame.
+     - serious
+     - The configuration is chosen at the first lane's frame start and held
+       in an entry per frame parity. Each quarter switches at its own frame
+       start.
+     - Bench run with a rows-per-frame change while lanes 0 and 3 are in
+       different frames.
+   * - S4
+     - Quarter ``q`` running ``4q`` cycles late cancels the quarter term of
+       the bank map, and one in-order queue needs 72 cycles per 32-cycle
+       region period.
+     - serious
+     - A merge queue per quarter, and the picker sends any head whose bank
+       is free.
+     - Bench run with staggered lanes, which prints its rows' cycle count
+       and fails above 520.
+   * - S5
+     - A reset of one domain alone after an odd number of updates makes a
+       false update, depending on the count.
+     - serious
+     - Four-phase request that idles low, and a shadow that ring reset does
+       not clear.
+     - ``tests/hmp_reset_tb.sv`` each reset alone after 1 to 4 updates.
+   * - S6
+     - The ready gate opens before the slices leave reset, and two beats are
+       accepted and dropped.
+     - serious
+     - The gate opens from a register that rises one cycle after the
+       partitions' local reset stage.
+     - ``tests/hmp_reset_tb.sv`` with lane valid held high across the
+       release of ``rst_n``.

@@ -1,0 +1,240 @@
+Specification
+=============
+
+Chaldene-HMP is the histogram merge pyramid of a stacked SPAD direct
+time-of-flight depth sensor's logic die. The sensor has 256 columns, and its
+front end builds a 64-bin histogram for each pixel. This block shifts each
+pixel histogram by its 4-bit time offset and sums the histograms into 2x2,
+4x4 and 8x8 region histograms for dim regions. Every sum saturates at 16
+bits. It is built in ASAP7 at 1.0 GHz from four ingress slices, one level
+engine and the top's own logic, with 16 SRAM macros.
+
+The ports, registers and all observable behaviour are defined in
+:doc:`interface`. This document gives the structure, the derivation of the
+main sizes and margins, the clocking and the floorplan.
+
+Structure
+---------
+
+========================= =============================== ===================== ===================================================
+level                     instances                       cells, plan           contents
+========================= =============================== ===================== ===================================================
+``hmp_slice``             ``u_slice0`` to ``u_slice3``    19,000 each           alignment crossbar, pair adder, two banks with
+                                                                                their read-add-write units and local queues
+``hmp_level_engine``      ``u_level``                     18,000                4x4 and 8x8 pair merges, level sequencer with
+                                                                                slot flags, request picker, output formatter
+``hmp_top``               top                             14,000 own            request queues and scheduler, return and hold
+                                                                                registers, ring controller and configuration,
+                                                                                passing-bus stages, reset and clock root
+========================= =============================== ===================== ===================================================
+
+The slices and the level engine are hardened partitions. The top instantiates
+them without parameter overrides.
+
+``MERGE_LANES`` in ``hmp_pkg`` is the number of bins that each slice's
+crossbar and pair adder handle per cycle and the number of 16-bit saturating
+adders in each read-add-write unit. It is 8. A lane then accepts one beat per
+cycle, and the block takes 32 bins per cycle, one 256-column row every 512
+cycles. The value 8 is the largest that the plan accepts (4 to 8), and the
+measured size in `Area and outline`_ is kept against the plan there.
+
+Data flow
+---------
+
+Each lane carries one column quarter. Within a quarter the pixels of a column
+pair arrive beat by beat, A0, B0, A1, B1 to A7, B7, so a pair takes 16 beats
+and a row 512.
+
+1. The alignment crossbar keeps the last two beats of each pixel of the pair.
+   Output beat ``k`` of a pixel with offset ``o`` takes input bins ``8k-o``
+   to ``8k+7-o``, which lie in input beats ``k-2`` to ``k``. Bins below the
+   offset become zero and bins moved past bin 63 are dropped.
+2. The pair adder adds the aligned beats of A and B into 2x1 word ``k``, one
+   word every two cycles.
+3. Word ``k`` of column pair ``p`` goes to bank ``(k+p) mod 2`` of the
+   slice, so each bank receives one word every four cycles. Even rows write
+   it, odd rows add it to the stored word, write the finished 2x2 word back
+   in place and return it to the level engine.
+4. The level engine adds the finished words of column pairs ``2i`` and
+   ``2i+1`` into a 4x2 word and sends it through the top's crossbar to the
+   4x4 slot: a write on the first row pair of the 4x4 band, an add on the
+   second. The returned 4x4 words of regions ``2l`` and ``2l+1`` are paired
+   the same way into the 8x8 slot.
+5. The output formatter sends each finished 2x2 histogram from the returned
+   words. Finished 4x4 and 8x8 histograms stay in their slots and are read
+   back as soon as the last add of their band has returned.
+
+A 4x4 or 8x8 region never spans two quarters, so each quarter's levels are
+independent. This is what lets a stalled lane hold only its own quarter.
+
+Banks
+-----
+
+A bank is two ``fakeram_256x64`` side by side behind ``hmp_sram_256x64``,
+forming a 128-bit word of eight bins. The kit's behavioural model ORs a write
+into the old word, so the project keeps its own model with a true overwrite
+(``tb/models/fakeram_256x64.v``) and uses it in every simulation and as the
+sign-off macro model. The macros have a typical-only timing view, so every
+figure that rests on them is an estimate, and timing derates them by 10%.
+
+Bank words
+~~~~~~~~~~
+
+========== ============================================================= =============
+words      use                                                           count
+========== ============================================================= =============
+0 to 127   2x2 words of the slice's 32 column pairs                      32 x 8 / 2
+128 to 191 4x4 region ``x`` at word ``128+x``                            64 x 8 / 8
+192 to 223 8x8 region ``x`` at word ``192+x``                            32 x 8 / 8
+224 to 255 spare                                                         32
+========== ============================================================= =============
+
+A quarter holds 16 4x4 regions and 8 8x8 regions of one band at a time, so
+the block holds 64 4x4 and 32 8x8 regions of eight words each, spread over
+the eight banks. Word ``k`` of 4x4 region ``x`` is in bank
+``(x + k + 2*floor(x/16)) mod 8`` and of 8x8 region ``x`` in bank
+``(x + k + 2*floor(x/8)) mod 8``. The eight words of a region are in eight
+different banks. The quarter term shifts the four quarters' simultaneous
+words of the same region index two banks apart, so four quarters in step
+never meet on a bank.
+
+Read-slot budget
+~~~~~~~~~~~~~~~~
+
+A bank reads every other cycle, so it has 0.5 read slots per cycle. The
+scheduler gives the crossbar at most one slot in four cycles (0.25 per
+cycle), so local traffic always keeps the rest. Use per bank and cycle with
+eight lanes:
+
+======================== =========== ================= ============ =======
+row                      local 2x2   crossbar merges   read-back    total
+======================== =========== ================= ============ =======
+even                     0.25        0                 up to 0.1875 0.4375
+``4k+1``                 0.25        0.125             0            0.375
+``8m+3``, ``8m+7``       0.25        0.1875            0            0.4375
+======================== =========== ================= ============ =======
+
+The local figure is one word per bank every four cycles. A merge row sends
+4 quarters x 16 regions x 8 words = 512 4x4 operations over 8 banks in 512
+cycles (0.125), and rows ``8m+3`` and ``8m+7`` add 4 x 8 x 8 = 256 8x8
+operations (0.0625). The even row after an 8x8 band reads back 512 4x4 and
+256 8x8 words, 96 per bank in 512 cycles (0.1875). The crossbar share stays
+below its 0.25 in every row, and the total below 0.5.
+
+The two level-engine request ports carry at most two requests per cycle,
+which is also the crossbar's limit of eight banks at one request in four
+cycles. The 768 read-back words of the busiest even row take 384 cycles at
+that rate, inside the row's 512.
+
+Output bandwidth
+~~~~~~~~~~~~~~~~
+
+One output beat is two words. A quarter returns one 2x2 word every two
+cycles in its odd rows, so four quarters fill the output at one beat per
+cycle. Over eight rows the output carries 2,048 2x2 beats, 512 4x4 beats and
+128 8x8 beats in 4,096 cycles, 66% of its capacity. The 4x4 and 8x8
+histograms therefore leave in the even rows, and the formatter gives a
+finished 2x2 histogram the output first unless a merge write is waiting for
+an unread slot.
+
+Latency and the hazard window
+-----------------------------
+
+A level-engine ``ADD`` or ``RD`` returns within 9 cycles without
+contention, at every bank. Every bank has the same pipeline, and no far bank
+gets an extra station.
+
+================================ ====== ========================== ================================
+register                         cycle  place                      floorplan
+================================ ====== ========================== ================================
+request out                      0      level engine               north edge of the south gap
+request queue and scheduler      1      top                        north gap
+bank inlet                       2      slice                      inner edge, north end
+SRAM address captured            3, 4   bank                       along the inner edge
+read data with sum               4, 5   bank                       along the inner edge
+slice return out                 5, 6   slice                      inner edge, north end
+return register                  6, 7   top                        north gap
+return in                        7, 8   level engine               north edge of the south gap
+================================ ====== ========================== ================================
+
+The extra cycle comes when cycle 3 is the bank's write slot. The worst case
+is 8 cycles, one inside the bound. The level engine's hazard window is nine
+cycles deep: a region's read-back is issued only after all eight of its adds
+have returned, and a slot is written again only after all eight read-back
+words have returned, so no level-engine operation depends on a word still in
+flight. Within a bank, operations on one address take effect in read-slot
+order, and the read-add-write unit forwards the word of the previous read
+slot, whose write is the only one still pending when the next read happens
+(write slot three cycles after the read, next read two cycles after it).
+
+Queues, holds and frames
+------------------------
+
+Each quarter has its own merge queue in the level engine, and the request
+picker may send any queue head whose bank is free, so lanes out of step by a
+few cycles keep the full rate. Read-back requests have their own queue and
+never wait behind a write that is waiting for an unread slot.
+
+The formatter keeps a 2x2 buffer share for each quarter and a read-back
+buffer. It raises a quarter's ``hold`` before that share or the quarter's
+merge queue can overflow from returns already on their way. A held slice
+stops its local operations, its local queues fill and its lane's ready
+falls, while crossbar requests still reach its banks. The other quarters go
+on.
+
+Histograms carry their frame's parity. A quarter's histograms of the next
+frame wait until the current frame's ``pd_eof`` beat has been accepted, so
+the quarter that runs ahead is held by its full share. The configuration is
+chosen once per frame, at the first lane's frame start, and each quarter
+takes it at its own first beat of that frame.
+
+Clocks and resets
+-----------------
+
+========== =========== ============================ =====================
+clock      port        functional (``func``)        scan shift (``shift``)
+========== =========== ============================ =====================
+``clk``    ``clk``     1.000 ns                     10.000 ns
+``ring_clk`` ``ring_clk`` 10.000 ns, asynchronous  10.000 ns
+========== =========== ============================ =====================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing
+is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with minimum
+RC, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in the top. The core reset reaches every
+register as a synchronous reset at the same depth, because ASAP7 has no scan
+flop with an asynchronous reset. The lane ready and output valid ports are
+gated by the synchronizer output, and the gate opens one cycle after the
+partitions have left reset. Every clock-gate enable is ORed with the reset,
+so gated registers clear too. :doc:`interface` gives what each reset alone
+does and its minimum length.
+
+The crossings between ``clk`` and ``ring_clk`` are the request and
+acknowledge of the ring update, each through ``hmp_sync``, and the shadow
+and captured status, which are held stable by the handshake while the other
+side copies them. Nothing else crosses.
+
+The core clock tree is rooted in the north gap and feeds the partitions'
+clock pins, which sit near their bank ports. Clock gates with a test enable,
+SRAMs and synchronizers stand behind the wrappers ``hmp_clock_gate``,
+``hmp_sram_256x64`` and ``hmp_sync``.
+
+Test
+----
+
+Every register except the synchronizers is a scan flop. There are 24 chains:
+four in each slice instance, four in the level engine and four in the top,
+one of which holds the ring registers on ``ring_clk``. No chain mixes clocks.
+Scan flops are swapped in after the floorplan and stitched by location after
+a first global placement.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails with M5 and M6 straps and have their supply
+pins on M6. The top routes signals up to M7 and has an M8 and M9 mesh joined
+to the partitions' M6. Static IR drop is limited to 3% per rail in all,
+shared out as 1.0% in each partition and 2.0% at the top, because the drops
+of the two levels add. Each SRAM counts as 3 mW.

@@ -1,0 +1,54 @@
+include = "signoff/hmp_top.limits.toml"
+design = "designs/hmp_top.json"
+patience = 3
+
+[files]
+synth = "build/hmp_top/synth/hmp_top.v"
+def = "build/hmp_top/place/place.def"
+gds = "build/hmp_top/final/hmp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hmp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hmp_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "hmp_slice"
+lef = "build/abstract/hmp_slice/hmp_slice.lef"
+gds = "build/hmp_slice/final/hmp_slice.gds"
+lib = { slow = "build/abstract/hmp_slice/hmp_slice_SS.lib", fast = "build/abstract/hmp_slice/hmp_slice_FF.lib" }
+
+[[macro]]
+name = "hmp_level_engine"
+lef = "build/abstract/hmp_level_engine/hmp_level_engine.lef"
+gds = "build/hmp_level_engine/final/hmp_level_engine.gds"
+lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_SS.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through hmp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_config.ack"]
+reason = "four-phase update request and acknowledge between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow*", "u_config.status_frames*", "u_config.status_sof_err*"]
+reason = "shadow and captured status are held stable by the handshake while the other side copies them"

@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stalls +part=0",
+      "+test=stalls +part=1",
+      "+test=staggered",
+      "+test=idle",
+      "+test=boundary",
+      "+test=saturate",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

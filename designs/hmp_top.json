@@ -5,17 +5,16 @@
     "rtl/hmp_align.sv",
     "rtl/hmp_bank.sv",
     "rtl/hmp_clock_gate.sv",
+    "rtl/hmp_coarse_merge.sv",
     "rtl/hmp_config.sv",
     "rtl/hmp_depth_stage.sv",
+    "rtl/hmp_fine_merge.sv",
     "rtl/hmp_formatter.sv",
     "rtl/hmp_ingress.sv",
     "rtl/hmp_level_engine.sv",
     "rtl/hmp_level_sequencer.sv",
     "rtl/hmp_local_queue.sv",
-    "rtl/hmp_merge_queue.sv",
     "rtl/hmp_pair_adder.sv",
-    "rtl/hmp_pair_merge.sv",
-    "rtl/hmp_readback_buffer.sv",
     "rtl/hmp_request_picker.sv",
     "rtl/hmp_request_xbar.sv",
     "rtl/hmp_reset.sv",

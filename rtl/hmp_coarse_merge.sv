@@ -1,0 +1,138 @@
+module hmp_coarse_merge
+  import hmp_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              gate_test,
+
+  input  logic [3:0]        in_valid,
+  input  logic [1:0]        in_quarter [4],
+  input  logic [3:0]        in_region [4],
+  input  logic [2:0]        in_word [4],
+  input  logic [5:0]        in_row [4],
+  input  logic [3:0]        in_parity,
+  input  logic [3:0]        in_last,
+  input  logic [WORD_W-1:0] quarter_data [4],
+
+  input  logic [31:0]       sent,
+
+  output logic [31:0]       ready,
+  output logic [31:0]       half,
+  output logic [2:0]        region [32],
+  output logic [31:0]       odd,
+  output logic [2:0]        bank [32],
+  output logic [31:0]       add,
+  output logic [4:0]        row [32],
+  output logic [31:0]       parity,
+  output logic [31:0]       last,
+  output logic [WORD_W-1:0] data [32]
+);
+
+  logic [31:0] write;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [3:0]        hit;
+    logic [7:0]        word_hit;
+    logic [3:0]        arriving_region;
+    logic [5:0]        arriving_row;
+    logic              arriving_parity;
+    logic              arriving_last;
+    logic [WORD_W-1:0] stored;
+    logic [WORD_W-1:0] sum;
+
+    always_comb begin
+      hit = '0;
+      word_hit = '0;
+      arriving_region = '0;
+      arriving_row = '0;
+      arriving_parity = 1'b0;
+      arriving_last = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (in_valid[s] && in_quarter[s] == 2'(q)) begin
+          hit[s] = 1'b1;
+          word_hit[in_word[s]] = 1'b1;
+          arriving_region = arriving_region | in_region[s];
+          arriving_row = arriving_row | in_row[s];
+          arriving_parity = arriving_parity | in_parity[s];
+          arriving_last = arriving_last | in_last[s];
+        end
+      end
+    end
+
+    always_comb begin
+      stored = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (word_hit[k] && half[8*q + k]) begin
+          stored = stored | data[8*q + k];
+        end
+      end
+    end
+
+    hmp_sat_add #(.BINS(WORD_BINS)) u_sum (
+      .a(quarter_data[q]),
+      .b(stored),
+      .sum(sum)
+    );
+
+    for (genvar k = 0; k < 8; k++) begin : g_entry
+      localparam int E = 8 * q + k;
+
+      logic              entry_clk;
+      logic [WORD_W-1:0] value;
+
+      assign write[E] = word_hit[k];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          half[E] <= 1'b0;
+          ready[E] <= 1'b0;
+        end else if (write[E]) begin
+          half[E] <= !half[E];
+          ready[E] <= half[E];
+        end else if (sent[E]) begin
+          ready[E] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (write[E]) begin
+          region[E] <= arriving_region[3:1];
+          odd[E] <= arriving_region[0];
+          bank[E] <= arriving_region[3:1] + 3'(k) + 3'(2 * q);
+          add[E] <= arriving_row[0];
+          row[E] <= arriving_row[5:1];
+          parity[E] <= arriving_parity;
+          last[E] <= arriving_last;
+        end
+      end
+
+      hmp_clock_gate u_gate (
+        .clk(clk),
+        .enable(write[E] | ~rst_n),
+        .test_mode(gate_test),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= sum;
+      end
+
+      assign data[E] = value;
+    end
+
+    // pairing checks
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ($countones(hit) <= 1)
+          else $error("8x8 pairing: two 4x4 returns of quarter %0d in one cycle", q);
+        for (int k = 0; k < 8; k++) begin
+          assert (!(word_hit[k] && ready[8*q + k]))
+            else $error("8x8 pairing: entry %0d of quarter %0d still waits to be sent", k, q);
+          assert (!(word_hit[k] && half[8*q + k] && (region[8*q + k] != arriving_region[3:1] || odd[8*q + k] == arriving_region[0])))
+            else $error("8x8 pairing: entry %0d of quarter %0d holds another region", k, q);
+        end
+      end
+    end
+  end
+
+endmodule

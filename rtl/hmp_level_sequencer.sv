@@ -1,0 +1,206 @@
+module hmp_level_sequencer
+  import hmp_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [3:0]          fine_valid,
+  input  logic [1:0]          fine_quarter [4],
+  input  logic [3:0]          fine_region [4],
+  input  logic [2:0]          fine_word [4],
+  input  logic [5:0]          fine_row [4],
+  input  logic [3:0]          fine_parity,
+  input  logic [3:0]          fine_last,
+
+  input  logic [3:0]          coarse_valid,
+  input  logic [1:0]          coarse_quarter [4],
+  input  logic [2:0]          coarse_region [4],
+  input  logic [2:0]          coarse_word [4],
+
+  input  logic [3:0]          done_valid,
+  input  logic [15:0]         done_meta [4],
+
+  input  logic                out_parity,
+
+  output logic [3:0]          alloc_request,
+  output logic [15:0]         alloc_meta [4],
+  output logic [ADDR_W-1:0]   alloc_addr [4],
+  output logic [2:0]          alloc_base [4],
+  input  logic [3:0]          alloc_grant,
+
+  output logic [63:0]         flag4,
+  output logic [31:0]         flag8
+);
+
+  // finished words per quarter and region parity
+  logic [7:0] finished4 [4][2];
+  logic [7:0] finished8 [4][2];
+  logic [63:0] finish4;
+  logic [31:0] finish8;
+
+  // band record per quarter and band parity: row, frame parity, last
+  logic [7:0] band [4][2];
+
+  for (genvar q = 0; q < 4; q++) begin : g_finish
+    logic       arrived;
+    logic [7:0] record;
+
+    always_comb begin
+      arrived = 1'b0;
+      record = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (fine_valid[s] && fine_quarter[s] == 2'(q)) begin
+          arrived = 1'b1;
+          record = record | {fine_row[s], fine_parity[s], fine_last[s]};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        band[q][0] <= '0;
+        band[q][1] <= '0;
+      end else if (arrived) begin
+        band[q][record[2]] <= record;
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [7:0] arrive4;
+      logic [7:0] arrive8;
+      logic [7:0] next4;
+      logic [7:0] next8;
+      logic [3:0] region4;
+      logic [2:0] region8;
+
+      always_comb begin
+        arrive4 = '0;
+        arrive8 = '0;
+        region4 = '0;
+        region8 = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (fine_valid[s] && fine_quarter[s] == 2'(q) && fine_region[s][0] == 1'(h)) begin
+            arrive4[fine_word[s]] = 1'b1;
+            region4 = region4 | fine_region[s];
+          end
+          if (coarse_valid[s] && coarse_quarter[s] == 2'(q) && coarse_region[s][0] == 1'(h)) begin
+            arrive8[coarse_word[s]] = 1'b1;
+            region8 = region8 | coarse_region[s];
+          end
+        end
+      end
+
+      assign next4 = finished4[q][h] | arrive4;
+      assign next8 = finished8[q][h] | arrive8;
+
+      for (genvar i = h; i < 16; i += 2) begin : g_region4
+        assign finish4[16*q + i] = (next4 == 8'hff) & (arrive4 != 8'd0) & (region4 == 4'(i));
+      end
+
+      for (genvar l = h; l < 8; l += 2) begin : g_region8
+        assign finish8[8*q + l] = (next8 == 8'hff) & (arrive8 != 8'd0) & (region8 == 3'(l));
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          finished4[q][h] <= '0;
+          finished8[q][h] <= '0;
+        end else begin
+          finished4[q][h] <= (next4 == 8'hff) ? 8'd0 : next4;
+          finished8[q][h] <= (next8 == 8'hff) ? 8'd0 : next8;
+        end
+      end
+
+      // finish checks
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert ((finished4[q][h] & arrive4) == 8'd0)
+            else $error("4x4 word of quarter %0d returned twice", q);
+          assert ((finished8[q][h] & arrive8) == 8'd0)
+            else $error("8x8 word of quarter %0d returned twice", q);
+        end
+      end
+    end
+  end
+
+  // slot flags
+  logic [63:0] clear4;
+  logic [31:0] clear8;
+
+  always_comb begin
+    clear4 = '0;
+    clear8 = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (done_valid[q]) begin
+        if (done_meta[q][15:14] == LEVEL_8X8) begin
+          clear8[{2'(q), done_meta[q][11:9]}] = 1'b1;
+        end else begin
+          clear4[{2'(q), done_meta[q][12:9]}] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag4 <= '0;
+      flag8 <= '0;
+    end else begin
+      flag4 <= (flag4 | finish4) & ~clear4;
+      flag8 <= (flag8 | finish8) & ~clear8;
+    end
+  end
+
+  // read-back order per quarter
+  logic [3:0] pointer [4];
+  logic [3:0] pointer_coarse;
+  logic [3:0] pointer_band;
+
+  for (genvar q = 0; q < 4; q++) begin : g_pointer
+    logic [7:0] record;
+    logic       target_flag;
+    logic [2:0] region8;
+
+    assign record = band[q][pointer_band[q]];
+    assign region8 = pointer[q][3:1];
+    assign target_flag = pointer_coarse[q] ? flag8[{2'(q), region8}] : flag4[{2'(q), pointer[q]}];
+    assign alloc_request[q] = target_flag & (record[1] == out_parity);
+    assign alloc_meta[q] = pointer_coarse[q]
+      ? {LEVEL_8X8, 2'd0, region8, 2'd0, record[7:3], record[1:0]}
+      : {LEVEL_4X4, 1'b0, pointer[q], 1'b0, record[7:2], record[1:0]};
+    assign alloc_addr[q] = pointer_coarse[q] ? BASE_8X8 + {3'd0, 2'(q), region8}
+                                             : BASE_4X4 + {2'd0, 2'(q), pointer[q]};
+    assign alloc_base[q] = (pointer_coarse[q] ? region8 : pointer[q][2:0]) + 3'(2 * q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer[q] <= '0;
+        pointer_coarse[q] <= 1'b0;
+        pointer_band[q] <= 1'b0;
+      end else if (alloc_grant[q]) begin
+        if (!pointer_coarse[q] && pointer[q][0] && pointer_band[q]) begin
+          pointer_coarse[q] <= 1'b1;
+        end else begin
+          pointer_coarse[q] <= 1'b0;
+          pointer[q] <= pointer[q] + 4'd1;
+          if (pointer[q] == 4'd15) begin
+            pointer_band[q] <= !pointer_band[q];
+          end
+        end
+      end
+    end
+  end
+
+  // sequencer checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((finish4 & flag4) == 64'd0)
+        else $error("4x4 slot finished again before read-back");
+      assert ((finish8 & flag8) == 32'd0)
+        else $error("8x8 slot finished again before read-back");
+      assert ((clear4 & ~flag4) == 64'd0 && (clear8 & ~flag8) == 32'd0)
+        else $error("read-back of a slot that is not finished");
+    end
+  end
+
+endmodule

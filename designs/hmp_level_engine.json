@@ -1,0 +1,85 @@
+{
+  "top": "hmp_level_engine",
+  "files": [
+    "rtl/hmp_pkg.sv",
+    "rtl/hmp_sat_add.sv",
+    "rtl/hmp_clock_gate.sv",
+    "rtl/hmp_share.sv",
+    "rtl/hmp_fine_merge.sv",
+    "rtl/hmp_coarse_merge.sv",
+    "rtl/hmp_level_sequencer.sv",
+    "rtl/hmp_request_picker.sv",
+    "rtl/hmp_formatter.sv",
+    "rtl/hmp_level_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hmp_tb",
+    "files": [
+      "rtl/hmp_pkg.sv",
+      "rtl/hmp_align.sv",
+      "rtl/hmp_bank.sv",
+      "rtl/hmp_config.sv",
+      "rtl/hmp_depth_stage.sv",
+      "rtl/hmp_ingress.sv",
+      "rtl/hmp_local_queue.sv",
+      "rtl/hmp_pair_adder.sv",
+      "rtl/hmp_request_xbar.sv",
+      "rtl/hmp_reset.sv",
+      "rtl/hmp_return_regs.sv",
+      "rtl/hmp_ring.sv",
+      "rtl/hmp_slice.sv",
+      "rtl/hmp_sram_256x64.sv",
+      "rtl/hmp_sync.sv",
+      "rtl/hmp_top.sv",
+      "tb/hmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_level",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stalls +part=0",
+      "+test=stalls +part=1",
+      "+test=staggered",
+      "+test=idle",
+      "+test=boundary",
+      "+test=saturate",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hmp_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hmp_level_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

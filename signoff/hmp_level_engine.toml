@@ -1,0 +1,67 @@
+include = "signoff/hmp_level_engine.limits.toml"
+design = "designs/hmp_level_engine.json"
+
+[files]
+synth = "build/hmp_level_engine/synth/hmp_level_engine.v"
+def = "build/hmp_level_engine/place/place.def"
+gds = "build/hmp_level_engine/final/hmp_level_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hmp_level_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hmp_level_engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# partition port budgets, derived in doc/constraints.rst
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lreq*_ready"
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "lreq*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "lret*"
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "lhold*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "pd_ready"
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "pd_valid"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "pd_*"
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 55]

@@ -39,17 +39,27 @@ endef
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) \
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' RC_SCRIPT='$(RC_SCRIPT)' \
+	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' RC_SCRIPT='$(RC_SCRIPT)' \
 	TRACKS_SCRIPT='$(TRACKS_SCRIPT)' SITE='$(SITE)' TAP_CELL='$(TAP_CELL)' \
 	DONT_USE='$(DONT_USE)'
 
-layout_stage = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) $(3) \
-	$(PNR_RUN) flow/$(2).tcl
+layout_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) $(3) \
+	$(PNR_RUN) flow/$(or $(4),$(2)).tcl
 
-.PHONY: all ci-place ci-eqcheck check-floorplan versions clean-flow \
-	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+# the top sees the partitions through their abstracts
+abstract_dir = $(BUILD)/abstract/$(1)
+ABSTRACT_HASHES = $(foreach level,$(PARTITIONS),$(call stage_hash,abstract,$(level)))
+PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level).lef)
+LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
+	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
+	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
+LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES)
 
-all: $(foreach level,$(PARTITIONS),place-$(level))
+.PHONY: all ci-place ci-eqcheck check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
+	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
+	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level))
+
+all: $(foreach level,$(LEVELS),place-$(level))
 
 # synthesis
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
@@ -59,26 +69,62 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 		tie_high '$(TIE_HIGH)' tie_low '$(TIE_LOW)' threads $(THREADS),\
 		$(RTL) $(SYNTH_SCRIPT) $(call sdc_files,$*))
 
-# layout stages of the partitions
+# layout stages
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 	$(call run_stage,$*,floorplan,$(call layout_stage,$*,floorplan,NETLIST=$(call stage_dir,$*,synth)/$*.v SDC=constraints/$*_func.sdc),\
 		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v flow/setup.tcl flow/floorplan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
-$(foreach level,$(PARTITIONS),pdn-$(level)): pdn-%: floorplan-%
+$(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb),\
-		$(call stage_hash,$*,floorplan) flow/setup.tcl flow/pdn.tcl flow/$*.cfg.tcl)
+		$(call stage_hash,$*,floorplan) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/pdn.tcl flow/$*.cfg.tcl)
 
-$(foreach level,$(PARTITIONS),scan-$(level)): scan-%: pdn-%
+$(foreach level,$(LEVELS),scan-$(level)): scan-%: pdn-%
 	$(call run_stage,$*,scan,$(call layout_stage,$*,scan,INPUT=$(call stage_dir,$*,pdn)/pdn.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,pdn) flow/setup.tcl flow/scan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,pdn) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/scan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
-$(foreach level,$(PARTITIONS),place-$(level)): place-%: scan-%
+$(foreach level,$(LEVELS),place-$(level)): place-%: scan-%
 	$(call run_stage,$*,place,$(call layout_stage,$*,place,INPUT=$(call stage_dir,$*,scan)/scan.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,scan) flow/setup.tcl flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
-# the top waits for the partitions' abstracts
-floorplan-hmp_top pdn-hmp_top scan-hmp_top place-hmp_top:
-	@echo "$@: the top layout is not written yet"; exit 1
+floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
+	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
+		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
+		flow/setup.tcl flow/top_floorplan.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+
+groute-hmp_top: place-hmp_top
+	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
+		$(call stage_hash,hmp_top,place) flow/setup.tcl flow/groute.tcl flow/hmp_top.cfg.tcl)
+
+# partition abstracts: one session a corner, the layout view from the slow one
+ABSTRACT_SOURCE = place
+abstract_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call abstract_dir,$(1)) CORNER=$(2) \
+	INPUT=$(call stage_dir,$(1),$(ABSTRACT_SOURCE))/$(ABSTRACT_SOURCE).odb SDC=constraints/$(1)_func.sdc $(PNR_RUN) flow/abstract.tcl
+
+$(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: $(ABSTRACT_SOURCE)-%
+	$(call run_stage,abstract,$*,$(call abstract_session,$*,slow) && $(call abstract_session,$*,fast),\
+		$(call stage_hash,$*,$(ABSTRACT_SOURCE)) flow/setup.tcl flow/abstract.tcl $(call sdc_files,$*))
+
+# pictures, drawn by the open tools from the DEF
+# the viewer stays open after an error, so it runs under a time limit
+VIEWER = timeout 600 openroad -gui -no_init -no_splash
+PICTURE_STAGE = place
+picture_resolution = $(if $(filter hmp_top,$(1)),0.25,0.1)
+draw_picture = QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	PARTITION_LEFS='$(if $(filter hmp_top,$(1)),$(PARTITION_LEFS))' DEF=$(call stage_dir,$(1),$(2))/$(2).def \
+	IMAGE=$(abspath $(BUILD))/$(1)/pictures/$(or $(4),$(2)).png RESOLUTION=$(call picture_resolution,$(1)) $(3) \
+	$(VIEWER) flow/picture.tcl > $(BUILD)/$(1)/pictures/$(or $(4),$(2)).log 2>&1
+
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: $(PICTURE_STAGE)-%
+	@mkdir -p $(BUILD)/$*/pictures
+	$(call draw_picture,$*,$(PICTURE_STAGE))
+
+# congestion over the die and at the west crossing of the channels
+CROSSING_WEST = 60 80 130 150
+picture-congestion: groute-hmp_top
+	@mkdir -p $(BUILD)/hmp_top/pictures
+	$(call draw_picture,hmp_top,groute,MARKERS=$(abspath $(call stage_dir,hmp_top,groute))/congestion.rpt,congestion)
+	$(call draw_picture,hmp_top,groute,MARKERS=$(abspath $(call stage_dir,hmp_top,groute))/congestion.rpt \
+		AREA='$(CROSSING_WEST)' RESOLUTION=0.05,congestion_west)
 
 # checks
 check_floorplan = LEVEL=$(1) CFG=flow/$(1).cfg.tcl PLACED=$(call stage_dir,$(1),place)/place.odb \
@@ -86,6 +132,9 @@ check_floorplan = LEVEL=$(1) CFG=flow/$(1).cfg.tcl PLACED=$(call stage_dir,$(1),
 
 check-floorplan: place-hmp_slice
 	$(call check_floorplan,hmp_slice)
+
+check-floorplan-top: place-hmp_top
+	$(call check_floorplan,hmp_top)
 
 ci-place: place-hmp_slice check-floorplan
 
@@ -100,3 +149,5 @@ versions:
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+-include ci.mk

@@ -16,9 +16,17 @@ port_budget output clk 0.45 [get_ports {depth_out[*]}]
 port_budget input ring_clk 0.50 [get_ports {cfg_in cfg_shift cfg_update}]
 port_budget output ring_clk 0.50 [get_ports cfg_out]
 
-# scan
-port_budget input clk 0.50 [get_ports {scan_in[*]}]
-port_budget output clk 0.50 [get_ports {scan_out[*]}]
+# scan: chain 23 holds the ring registers and shifts on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+port_budget input clk 0.50 [get_ports $core_scan_in]
+port_budget output clk 0.50 [get_ports $core_scan_out]
+port_budget input ring_clk 0.50 [get_ports {scan_in[23]}]
+port_budget output ring_clk 0.50 [get_ports {scan_out[23]}]
 
 # resets, asserted at any time and released through the synchronizers
 set_input_delay -clock clk 0 [get_ports rst_n]

@@ -40,10 +40,14 @@ ports                                       clock     input and output
 ``fe*``                                     ``clk``   400 ps
 ``pd_*``                                    ``clk``   500 ps
 ``depth_in``, ``depth_out``                 ``clk``   450 ps
-``scan_in``, ``scan_out``                   ``clk``   half the period
+``scan_in``, ``scan_out`` (0 to 22)         ``clk``   half the period
+``scan_in[23]``, ``scan_out[23]``           ring      half the period
 ``cfg_in``, ``cfg_shift``, ``cfg_update``,  ring      half the period
 ``cfg_out``
 =========================================== ========= ====================
+
+Chain 23 holds the ring registers, so its ports are budgeted on
+``ring_clk``.
 
 ``clk`` and ``ring_clk`` are asynchronous. Their crossings are bounded to
 1,000 ps with ``set_max_delay -ignore_clock_latency`` in both directions and
@@ -104,6 +108,16 @@ a share of the ``clk`` period, so in ``shift`` each port keeps the same
 share of 10 ns. The scan ports take the top's half period plus 50 ps of
 wire in ``func`` and 500 ps of wire in ``shift``. ``scan_en`` and
 ``test_mode`` are constant in both modes and have no budget.
+
+Partition views at the top
+--------------------------
+
+The top is timed with the partitions' Liberty views from
+``build/abstract/LEVEL/``, one file for each corner. They are written from
+the partition's ``func`` constraints with every ``set_driving_cell`` left
+out, because the timing model would count the clock port's driver into each
+arc. The top's own constraints keep their drivers. Paths inside a partition
+are not part of the top's slack.
 
 Known limits of the flow's timing
 ---------------------------------

@@ -5,7 +5,8 @@ The block is a 2x2 array of slices with the level engine in the south gap,
 the top's request and return logic in the north gap and a horizontal
 channel between the rows. The slice is placed R0 at the north-west and
 south-west and MY at the east, so in its own frame the inner edge is east.
-Both partitions route on M1 to M6.
+Both partitions route on M1 to M6. The top routes its signals on M2 to M7,
+and only M7 crosses a partition. M8 and M9 carry the top's supply mesh.
 
 Slice
 -----
@@ -56,6 +57,90 @@ their core height. Its width follows from its synthesized area at 58%. The
 the clock on the north edge. The north edge carries about 910 pins, so they
 use M3 and M5.
 
+Top
+---
+
+The top places the partitions from their abstracts and fills the space
+between them with its own logic. Every position is computed from the
+abstracts' sizes and the top netlist by ``flow/top_floorplan.tcl``, so the
+outline follows the partitions when they change.
+
+============ =================== ============ ==============================
+instance     place               orientation  pins toward the top's logic
+============ =================== ============ ==============================
+``u_slice0`` north row, west     R0           east edge, north end
+``u_slice1`` south row, west     R0           east edge, north end
+``u_slice2`` south row, east     MY           west edge, north end
+``u_slice3`` north row, east     MY           west edge, north end
+``u_level``  south row, middle   R0           north edge
+============ =================== ============ ==============================
+
+Every slice then has its lane pins at the inner end of its north edge and
+its bank ports at the north end of its inner edge. The south row is a slice,
+a channel, the level engine, a channel and a slice. The north row has the
+same width and holds a strip, a slice, the north gap, a slice and a strip.
+A horizontal channel separates the rows, and a band of rows along the south
+edge takes the gates and buffers of the ``pd_*`` pins.
+
+The top's own logic is fenced by region. Registers are assigned by their
+instance name and the logic between them by the region that most of its
+neighbours on signal nets have. Cells that repair adds join the fence they
+stand in, and the others stay in the channels.
+
+=============== ====================================================== ==========
+region          contents                                               limit
+=============== ====================================================== ==========
+north gap       ``u_request_xbar``, ``u_return_regs``, ``u_config``,   none
+                ``u_reset``
+west strip      ``u_depth_west``, ``u_ring``                           12 um
+east strip      ``u_depth_east``                                       12 um
+south channels  repair buffers                                         12 um
+middle channel  passing bus, lanes 1 and 2, repair buffers             12 um
+=============== ====================================================== ==========
+
+The strip and channel widths count from the die edge or between partition
+edges. The north gap is the south row's middle (level engine and both south
+channels) less the two strips. Partitions are placed with ``place_macro``,
+which moves them onto the routing tracks, so the outline keeps two rows and
+two sites of room for that move.
+
+=============================== ============== ===============================
+pins                            edge           place
+=============================== ============== ===============================
+``fe0_*``                       north          over the lane pins of u_slice0
+``fe3_*``                       north          over the lane pins of u_slice3
+``fe1_*``, ``fe2_*``            north          over the north gap, west and
+                                               east of the middle
+``clk``, ``rst_n``,             north          middle of the north gap
+``scan_en``, ``test_mode``,
+chains 16 to 23
+chains 0 to 7, 8 to 15          north          ends of the north gap, beside
+                                               the slices that hold them
+``pd_*``                        south          under the pins of u_level
+``depth_in``                    west           north row
+``ring_clk``, ``ring_rst_n``,   west           lowest 6 um of the north row
+``cfg_*``
+``depth_out``                   east           north row
+=============================== ============== ===============================
+
+Pins on the north and south edges use M5 and M7, those on the west and east
+edges M4 and M6.
+
+Abstracts
+---------
+
+Each partition's layout view and timing views are written from its placed
+database (``ABSTRACT_SOURCE`` in the Makefile, which moves to the routed
+database once it exists) into ``build/abstract/LEVEL/``. The LEF blocks
+every layer that the partition uses, M1 to M6, and keeps the signal pins
+and the M6 supply pins. The Liberty views are written in two sessions with
+one corner each (``LEVEL_slow.lib`` and ``LEVEL_fast.lib``), because a
+session with both corners gives the fast view the slow clock-to-output.
+The port drivers of the constraints are left out while the views are
+written, since the timing model would add the clock port's driver to every
+arc. The views come from a database without a clock tree, so their clock
+pins carry the whole unbuffered clock load and their clock latency is zero.
+
 Power grid
 ----------
 
@@ -65,35 +150,117 @@ SRAM supply pins are M4 bars across each macro. A macro grid draws M5 straps
 over every macro at 2.7 um and joins them to the M4 bars and to the M6
 straps.
 
+The top has the same rails and M5 and M6 straps where its own rows are, and
+over the whole die M7 straps (0.544 um at 10.8 um), an M8 and M9 mesh
+(1.6 um at 21.6 um) and its supply pins on M9. A macro grid over the
+partitions only adds the vias from their M6 supply pins to the M7 straps.
+The vias from M6 to M7 take a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because the default arrays break the cut spacing there.
+
 Scan
 ----
 
 Every flop except the synchronizers (``hmp_sync``) is replaced by its scan
 twin after the floorplan. ASAP7's ``SDFH`` cells have only ``QN``, as the
 ``DFFHQN`` cells that synthesis uses, so the replacement keeps the polarity
-and every chain stage inverts. After a first global placement the flops are
-split by position into four strips of equal count from west to east, and
-each strip is stitched as a snake from south to north, ``scan_in[i]`` to
-``scan_out[i]``. The chains carry no lockup latches, because each partition
-has one clock. Repair builds the buffer tree of ``scan_en``.
+and every chain stage inverts. After a first global placement the flops of
+each clock are split by position into strips of equal count from west to
+east, one for each of that clock's chains, and each strip is stitched as a
+snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. No chain
+mixes clocks, so none needs a lockup latch. Repair builds the buffer tree of
+``scan_en``.
+
+============ ======================== =====================================
+level        chains                   flops
+============ ======================== =====================================
+partition    0 to 3 on ``clk``        all but the synchronizers
+top          20 to 22 on ``clk``      the top's own, without ``u_ring``
+top          23 on ``ring_clk``       ``u_ring`` without its synchronizers
+============ ======================== =====================================
+
+The partitions' chains pass through the top from its ``scan_in`` and
+``scan_out`` ports to theirs (slice ``s`` chains ``4s`` to ``4s+3``, level
+engine 16 to 19).
 
 Measured sizes
 --------------
 
-These figures come from the synthesized RTL as it stood when the flow was
-first run, and change with it.
+These figures come from the RTL as it stood when the flow was last run,
+and change with it. The level engine is an intermediate version of its
+rework.
 
 ==================== ======== ============= ================ ================ ===============
 level                cells    cell area     core             die              placed WNS (SS)
 ==================== ======== ============= ================ ================ ===============
 ``hmp_slice``        9,688    1,707 um2     83.4 x 104.2 um  84.5 x 105.3 um  +50.5 ps
-``hmp_level_engine`` 77,882   15,203 um2    251.5 x 104.2 um 252.6 x 105.3 um -75.7 ps
+``hmp_level_engine`` 80,752   16,138 um2    267.0 x 104.2 um 268.1 x 105.3 um +21.3 ps
+``hmp_top``          5,855    862 um2       453.3 x 224.1 um 455.5 x 226.3 um -46.4 ps
 ==================== ======== ============= ================ ================ ===============
 
-At the planned 19,000 cells the slice cell area would be about 3,350 um2 and
-its core about 114 x 104 um (1.09:1). With a level engine of the planned
-18,000 cells (about 6,100 um2 of core, 58 um wide at 104 um) the top comes
-out near 1.3:1, short of the 1.5:1 that the outline asks for. The slice
-height is held by the macro stack, so a wider top needs wider slices at a
-lower utilization, or a lower port strip. This is open until the top's own
-floorplan is made.
+The top's cell count and area are its own logic after synthesis. Its placed
+slack is timed with the partitions' slow views and ideal clocks, so paths
+inside a partition are not part of it. Its total negative slack is
+-201.9 ps over 13 endpoints. Ten are east stages of the passing bus, whose
+path from the west strip runs 430 um along the middle channel in one cycle
+(worst -46.4 ps). The others are chains of the level engine and of the top
+at their ports (``scan_out[19]`` -40.8 ps, ``u_level/scan_in[2]`` -29.9 ps,
+``scan_out[22]`` -5.2 ps).
+
+=================== ===================================
+top figure          value
+=================== ===================================
+south channels      8.0 and 8.2 um
+middle channel      10.8 um
+west, east strip    11.9 um
+north gap           262.8 um
+north gap logic     646 um2, 13.7 um wide at 45%
+outline             2.01:1
+=================== ===================================
+
+A first global route of the placed top leaves 2,954 gcell edges short of
+tracks, almost all on the horizontal layers M2, M4 and M6. The worst spot
+(361% of the routable capacity) is where the west south channel, the
+middle channel and the west end of the north gap meet, and the east
+crossing is its mirror. The wires there are the bank ports of the four
+slices and lanes 1 and 2 on their way into the partitions, whose abstracts
+block M1 to M6 up to their edges. The pictures ``congestion.png`` and
+``congestion_west.png`` in ``build/hmp_top/pictures/`` show the markers.
+The top is not routable as it stands. Wider south channels, pins of the
+partitions that the top can reach on M5 and M7, and abstracts that keep
+the pin layers open near the pins are the next steps.
+
+Outline
+-------
+
+The height of the top is fixed by the partitions. Both rows are as tall as
+the slice (105.3 um), which holds two SRAMs stacked with their halo and the
+room for the east pins. With the middle channel, the south band and the
+margins the die is 226.3 um tall.
+
+The width is the south row: two slices, the level engine and two channels
+of 8.1 um. The north gap is then the level engine plus 16.2 um less the two
+strips. Because the strips may be at most 12 um wide, the north gap is at
+least the level engine's width less about 5 um, whatever logic it holds.
+
+=============================== ============ ============ ============
+level engine                    width        die          aspect
+=============================== ============ ============ ============
+77,882 cells (first RTL)        252.6 um     440.0 um     1.94:1
+80,752 cells (measured)         268.1 um     455.5 um     2.01:1
+about 30,000 cells (expected)   about 98 um  about 285 um 1.26:1
+=============================== ============ ============ ============
+
+The expected width scales the measured cell area (15,203 um2 for 77,882
+cells) to 30,000 cells at 58% in the fixed core height of 104.2 um.
+
+Neither reaches 1.5:1. With the smaller level engine a width of 340 um is
+needed at this height, so each slice would be about 111 um wide, a core
+utilization of about 40% instead of 52%. A slice with its four SRAMs in one
+row (at least 62 um tall) is about 140 um wide at 52%, which gives about
+2.8:1 and overshoots. The slice outline is kept until the level engine has
+settled, and the ratio is open.
+
+The north gap holds 646 um2 of logic, 13.7 um of width at 45%, and is far
+wider than that in every case (263 um now, about 85 um with the smaller
+level engine). The strip limit, not the logic, sets its width, so most of
+it is empty rows. Wider strips would narrow it but break the 12 um limit.

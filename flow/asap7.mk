@@ -9,7 +9,7 @@ PRIMARY_VT_TAG = $(call VT_TAG,$(firstword $(VT_LIST)))
 
 # libraries by corner
 CELL_GROUPS = AO INVBUF OA SIMPLE SEQ
-lib_file = $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*)
+lib_file = $(lastword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*)))
 corner_libs = $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(call lib_file,$(group),$(vt),$(1))))
 
 MACRO_NAMES = fakeram_256x64

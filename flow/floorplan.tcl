@@ -88,30 +88,6 @@ foreach inst $placed_macros {
     $inst setPlacementStatus FIRM
 }
 
-# macro legality
-proc check_macros {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set grid [[ord::get_db] getTech]
-    set manufacturing [$grid getManufacturingGrid]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-            stage_fail "macro [$inst getName] leaves the core"
-        }
-        if {[$box xMin] % $manufacturing || [$box yMin] % $manufacturing} {
-            stage_fail "macro [$inst getName] is off the manufacturing grid"
-        }
-        foreach {other other_box} $boxes {
-            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-                stage_fail "macros [$inst getName] and $other overlap"
-            }
-        }
-        lappend boxes [$inst getName] $box
-    }
-}
 check_macros $block
 
 # rows beside the macros stay clear by the halo

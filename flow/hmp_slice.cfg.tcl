@@ -26,9 +26,10 @@ set pin_groups {
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# scan
-set chain_count 4
-set chain_clock clk
+# scan: chains of each clock
+set chains {
+    clk {0 1 2 3}
+}
 
 # placement
 set place_density 0.62

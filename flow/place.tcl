@@ -19,9 +19,18 @@ estimate_parasitics -placement
 
 # slew, load and fanout, also on scan_en and test_mode under case analysis
 repair_design -case_ports
+assign_by_location [ord::get_db_block]
 detailed_placement
 improve_placement
 estimate_parasitics -placement
+
+# the top's long wires between fences need setup repair as well
+if {[info exists repair_setup] && $repair_setup} {
+    repair_timing -setup -skip_pin_swap
+    assign_by_location [ord::get_db_block]
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # legality
 with_output_to_variable placement { check_placement -verbose }

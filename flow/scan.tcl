@@ -72,6 +72,7 @@ puts "scan flops [llength $swapped], synchronizers [llength $synchronizers]"
 global_connect
 
 # first placement, for the order of the chains
+assign_regions $block
 global_placement -density $place_density
 
 # a net that nothing reads goes, with drivers that then drive nothing
@@ -120,45 +121,50 @@ set dbu [$block getDbUnitsPerMicron]
 set flops {}
 foreach inst $swapped {
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    if {$root ne $chain_clock} { stage_fail "[$inst getName] is clocked from '$root', not $chain_clock" }
+    if {![dict exists $chains $root]} { stage_fail "[$inst getName] is clocked from '$root', which has no chain" }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict lappend flops $root [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# chains: strips of equal count from west to east, each a snake from south to north
-set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
-set by_x [lsort -real -index 1 $flops]
+# chains of one clock: strips of equal count from west to east, each a snake from south to north
 set band 3.0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set keyed {}
-    foreach flop $strip {
-        lassign $flop inst x y
-        set row [expr {int($y / $band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $inst $row $along]
-    }
-    set order [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
-
-    set previous [port_net $block scan_in\[$chain\]]
-    foreach item $order {
-        set inst [lindex $item 0]
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain${chain}_[llength $keyed]_[$inst getId]"]
-            [$inst findITerm QN] connect $previous
+dict for {clock numbers} $chains {
+    if {![dict exists $flops $clock]} { stage_fail "no flop is clocked from $clock" }
+    set clock_flops [dict get $flops $clock]
+    set per_chain [expr {int(ceil([llength $clock_flops] / double([llength $numbers])))}]
+    set by_x [lsort -real -index 1 $clock_flops]
+    foreach chain $numbers {
+        set index [lsearch -exact $numbers $chain]
+        set strip [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+        set keyed {}
+        foreach flop $strip {
+            lassign $flop inst x y
+            set row [expr {int($y / $band)}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $inst $row $along]
         }
-    }
+        set order [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
 
-    # the port leaves its tie and takes the chain's end
-    set bterm [$block findBTerm scan_out\[$chain\]]
-    set old [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $previous
-    set chain_length($chain) [llength $order]
-    if {$old ne "NULL"} {
-        remove_dangling $old
+        set previous [port_net $block scan_in\[$chain\]]
+        foreach item $order {
+            set inst [lindex $item 0]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[llength $keyed]_[$inst getId]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # the port leaves its tie and takes the chain's end
+        set bterm [$block findBTerm scan_out\[$chain\]]
+        set old [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $previous
+        set chain_length($chain) [llength $order]
+        if {$old ne "NULL"} {
+            remove_dangling $old
+        }
     }
 }
 

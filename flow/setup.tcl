@@ -3,8 +3,18 @@ set out $::env(STAGE_DIR)
 file mkdir $out
 source $::env(CFG)
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+# one corner a session, the slow one unless named
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
     read_liberty $lib
+}
+
+# partitions by their timing views at the top
+if {[info exists ::env(PARTITION_LIBS_$corner)]} {
+    foreach lib $::env(PARTITION_LIBS_$corner) {
+        read_liberty $lib
+    }
 }
 
 # sdc that names nothing fails the stage
@@ -37,4 +47,119 @@ proc stage_fail {message} {
 proc write_stage {name} {
     write_db $::out/$name.odb
     write_def $::out/$name.def
+}
+
+# macros and partitions inside the core, on the grid, apart
+proc check_macros {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db] getTech]
+    set manufacturing [$grid getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_fail "macro [$inst getName] leaves the core"
+        }
+        if {[$box xMin] % $manufacturing || [$box yMin] % $manufacturing} {
+            stage_fail "macro [$inst getName] is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                stage_fail "macros [$inst getName] and $other overlap"
+            }
+        }
+        lappend boxes [$inst getName] $box
+    }
+}
+
+# own cells by region: registers by name, the logic between them by its nets
+proc region_members {block} {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach {name patterns} $::regions {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    dict set members [$inst getName] $name
+                    break
+                }
+            }
+        }
+    }
+
+    # cells that drive a port on a free edge stay in the rows beside it
+    set free {}
+    foreach pattern [expr {[info exists ::free_ports] ? $::free_ports : {}}] {
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { dict set free [[$iterm getInst] getName] 1 }
+            }
+        }
+    }
+
+    # unnamed cells take the region that most of their neighbours have; clock, reset and scan nets do not count
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set added {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $members $name] || [dict exists $free $name] || [[$inst getMaster] isBlock]} continue
+            set votes {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+                set terms [$net getITerms]
+                if {[llength $terms] > 40} continue
+                foreach other $terms {
+                    set other_name [[$other getInst] getName]
+                    if {[dict exists $members $other_name]} {
+                        dict incr votes [dict get $members $other_name]
+                    }
+                }
+            }
+            if {![dict size $votes]} continue
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            dict set added $name $best
+        }
+        if {![dict size $added]} break
+        set members [dict merge $members $added]
+    }
+    return $members
+}
+
+proc assign_regions {block} {
+    if {![info exists ::regions]} return
+    set members [region_members $block]
+    dict for {name region_name} $members {
+        set inst [$block findInst $name]
+        if {[$inst getGroup] ne "NULL"} continue
+        set region [$block findRegion $region_name]
+        if {$region eq "NULL"} { stage_fail "region $region_name is missing" }
+        [lindex [$region getGroups] 0] addInst $inst
+    }
+}
+
+# cells added by repair join the fence they stand in, and the rest stay in the channels
+proc assign_by_location {block} {
+    if {![info exists ::regions]} return
+    foreach {name patterns} $::regions {
+        set region [$block findRegion $name]
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            set fence($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        foreach {name patterns} $::regions {
+            lassign $fence($name) x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                [lindex [[$block findRegion $name] getGroups] 0] addInst $inst
+                break
+            }
+        }
+    }
 }

@@ -1,4 +1,3 @@
-# reads the placed database of a level and holds it to its settings
 set level $::env(LEVEL)
 source $::env(CFG)
 read_db $::env(PLACED)
@@ -25,7 +24,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        lappend macros $inst
+        if {![info exists partition_cells] || [$master getName] ni $partition_cells} { lappend macros $inst }
         continue
     }
     if {[string match TAPCELL* [$master getName]]} continue
@@ -34,9 +33,11 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
-if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
-    fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
+if {[info exists utilization]} {
+    puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
+    if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
+        fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
+    }
 }
 
 # threshold flavours
@@ -129,6 +130,7 @@ set highest 0
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
         foreach shape [$pin getBoxes] {
             set routing [[$shape getTechLayer] getRoutingLevel]
@@ -136,12 +138,14 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set supply_layer [expr {[info exists supply_top_layer] ? $supply_top_layer : $top_layer}]
+set supply_level [[[[ord::get_db] getTech] findLayer $supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach wire [$net getSWires] {
         foreach shape [$wire getWires] {
             if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { fault "supply wire of [$net getName] above $top_layer" }
+            if {[[$shape getTechLayer] getRoutingLevel] > $supply_level} { fault "supply wire of [$net getName] above $supply_layer" }
         }
     }
 }
@@ -169,25 +173,27 @@ proc chain_step {net port} {
 }
 set on_chain {}
 set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set bterm [$block findBTerm scan_in\[$chain\]]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        fault "scan_in\[$chain\] is missing"
-        continue
+dict for {clock numbers} $chains {
+    foreach chain $numbers {
+        set bterm [$block findBTerm scan_in\[$chain\]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fault "scan_in\[$chain\] is missing"
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        set end ""
+        while {1} {
+            lassign [chain_step $net "scan_out\[$chain\]"] next end
+            if {$next eq "" || $end ne ""} break
+            incr length
+            dict set on_chain [$next getName] $chain
+            set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL"} break
+        }
+        if {$end eq ""} { fault "chain $chain does not reach scan_out\[$chain\], it stops at net [$net getName]" }
+        dict lappend lengths $clock $length
     }
-    set net [$bterm getNet]
-    set length 0
-    set end ""
-    while {1} {
-        lassign [chain_step $net "scan_out\[$chain\]"] next end
-        if {$next eq "" || $end ne ""} break
-        incr length
-        dict set on_chain [$next getName] $chain
-        set net [[$next findITerm QN] getNet]
-        if {$net eq "NULL"} break
-    }
-    if {$end eq ""} { fault "chain $chain does not reach scan_out\[$chain\], it stops at net [$net getName]" }
-    lappend lengths $length
 }
 set flops 0
 foreach inst [$block getInsts] {
@@ -203,9 +209,69 @@ foreach inst [$block getInsts] {
         if {!$exempt} { fault "[$inst getName] is no scan flop" }
     }
 }
-puts "chains [llength $lengths], lengths $lengths, scan flops $flops"
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
-    fault "chains are unbalanced: $lengths"
+dict for {clock clock_lengths} $lengths {
+    puts "chains on $clock: lengths $clock_lengths"
+    if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 2} {
+        fault "chains on $clock are unbalanced: $clock_lengths"
+    }
+}
+puts "scan flops $flops"
+
+# top: channels and strips between the partitions, own cells inside their fences
+if {[info exists partition_places]} {
+    proc microns_box {inst} {
+        set box [[[ord::get_db_block] findInst $inst] getBBox]
+        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}
+    }
+    foreach name [dict keys $partition_places] { set place($name) [microns_box $name] }
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}]
+    set widths [list \
+        "west south channel" [expr {[lindex $place(u_level) 0] - [lindex $place(u_slice1) 2]}] \
+        "east south channel" [expr {[lindex $place(u_slice2) 0] - [lindex $place(u_level) 2]}] \
+        "middle channel" [expr {[lindex $place(u_slice0) 1] - max([lindex $place(u_slice1) 3], [lindex $place(u_level) 3], [lindex $place(u_slice2) 3])}] \
+        "west strip" [expr {[lindex $place(u_slice0) 0] - [lindex $die_box 0]}] \
+        "east strip" [expr {[lindex $die_box 2] - [lindex $place(u_slice3) 2]}]]
+    foreach {name width} $widths {
+        puts [format "%s %.2f um" $name $width]
+        if {$width > $strip_limit} { fault [format "%s is %.2f um, over %.1f" $name $width $strip_limit] }
+        if {$width <= 0} { fault "$name is closed" }
+    }
+    puts [format "north gap %.2f um" [expr {[lindex $place(u_slice3) 0] - [lindex $place(u_slice0) 2]}]]
+    puts [format "die %.2f x %.2f um" [lindex $die_box 2] [lindex $die_box 3]]
+
+    foreach {name patterns} $regions {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} {
+            fault "region $name is missing"
+            continue
+        }
+        set box [lindex [$region getBoundaries] 0]
+        set count 0
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            incr count
+            set cell [$inst getBBox]
+            if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+                fault "[$inst getName] leaves $name"
+            }
+        }
+        set named 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    incr named
+                    set group [$inst getGroup]
+                    if {$group eq "NULL" || [$group getName] ne $name} { fault "[$inst getName] is outside $name" }
+                    break
+                }
+            }
+        }
+        puts "$name: $count cells, $named of them by name"
+    }
+    set free 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"} { incr free }
+    }
+    puts "outside the fences: $free cells"
 }
 
 if {[llength $faults]} {

@@ -1,0 +1,71 @@
+# floorplan
+set core_margin 1.08
+set partition_halo 1.08
+set tap_distance 25
+set partition_cells {hmp_slice hmp_level_engine}
+
+# partitions: row, column, orientation
+set partition_places {
+    u_slice0 {north west R0}
+    u_slice1 {south west R0}
+    u_slice2 {south east MY}
+    u_slice3 {north east MY}
+    u_level {south middle R0}
+}
+
+# channels and strips
+set channel_height 10.8
+set south_band 2.16
+set channel_width 8.1
+set strip_limit 12.0
+set gap_utilization 0.45
+
+# own logic by region: the north gap, the strips at the ends of the north row
+set regions {
+    west_strip {u_depth_west.* u_ring.*}
+    north_gap {u_request_xbar.* u_return_regs.* u_config.* u_reset.*}
+    east_strip {u_depth_east.*}
+}
+
+# pins
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+set ring_pins {ring_clk ring_rst_n cfg_in cfg_shift cfg_update cfg_out}
+set control_pins {clk rst_n scan_en test_mode}
+
+# chains by the side of the north gap nearest their partition
+set scan_sides {
+    west {0 1 2 3 4 5 6 7}
+    middle {16 17 18 19 20 21 22 23}
+    east {8 9 10 11 12 13 14 15}
+}
+set free_ports {pd_*}
+
+# pin sides for the check: edge, first and last share of the edge, ports
+set pin_groups {
+    {top 0 1 {fe* clk rst_n scan_en test_mode scan_in* scan_out*}}
+    {bottom 0 1 {pd_*}}
+    {left 0 1 {depth_in* ring_clk ring_rst_n cfg_*}}
+    {right 0 1 {depth_out*}}
+}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M9
+
+# scan: chains of each clock
+set chains {
+    clk {20 21 22}
+    ring_clk {23}
+}
+
+# placement
+set place_density 0.55
+set repair_setup 1
+
+# power grid
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set mesh_pitch 21.6
+set synchronizer_patterns {*_sync.meta* *_sync.q*}

@@ -99,9 +99,14 @@ module hmp_config
     end
   end
 
-  always_comb begin
-    for (int slice = 0; slice < QUARTERS; slice++) begin
-      ctl_rows[slice] = frame_rows[stat_frame[slice]];
+  // registered, so the slices see a flop at the port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ctl_rows <= {QUARTERS{ROWS_CODE_RESET}};
+    end else begin
+      for (int slice = 0; slice < QUARTERS; slice++) begin
+        ctl_rows[slice] <= frame_rows[stat_frame[slice]];
+      end
     end
   end
 

@@ -14,21 +14,24 @@ module hmp_coarse_merge
   input  logic [3:0]        in_last,
   input  logic [WORD_W-1:0] quarter_data [4],
 
-  input  logic [31:0]       sent,
+  input  logic [63:0]       sent,
 
-  output logic [31:0]       ready,
-  output logic [31:0]       half,
-  output logic [2:0]        region [32],
-  output logic [31:0]       odd,
-  output logic [2:0]        bank [32],
-  output logic [31:0]       add,
-  output logic [4:0]        row [32],
-  output logic [31:0]       parity,
-  output logic [31:0]       last,
-  output logic [WORD_W-1:0] data [32]
+  output logic [63:0]       ready,
+  output logic [63:0]       half,
+  output logic [2:0]        region [64],
+  output logic [63:0]       odd,
+  output logic [2:0]        bank [64],
+  output logic [63:0]       add,
+  output logic [4:0]        row [64],
+  output logic [63:0]       parity,
+  output logic [63:0]       last,
+  output logic [WORD_W-1:0] data [64]
 );
 
-  logic [31:0] write;
+  // Entry 16q + 8s + k pairs word k of 8x8 regions l with l mod 2 = s in
+  // quarter q. The two sets let the adds of region pair l+1 arrive while the
+  // sums of pair l still wait to be sent.
+  logic [63:0] write;
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     logic [3:0]        hit;
@@ -59,11 +62,15 @@ module hmp_coarse_merge
       end
     end
 
+    logic set;
+
+    assign set = arriving_region[1];
+
     always_comb begin
       stored = '0;
       for (int k = 0; k < 8; k++) begin
-        if (word_hit[k] && half[8*q + k]) begin
-          stored = stored | data[8*q + k];
+        if (word_hit[k] && half[16*q + 8*set + k]) begin
+          stored = stored | data[16*q + 8*set + k];
         end
       end
     end
@@ -74,13 +81,14 @@ module hmp_coarse_merge
       .sum(sum)
     );
 
-    for (genvar k = 0; k < 8; k++) begin : g_entry
-      localparam int E = 8 * q + k;
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      localparam int E = 16 * q + e;
+      localparam int K = e % 8;
 
       logic              entry_clk;
       logic [WORD_W-1:0] value;
 
-      assign write[E] = word_hit[k];
+      assign write[E] = word_hit[K] & (set == 1'(e / 8));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -98,7 +106,7 @@ module hmp_coarse_merge
         if (write[E]) begin
           region[E] <= arriving_region[3:1];
           odd[E] <= arriving_region[0];
-          bank[E] <= arriving_region[3:1] + 3'(k) + 3'(2 * q);
+          bank[E] <= arriving_region[3:1] + 3'(K) + 3'(2 * q);
           add[E] <= arriving_row[0];
           row[E] <= arriving_row[5:1];
           parity[E] <= arriving_parity;
@@ -125,11 +133,11 @@ module hmp_coarse_merge
       if (rst_n) begin
         assert ($countones(hit) <= 1)
           else $error("8x8 pairing: two 4x4 returns of quarter %0d in one cycle", q);
-        for (int k = 0; k < 8; k++) begin
-          assert (!(word_hit[k] && ready[8*q + k]))
-            else $error("8x8 pairing: entry %0d of quarter %0d still waits to be sent", k, q);
-          assert (!(word_hit[k] && half[8*q + k] && (region[8*q + k] != arriving_region[3:1] || odd[8*q + k] == arriving_region[0])))
-            else $error("8x8 pairing: entry %0d of quarter %0d holds another region", k, q);
+        for (int e = 0; e < 16; e++) begin
+          assert (!(write[16*q + e] && ready[16*q + e]))
+            else $error("8x8 pairing: entry %0d of quarter %0d still waits to be sent", e, q);
+          assert (!(write[16*q + e] && half[16*q + e] && (region[16*q + e] != arriving_region[3:1] || odd[16*q + e] == arriving_region[0])))
+            else $error("8x8 pairing: entry %0d of quarter %0d holds another region", e, q);
         end
       end
     end

@@ -6,8 +6,7 @@ module hmp_fine_merge
   input  logic              gate_test,
 
   input  logic              capture,
-  input  logic [1:0]        capture_quarter,
-  input  logic [1:0]        capture_beat,
+  input  logic [15:0]       capture_slot,
   input  logic [4:0]        capture_pair,
   input  logic [6:0]        capture_row,
   input  logic              capture_parity,
@@ -39,7 +38,7 @@ module hmp_fine_merge
   always_comb begin
     target = '0;
     for (int e = 0; e < 32; e++) begin
-      target[e] = capture && capture_quarter == 2'(e / 8) && capture_beat == 2'((e % 8) / 2);
+      target[e] = capture & capture_slot[e / 2];
     end
   end
 

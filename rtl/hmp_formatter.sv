@@ -22,12 +22,12 @@ module hmp_formatter
   output logic                out_parity,
 
   output logic                capture,
-  output logic [1:0]          capture_quarter,
-  output logic [1:0]          capture_beat,
+  output logic [15:0]         capture_slot,
   output logic [4:0]          capture_pair,
   output logic [6:0]          capture_row,
   output logic                capture_parity,
   output logic                capture_last,
+  output logic [OUT_W-1:0]    capture_data,
 
   output logic                pd_valid,
   input  logic                pd_ready,
@@ -131,8 +131,8 @@ module hmp_formatter
   end
 
   // output beat, one-hot source from registers
+  logic [18:0]      label_inverted;
   logic [OUT_W-1:0] beat_data;
-  logic             data_clk;
   logic [6:0]       region_x;
 
   always_comb begin
@@ -156,7 +156,7 @@ module hmp_formatter
     if (!rst_n) begin
       pd_valid <= 1'b0;
       out_parity <= 1'b1;
-      {pd_level, pd_x, pd_y, pd_last, pd_eof} <= '0;
+      label_inverted <= '1;
       capture <= 1'b0;
     end else begin
       if (!pd_valid || pd_ready) begin
@@ -166,7 +166,7 @@ module hmp_formatter
         out_parity <= !out_parity;
       end
       if (load) begin
-        {pd_level, pd_x, pd_y, pd_last, pd_eof} <= {meta[15:14], region_x, meta[8:2], beat == 2'd3, frame_end & (beat == 2'd3)};
+        label_inverted <= ~{meta[15:14], region_x, meta[8:2], beat == 2'd3, frame_end & (beat == 2'd3)};
       end
       capture <= load & (meta[15:14] == LEVEL_2X2);
     end
@@ -174,8 +174,7 @@ module hmp_formatter
 
   always_ff @(posedge clk) begin
     if (load) begin
-      capture_quarter <= quarter;
-      capture_beat <= beat;
+      capture_slot <= 16'(1 << {quarter, beat});
       capture_pair <= meta[13:9];
       capture_row <= meta[8:2];
       capture_parity <= meta[1];
@@ -183,15 +182,31 @@ module hmp_formatter
     end
   end
 
-  hmp_clock_gate u_gate (
+  // The beat and its label are kept inverted and pd_data has no clock gate,
+  // so that the inverting output of each register drives its pin directly.
+  logic [OUT_W-1:0] data_inverted;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data_inverted <= ~beat_data;
+    end
+  end
+
+  assign pd_data = ~data_inverted;
+  assign {pd_level, pd_x, pd_y, pd_last, pd_eof} = ~label_inverted;
+
+  // 2x2 beats for the 4x4 pairing, in a copy so that pd_data drives the pins alone
+  logic capture_clk;
+
+  hmp_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(load | ~rst_n),
+    .enable((load & meta[15:14] == LEVEL_2X2) | ~rst_n),
     .test_mode(gate_test),
-    .gated_clk(data_clk)
+    .gated_clk(capture_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    pd_data <= beat_data;
+  always_ff @(posedge capture_clk) begin
+    capture_data <= beat_data;
   end
 
 endmodule

@@ -146,7 +146,7 @@ module hmp_level_engine
     assign in_data[s] = stored;
   end
 
-  // return decode
+  // return decode, registered beside the return registers
   logic [QUARTERS-1:0] local_valid;
   logic [QUARTERS-1:0] fine_return;
   logic [QUARTERS-1:0] coarse_return;
@@ -162,27 +162,42 @@ module hmp_level_engine
   for (genvar s = 0; s < QUARTERS; s++) begin : g_decode
     logic       add_return;
     logic       coarse8;
+    logic [1:0] quarter;
     logic [2:0] bank;
-    logic [2:0] low_region;
 
-    assign local_valid[s] = in_valid[s] & !in_xbar[s];
-    assign add_return = in_valid[s] & in_xbar[s] & (in_op[s] == OP_ADD);
-    assign coarse8 = in_addr[s][6];
-    assign fine_return[s] = add_return & !coarse8;
-    assign coarse_return[s] = add_return & coarse8;
-    assign return_quarter[s] = coarse8 ? in_addr[s][4:3] : in_addr[s][5:4];
-    assign bank = {2'(s), in_bank[s]};
-    assign low_region = in_addr[s][2:0];
-    assign return_region[s] = in_addr[s][3:0];
-    assign coarse_region[s] = in_addr[s][2:0];
-    assign return_word[s] = bank - low_region - {return_quarter[s], 1'b0};
+    assign add_return = port_valid[s] & port_xbar[s] & (port_op[s] == OP_ADD);
+    assign coarse8 = port_addr[s][6];
+    assign quarter = coarse8 ? port_addr[s][4:3] : port_addr[s][5:4];
+    assign bank = {2'(s), port_bank[s]};
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        local_valid[s] <= 1'b0;
+        fine_return[s] <= 1'b0;
+        coarse_return[s] <= 1'b0;
+        for (int q = 0; q < QUARTERS; q++) begin
+          crossbar_return[q][s] <= 1'b0;
+        end
+      end else begin
+        local_valid[s] <= port_valid[s] & !port_xbar[s];
+        fine_return[s] <= add_return & !coarse8;
+        coarse_return[s] <= add_return & coarse8;
+        for (int q = 0; q < QUARTERS; q++) begin
+          crossbar_return[q][s] <= port_valid[s] & port_xbar[s] & (quarter == 2'(q));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_quarter[s] <= quarter;
+      return_region[s] <= port_addr[s][3:0];
+      coarse_region[s] <= port_addr[s][2:0];
+      return_word[s] <= bank - port_addr[s][2:0] - {quarter, 1'b0};
+    end
+
     assign return_row[s] = in_tag[s][5:0];
     assign return_parity[s] = in_tag[s][8];
     assign return_last[s] = in_tag[s][7];
-
-    for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
-      assign crossbar_return[q][s] = in_valid[s] & in_xbar[s] & (return_quarter[s] == 2'(q));
-    end
   end
 
   // crossbar return of each quarter, at most one per cycle
@@ -318,12 +333,12 @@ module hmp_level_engine
 
   // 4x4 pairing from the 2x2 beats that leave
   logic              capture;
-  logic [1:0]        capture_quarter;
-  logic [1:0]        capture_beat;
+  logic [15:0]       capture_slot;
   logic [4:0]        capture_pair;
   logic [6:0]        capture_row;
   logic              capture_parity;
   logic              capture_last;
+  logic [OUT_W-1:0]  capture_data;
 
   logic [31:0]       fine_ready;
   logic [31:0]       fine_written;
@@ -342,13 +357,12 @@ module hmp_level_engine
     .rst_n(local_rst_n),
     .gate_test(gate_test),
     .capture(capture),
-    .capture_quarter(capture_quarter),
-    .capture_beat(capture_beat),
+    .capture_slot(capture_slot),
     .capture_pair(capture_pair),
     .capture_row(capture_row),
     .capture_parity(capture_parity),
     .capture_last(capture_last),
-    .capture_data(pd_data),
+    .capture_data(capture_data),
     .sent(fine_sent),
     .ready(fine_ready),
     .written(fine_written),
@@ -363,17 +377,17 @@ module hmp_level_engine
   );
 
   // 8x8 pairing from the finished 4x4 words
-  logic [31:0]       coarse_ready;
-  logic [31:0]       coarse_half;
-  logic [2:0]        coarse_entry_region [32];
-  logic [31:0]       coarse_odd;
-  logic [2:0]        coarse_bank [32];
-  logic [31:0]       coarse_add;
-  logic [4:0]        coarse_row [32];
-  logic [31:0]       coarse_parity;
-  logic [31:0]       coarse_last;
-  logic [WORD_W-1:0] coarse_data [32];
-  logic [31:0]       coarse_sent;
+  logic [63:0]       coarse_ready;
+  logic [63:0]       coarse_half;
+  logic [2:0]        coarse_entry_region [64];
+  logic [63:0]       coarse_odd;
+  logic [2:0]        coarse_bank [64];
+  logic [63:0]       coarse_add;
+  logic [4:0]        coarse_row [64];
+  logic [63:0]       coarse_parity;
+  logic [63:0]       coarse_last;
+  logic [WORD_W-1:0] coarse_data [64];
+  logic [63:0]       coarse_sent;
 
   hmp_coarse_merge u_coarse (
     .clk(clk),
@@ -404,38 +418,50 @@ module hmp_level_engine
   // The permissions are registered and withheld for the cycle after an entry
   // is written, so that they always describe the entry as it stands.
   logic [31:0]         fine_allowed;
-  logic [31:0]         coarse_allowed;
+  logic [63:0]         coarse_allowed;
   logic [31:0]         fine_blocked;
-  logic [31:0]         coarse_blocked;
-  logic [31:0]         coarse_written;
+  logic [63:0]         coarse_blocked;
+  logic [63:0]         coarse_written;
 
   always_comb begin
     coarse_written = '0;
     for (int s = 0; s < QUARTERS; s++) begin
       if (fine_return[s]) begin
-        coarse_written[8 * return_quarter[s] + 32'(return_word[s])] = 1'b1;
+        coarse_written[16 * return_quarter[s] + 8 * return_region[s][1] + 64'(return_word[s])] = 1'b1;
       end
     end
   end
 
-  for (genvar e = 0; e < 32; e++) begin : g_allowed
-    logic fine_flag;
-    logic coarse_flag;
-    logic coarse_room;
+  for (genvar e = 0; e < 32; e++) begin : g_fine_allowed
+    logic       fine_flag;
+    logic       coarse_room;
+    logic [5:0] pair_entry;
 
     assign fine_flag = flag4[{2'(e / 8), fine_region[e]}];
-    assign coarse_flag = flag8[{2'(e / 8), coarse_entry_region[e]}];
-    assign coarse_room = !coarse_ready[e] & (!coarse_half[e]
-      | (coarse_entry_region[e] == fine_region[e][3:1] & coarse_odd[e] != fine_region[e][0]));
+    assign pair_entry = {2'(e / 8), fine_region[e][1], 3'(e % 8)};
+    assign coarse_room = !coarse_ready[pair_entry] & (!coarse_half[pair_entry]
+      | (coarse_entry_region[pair_entry] == fine_region[e][3:1] & coarse_odd[pair_entry] != fine_region[e][0]));
     assign fine_blocked[e] = fine_ready[e] & !fine_add[e] & fine_flag;
-    assign coarse_blocked[e] = coarse_ready[e] & !coarse_add[e] & coarse_flag;
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
         fine_allowed[e] <= 1'b0;
-        coarse_allowed[e] <= 1'b0;
       end else begin
         fine_allowed[e] <= !fine_written[e] & (fine_add[e] ? coarse_room : !fine_flag);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : g_coarse_allowed
+    logic coarse_flag;
+
+    assign coarse_flag = flag8[{2'(e / 16), coarse_entry_region[e]}];
+    assign coarse_blocked[e] = coarse_ready[e] & !coarse_add[e] & coarse_flag;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        coarse_allowed[e] <= 1'b0;
+      end else begin
         coarse_allowed[e] <= !coarse_written[e] & (coarse_add[e] | !coarse_flag);
       end
     end
@@ -446,7 +472,7 @@ module hmp_level_engine
       if (!local_rst_n) begin
         quarter_blocked[q] <= 1'b0;
       end else begin
-        quarter_blocked[q] <= |{fine_blocked[8*q +: 8], coarse_blocked[8*q +: 8]};
+        quarter_blocked[q] <= |{fine_blocked[8*q +: 8], coarse_blocked[16*q +: 16]};
       end
     end
   end
@@ -535,12 +561,12 @@ module hmp_level_engine
     .fine_free(fine_free),
     .out_parity(out_parity),
     .capture(capture),
-    .capture_quarter(capture_quarter),
-    .capture_beat(capture_beat),
+    .capture_slot(capture_slot),
     .capture_pair(capture_pair),
     .capture_row(capture_row),
     .capture_parity(capture_parity),
     .capture_last(capture_last),
+    .capture_data(capture_data),
     .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_data(pd_data),

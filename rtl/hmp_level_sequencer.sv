@@ -32,9 +32,9 @@ module hmp_level_sequencer
   output logic [31:0]         flag8
 );
 
-  // finished words per quarter and region parity
-  logic [7:0] finished4 [4][2];
-  logic [7:0] finished8 [4][2];
+  // finished words per quarter and region
+  logic [7:0] finished4 [4][16];
+  logic [7:0] finished8 [4][8];
   logic [63:0] finish4;
   logic [31:0] finish8;
 
@@ -65,59 +65,69 @@ module hmp_level_sequencer
       end
     end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic [7:0] arrive4;
-      logic [7:0] arrive8;
-      logic [7:0] next4;
-      logic [7:0] next8;
-      logic [3:0] region4;
-      logic [2:0] region8;
+    // Each region has its own word mask. A region can start to return while
+    // the region two places before it still waits for a word, because the
+    // request picker may leave one bank unserved for a long time.
+    for (genvar i = 0; i < 16; i++) begin : g_region4
+      logic [7:0] arrive;
+      logic [7:0] next;
 
       always_comb begin
-        arrive4 = '0;
-        arrive8 = '0;
-        region4 = '0;
-        region8 = '0;
+        arrive = '0;
         for (int s = 0; s < 4; s++) begin
-          if (fine_valid[s] && fine_quarter[s] == 2'(q) && fine_region[s][0] == 1'(h)) begin
-            arrive4[fine_word[s]] = 1'b1;
-            region4 = region4 | fine_region[s];
-          end
-          if (coarse_valid[s] && coarse_quarter[s] == 2'(q) && coarse_region[s][0] == 1'(h)) begin
-            arrive8[coarse_word[s]] = 1'b1;
-            region8 = region8 | coarse_region[s];
+          if (fine_valid[s] && fine_quarter[s] == 2'(q) && fine_region[s] == 4'(i)) begin
+            arrive[fine_word[s]] = 1'b1;
           end
         end
       end
 
-      assign next4 = finished4[q][h] | arrive4;
-      assign next8 = finished8[q][h] | arrive8;
-
-      for (genvar i = h; i < 16; i += 2) begin : g_region4
-        assign finish4[16*q + i] = (next4 == 8'hff) & (arrive4 != 8'd0) & (region4 == 4'(i));
-      end
-
-      for (genvar l = h; l < 8; l += 2) begin : g_region8
-        assign finish8[8*q + l] = (next8 == 8'hff) & (arrive8 != 8'd0) & (region8 == 3'(l));
-      end
+      assign next = finished4[q][i] | arrive;
+      assign finish4[16*q + i] = (next == 8'hff) & (arrive != 8'd0);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          finished4[q][h] <= '0;
-          finished8[q][h] <= '0;
+          finished4[q][i] <= '0;
         end else begin
-          finished4[q][h] <= (next4 == 8'hff) ? 8'd0 : next4;
-          finished8[q][h] <= (next8 == 8'hff) ? 8'd0 : next8;
+          finished4[q][i] <= (next == 8'hff) ? 8'd0 : next;
         end
       end
 
-      // finish checks
       always_ff @(posedge clk) begin
         if (rst_n) begin
-          assert ((finished4[q][h] & arrive4) == 8'd0)
-            else $error("4x4 word of quarter %0d returned twice", q);
-          assert ((finished8[q][h] & arrive8) == 8'd0)
-            else $error("8x8 word of quarter %0d returned twice", q);
+          assert ((finished4[q][i] & arrive) == 8'd0)
+            else $error("4x4 word of quarter %0d region %0d returned twice", q, i);
+        end
+      end
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_region8
+      logic [7:0] arrive;
+      logic [7:0] next;
+
+      always_comb begin
+        arrive = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (coarse_valid[s] && coarse_quarter[s] == 2'(q) && coarse_region[s] == 3'(l)) begin
+            arrive[coarse_word[s]] = 1'b1;
+          end
+        end
+      end
+
+      assign next = finished8[q][l] | arrive;
+      assign finish8[8*q + l] = (next == 8'hff) & (arrive != 8'd0);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          finished8[q][l] <= '0;
+        end else begin
+          finished8[q][l] <= (next == 8'hff) ? 8'd0 : next;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert ((finished8[q][l] & arrive) == 8'd0)
+            else $error("8x8 word of quarter %0d region %0d returned twice", q, l);
         end
       end
     end

@@ -19,16 +19,16 @@ module hmp_request_picker
   input  logic [WORD_W-1:0]   fine_data [32],
   output logic [31:0]         fine_sent,
 
-  input  logic [31:0]         coarse_ready,
-  input  logic [31:0]         coarse_allowed,
-  input  logic [2:0]          coarse_bank [32],
-  input  logic [31:0]         coarse_add,
-  input  logic [2:0]          coarse_region [32],
-  input  logic [4:0]          coarse_row [32],
-  input  logic [31:0]         coarse_parity,
-  input  logic [31:0]         coarse_last,
-  input  logic [WORD_W-1:0]   coarse_data [32],
-  output logic [31:0]         coarse_sent,
+  input  logic [63:0]         coarse_ready,
+  input  logic [63:0]         coarse_allowed,
+  input  logic [2:0]          coarse_bank [64],
+  input  logic [63:0]         coarse_add,
+  input  logic [2:0]          coarse_region [64],
+  input  logic [4:0]          coarse_row [64],
+  input  logic [63:0]         coarse_parity,
+  input  logic [63:0]         coarse_last,
+  input  logic [WORD_W-1:0]   coarse_data [64],
+  output logic [63:0]         coarse_sent,
 
   input  logic [7:0]          read_pending [4][BLOCKS],
   input  logic [ADDR_W-1:0]   read_addr [4][BLOCKS],
@@ -46,138 +46,184 @@ module hmp_request_picker
   output logic [WORD_W-1:0]   req_data [2]
 );
 
-  // Quarter q owns port q mod 2 in the cycles whose phase is q/2. One bank
-  // mirror serves both ports: a request keeps its bank busy for three cycles.
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_FINE = 2'd1;
+  localparam logic [1:0] KIND_COARSE = 2'd2;
+  localparam logic [1:0] KIND_READ = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [15:0] entry;
+    logic [7:0]  bank;
+  } pick_t;
+
+  // Quarter q owns port q mod 2 in the cycles whose phase is q/2. A choice is
+  // registered, and its request is built from the entry in the next cycle. The
+  // bank mirror counts from the choice, and a choice that waits for its port
+  // keeps its bank busy.
   logic       phase;
   logic [7:0] sent_1;
   logic [7:0] sent_2;
   logic [7:0] sent_3;
+  logic [7:0] held;
   logic [7:0] bank_free;
   logic [1:0] port_open;
+  logic [1:0] can_choose;
+  logic [1:0] choice_valid;
+  logic [7:0] choice_onehot [2];
 
-  assign bank_free = ~(sent_1 | sent_2 | sent_3);
   assign port_open = ~req_valid | req_ready;
+  assign can_choose = ~choice_valid | port_open;
+  assign held = (choice_valid[0] ? choice_onehot[0] : 8'd0) | (choice_valid[1] ? choice_onehot[1] : 8'd0);
+  assign bank_free = ~(sent_1 | sent_2 | sent_3 | held);
 
-  // candidates of the quarter in its slot: eight 4x4 entries, eight 8x8 entries, eight read banks
-  logic [7:0] read_hit [2];
-  logic [7:0] fine_onehot [2][8];
-  logic [7:0] coarse_onehot [2][8];
+  // candidates of the quarter in the next slot, registered
+  // The quarter that owns the next slot sends nothing in this cycle, so its
+  // entries can be looked at one cycle early. An entry that becomes ready in
+  // this cycle waits one slot more.
+  logic [7:0][7:0]  fine_onehot [2];
+  logic [15:0][7:0] coarse_onehot [2];
+  logic [7:0]       read_hit [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_candidates
-    for (genvar k = 0; k < 8; k++) begin : g_entry
-      logic [4:0] even_entry;
-      logic [4:0] odd_entry;
-      logic       fine_wants;
-      logic       coarse_wants;
-      logic [2:0] fine_target;
-      logic [2:0] coarse_target;
+    logic [7:0][7:0]  fine_next;
+    logic [15:0][7:0] coarse_next;
+    logic [7:0]       read_next;
 
-      assign even_entry = 5'(8 * p + k);
-      assign odd_entry = 5'(8 * (p + 2) + k);
-      assign fine_wants = phase ? fine_ready[odd_entry] & fine_allowed[odd_entry]
-                                : fine_ready[even_entry] & fine_allowed[even_entry];
-      assign coarse_wants = phase ? coarse_ready[odd_entry] & coarse_allowed[odd_entry]
-                                  : coarse_ready[even_entry] & coarse_allowed[even_entry];
-      assign fine_target = phase ? fine_bank[odd_entry] : fine_bank[even_entry];
-      assign coarse_target = phase ? coarse_bank[odd_entry] : coarse_bank[even_entry];
-      assign fine_onehot[p][k] = fine_wants ? 8'(1 << fine_target) : 8'd0;
-      assign coarse_onehot[p][k] = coarse_wants ? 8'(1 << coarse_target) : 8'd0;
+    for (genvar k = 0; k < 8; k++) begin : g_fine
+      localparam int EVEN = 8 * p + k;
+      localparam int ODD = 8 * (p + 2) + k;
+
+      logic       wants;
+      logic [2:0] target;
+
+      assign wants = !phase ? fine_ready[ODD] & fine_allowed[ODD] : fine_ready[EVEN] & fine_allowed[EVEN];
+      assign target = !phase ? fine_bank[ODD] : fine_bank[EVEN];
+      assign fine_next[k] = wants ? 8'(1 << target) : 8'd0;
+    end
+
+    for (genvar k = 0; k < 16; k++) begin : g_coarse
+      localparam int EVEN = 16 * p + k;
+      localparam int ODD = 16 * (p + 2) + k;
+
+      logic       wants;
+      logic [2:0] target;
+
+      assign wants = !phase ? coarse_ready[ODD] & coarse_allowed[ODD] : coarse_ready[EVEN] & coarse_allowed[EVEN];
+      assign target = !phase ? coarse_bank[ODD] : coarse_bank[EVEN];
+      assign coarse_next[k] = wants ? 8'(1 << target) : 8'd0;
     end
 
     always_comb begin
-      read_hit[p] = '0;
+      read_next = '0;
       for (int b = 0; b < BLOCKS; b++) begin
-        read_hit[p] = read_hit[p] | (phase ? read_pending[p + 2][b] : read_pending[p][b]);
+        read_next = read_next | (!phase ? read_pending[p + 2][b] : read_pending[p][b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fine_onehot[p] <= '0;
+        coarse_onehot[p] <= '0;
+        read_hit[p] <= '0;
+      end else begin
+        fine_onehot[p] <= fine_next;
+        coarse_onehot[p] <= coarse_next;
+        read_hit[p] <= read_next;
       end
     end
   end
 
-  // port 0 first, port 1 keeps off the slice that port 0 takes
-  logic [7:0] second_free;
-  logic [7:0] port0_bank;
-  logic [7:0] chosen_bank [2];
-  logic [1:0] kind [2];
-  logic [7:0] entry [2];
-  logic [1:0] load;
+  // 4x4 sums first, then 8x8 sums, then read-back
+  function automatic pick_t pick(input logic [7:0][7:0] fine, input logic [15:0][7:0] coarse,
+                                 input logic [7:0] reads, input logic [7:0] usable);
+    logic [7:0]  fine_ok;
+    logic [15:0] coarse_ok;
+    logic [7:0]  read_ok;
+    logic [7:0]  fine_first;
+    logic [15:0] coarse_first;
+    logic [7:0]  read_first;
+    pick_t       result;
 
-  function automatic logic [7:0] lowest(input logic [7:0] bits);
-    return bits & (~bits + 8'd1);
+    for (int k = 0; k < 8; k++) begin
+      fine_ok[k] = |(fine[k] & usable);
+    end
+    for (int k = 0; k < 16; k++) begin
+      coarse_ok[k] = |(coarse[k] & usable);
+    end
+    read_ok = reads & usable;
+    fine_first = fine_ok & (~fine_ok + 8'd1);
+    coarse_first = coarse_ok & (~coarse_ok + 16'd1);
+    read_first = read_ok & (~read_ok + 8'd1);
+
+    result = '0;
+    if (fine_ok != '0) begin
+      result.kind = KIND_FINE;
+      result.entry = 16'(fine_first);
+      for (int k = 0; k < 8; k++) begin
+        result.bank = result.bank | (fine_first[k] ? fine[k] : 8'd0);
+      end
+    end else if (coarse_ok != '0) begin
+      result.kind = KIND_COARSE;
+      result.entry = coarse_first;
+      for (int k = 0; k < 16; k++) begin
+        result.bank = result.bank | (coarse_first[k] ? coarse[k] : 8'd0);
+      end
+    end else if (read_ok != '0) begin
+      result.kind = KIND_READ;
+      result.entry = 16'(read_first);
+      result.bank = read_first;
+    end
+    return result;
   endfunction
 
-  for (genvar p = 0; p < 2; p++) begin : g_choice
-    logic [7:0] fine_ok;
-    logic [7:0] coarse_ok;
-    logic [7:0] read_ok;
-    logic [7:0] usable;
+  // Both ports choose at once. Port 1 keeps off the slice of port 0, so it
+  // also chooses with each slice taken away, and port 0's slice selects.
+  pick_t      first_pick;
+  pick_t      second_any;
+  pick_t      second_without [4];
+  pick_t      chosen [2];
+  logic [3:0] first_slice;
 
-    assign usable = (p == 0) ? bank_free : second_free;
+  assign first_pick = pick(fine_onehot[0], coarse_onehot[0], read_hit[0], bank_free);
+  assign second_any = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], bank_free);
 
-    always_comb begin
-      for (int k = 0; k < 8; k++) begin
-        fine_ok[k] = |(fine_onehot[p][k] & usable);
-        coarse_ok[k] = |(coarse_onehot[p][k] & usable);
-      end
-      read_ok = read_hit[p] & usable;
-    end
-
-    logic [1:0] picked_kind;
-    logic [7:0] picked_entry;
-    logic [7:0] picked_bank;
-
-    always_comb begin
-      picked_kind = 2'd0;
-      picked_entry = '0;
-      picked_bank = '0;
-      if (fine_ok != '0) begin
-        picked_kind = 2'd1;
-        picked_entry = lowest(fine_ok);
-      end else if (coarse_ok != '0) begin
-        picked_kind = 2'd2;
-        picked_entry = lowest(coarse_ok);
-      end else if (read_ok != '0) begin
-        picked_kind = 2'd3;
-        picked_entry = lowest(read_ok);
-      end
-      if (!port_open[p]) begin
-        picked_kind = 2'd0;
-      end
-      for (int k = 0; k < 8; k++) begin
-        if (picked_entry[k]) begin
-          picked_bank = picked_bank | (picked_kind == 2'd1 ? fine_onehot[p][k]
-                                     : picked_kind == 2'd2 ? coarse_onehot[p][k]
-                                     : picked_kind == 2'd3 ? 8'(1 << k) : 8'd0);
-        end
-      end
-    end
-
-    assign kind[p] = picked_kind;
-    assign entry[p] = picked_entry;
-    assign chosen_bank[p] = picked_bank;
-    assign load[p] = kind[p] != 2'd0;
+  for (genvar s = 0; s < 4; s++) begin : g_without
+    assign second_without[s] = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], bank_free & ~(8'b11 << (2 * s)));
+    assign first_slice[s] = can_choose[0] & (|first_pick.bank[2*s +: 2]);
   end
 
-  assign port0_bank = g_choice[0].picked_bank;
-  for (genvar s = 0; s < 4; s++) begin : g_slice
-    assign second_free[2*s +: 2] = bank_free[2*s +: 2] & ~{2{|port0_bank[2*s +: 2]}};
+  always_comb begin
+    chosen[0] = can_choose[0] ? first_pick : '0;
+    chosen[1] = second_any;
+    for (int s = 0; s < 4; s++) begin
+      if (first_slice[s]) begin
+        chosen[1] = second_without[s];
+      end
+    end
+    if (!can_choose[1]) begin
+      chosen[1] = '0;
+    end
   end
 
-  // sent flags
+  // sent flags and read-back issue
   always_comb begin
     fine_sent = '0;
     coarse_sent = '0;
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 8; k++) begin
-        if (entry[p][k] && kind[p] == 2'd1) begin
+        if (chosen[p].kind == KIND_FINE && chosen[p].entry[k]) begin
           fine_sent[8 * (phase ? p + 2 : p) + k] = 1'b1;
         end
-        if (entry[p][k] && kind[p] == 2'd2) begin
-          coarse_sent[8 * (phase ? p + 2 : p) + k] = 1'b1;
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (chosen[p].kind == KIND_COARSE && chosen[p].entry[k]) begin
+          coarse_sent[16 * (phase ? p + 2 : p) + k] = 1'b1;
         end
       end
     end
   end
 
-  // read-back issue: the first block with the bank still to read
   for (genvar q = 0; q < 4; q++) begin : g_issue
     localparam int P = q % 2;
     localparam int PHASE = q / 2;
@@ -185,14 +231,14 @@ module hmp_request_picker
     always_comb begin
       read_block[q] = '0;
       for (int b = BLOCKS - 1; b >= 0; b--) begin
-        if ((read_pending[q][b] & entry[P]) != '0) begin
+        if ((read_pending[q][b] & chosen[P].entry[7:0]) != '0) begin
           read_block[q] = BLOCK_W'(b);
         end
       end
     end
 
-    assign read_issued[q] = (phase == 1'(PHASE)) & (kind[P] == 2'd3);
-    assign read_bank[q] = entry[P];
+    assign read_issued[q] = (phase == 1'(PHASE)) & (chosen[P].kind == KIND_READ);
+    assign read_bank[q] = chosen[P].entry[7:0];
   end
 
   // bank mirror
@@ -204,39 +250,65 @@ module hmp_request_picker
       sent_3 <= '0;
     end else begin
       phase <= !phase;
-      sent_1 <= chosen_bank[0] | chosen_bank[1];
+      sent_1 <= chosen[0].bank | chosen[1].bank;
       sent_2 <= sent_1;
       sent_3 <= sent_2;
     end
   end
 
-  // request registers
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [1:0]        quarter;
-    logic [2:0]        bank;
-    logic [3:0]        region;
-    logic [5:0]        row;
-    logic              add;
-    logic              parity;
-    logic              last;
-    logic [WORD_W-1:0] data;
-    logic [ADDR_W-1:0] read_address;
-    logic [2:0]        read_word;
+    // choice register
+    logic [1:0]         kind;
+    logic [1:0]         quarter;
+    logic [2:0]         bank;
     logic [BLOCK_W-1:0] block;
-    logic              data_clk;
-    logic [WORD_W-1:0] stored;
-
-    assign quarter = {phase, 1'(p)};
-    assign block = phase ? read_block[p + 2] : read_block[p];
+    logic [15:0]        fine_select;
+    logic [31:0]        coarse_select;
+    logic               load;
+    logic               advance;
 
     always_comb begin
       bank = '0;
       for (int b = 0; b < 8; b++) begin
-        if (chosen_bank[p][b]) begin
+        if (choice_onehot[p][b]) begin
           bank = bank | 3'(b);
         end
       end
     end
+
+    assign load = chosen[p].kind != KIND_NONE;
+    assign advance = choice_valid[p] & port_open[p];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        choice_valid[p] <= 1'b0;
+      end else if (can_choose[p]) begin
+        choice_valid[p] <= load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (can_choose[p] && load) begin
+        kind <= chosen[p].kind;
+        quarter <= {phase, 1'(p)};
+        choice_onehot[p] <= chosen[p].bank;
+        block <= phase ? read_block[p + 2] : read_block[p];
+        fine_select <= (chosen[p].kind == KIND_FINE) ? (phase ? {chosen[p].entry[7:0], 8'd0} : {8'd0, chosen[p].entry[7:0]}) : '0;
+        coarse_select <= (chosen[p].kind == KIND_COARSE) ? (phase ? {chosen[p].entry, 16'd0} : {16'd0, chosen[p].entry}) : '0;
+      end
+    end
+
+    // request from the chosen entry
+    logic [3:0]         region;
+    logic [5:0]         row;
+    logic               add;
+    logic               parity;
+    logic               last;
+    logic [WORD_W-1:0]  data;
+    logic [ADDR_W-1:0]  read_address;
+    logic [2:0]         read_word;
+    logic               data_clk;
+    logic [WORD_W-1:0]  stored;
 
     always_comb begin
       region = '0;
@@ -245,24 +317,25 @@ module hmp_request_picker
       parity = 1'b0;
       last = 1'b0;
       data = '0;
-      for (int k = 0; k < 8; k++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (entry[p][k] && phase == 1'(h)) begin
-            if (kind[p] == 2'd1) begin
-              region = region | fine_region[8 * (p + 2 * h) + k];
-              row = row | fine_row[8 * (p + 2 * h) + k];
-              add = add | fine_add[8 * (p + 2 * h) + k];
-              parity = parity | fine_parity[8 * (p + 2 * h) + k];
-              last = last | fine_last[8 * (p + 2 * h) + k];
-              data = data | fine_data[8 * (p + 2 * h) + k];
-            end else if (kind[p] == 2'd2) begin
-              region = region | {1'b0, coarse_region[8 * (p + 2 * h) + k]};
-              row = row | {1'b0, coarse_row[8 * (p + 2 * h) + k]};
-              add = add | coarse_add[8 * (p + 2 * h) + k];
-              parity = parity | coarse_parity[8 * (p + 2 * h) + k];
-              last = last | coarse_last[8 * (p + 2 * h) + k];
-              data = data | coarse_data[8 * (p + 2 * h) + k];
-            end
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (fine_select[8 * h + k]) begin
+            region = region | fine_region[8 * (p + 2 * h) + k];
+            row = row | fine_row[8 * (p + 2 * h) + k];
+            add = add | fine_add[8 * (p + 2 * h) + k];
+            parity = parity | fine_parity[8 * (p + 2 * h) + k];
+            last = last | fine_last[8 * (p + 2 * h) + k];
+            data = data | fine_data[8 * (p + 2 * h) + k];
+          end
+        end
+        for (int k = 0; k < 16; k++) begin
+          if (coarse_select[16 * h + k]) begin
+            region = region | {1'b0, coarse_region[16 * (p + 2 * h) + k]};
+            row = row | {1'b0, coarse_row[16 * (p + 2 * h) + k]};
+            add = add | coarse_add[16 * (p + 2 * h) + k];
+            parity = parity | coarse_parity[16 * (p + 2 * h) + k];
+            last = last | coarse_last[16 * (p + 2 * h) + k];
+            data = data | coarse_data[16 * (p + 2 * h) + k];
           end
         end
       end
@@ -271,9 +344,9 @@ module hmp_request_picker
     always_comb begin
       read_address = '0;
       read_word = '0;
-      for (int b = 0; b < BLOCKS; b++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (block == BLOCK_W'(b) && phase == 1'(h)) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int b = 0; b < BLOCKS; b++) begin
+          if (quarter[1] == 1'(h) && block == BLOCK_W'(b)) begin
             read_address = read_address | read_addr[p + 2 * h][b];
             read_word = read_word | (bank - read_base[p + 2 * h][b]);
           end
@@ -285,20 +358,20 @@ module hmp_request_picker
       if (!rst_n) begin
         req_valid[p] <= 1'b0;
       end else if (port_open[p]) begin
-        req_valid[p] <= load[p];
+        req_valid[p] <= choice_valid[p];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load[p]) begin
+      if (advance) begin
         req_bank[p] <= bank;
-        if (kind[p] == 2'd3) begin
+        if (kind == KIND_READ) begin
           req_op[p] <= OP_RD;
           req_addr[p] <= read_address;
           req_tag[p] <= TAG_W'({block, read_word});
         end else begin
           req_op[p] <= add ? OP_ADD : OP_WR;
-          req_addr[p] <= (kind[p] == 2'd2) ? BASE_8X8 + {3'd0, quarter, region[2:0]} : BASE_4X4 + {2'd0, quarter, region};
+          req_addr[p] <= (kind == KIND_COARSE) ? BASE_8X8 + {3'd0, quarter, region[2:0]} : BASE_4X4 + {2'd0, quarter, region};
           req_tag[p] <= {parity, last, 1'b0, row};
         end
       end
@@ -306,7 +379,7 @@ module hmp_request_picker
 
     hmp_clock_gate u_gate (
       .clk(clk),
-      .enable((load[p] & kind[p] != 2'd3) | ~rst_n),
+      .enable((advance & kind != KIND_READ) | ~rst_n),
       .test_mode(gate_test),
       .gated_clk(data_clk)
     );

@@ -114,9 +114,26 @@ module hmp_share
   assign read_write = read_valid & !retry;
 
   // read-back allocation, never in a running 2x2 row unless a write waits
-  logic stream_open;
+  // A row whose words have stopped for a while also lets read-back in, as far
+  // as the room for returns on their way allows, so that finished regions
+  // never wait for input.
+  logic       stream_open;
+  logic [5:0] idle_time;
+  logic       stream_idle;
+  logic [6:0] room;
+  logic [6:0] need;
 
-  assign alloc_grant = alloc_request & !open_new & any_free & (!stream_open | write_blocked);
+  assign stream_idle = idle_time == 6'd63;
+  assign alloc_grant = alloc_request & !open_new & any_free
+    & (!stream_open | write_blocked | (stream_idle & room >= need + 7'd8));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || local_valid) begin
+      idle_time <= '0;
+    end else if (!stream_idle) begin
+      idle_time <= idle_time + 6'd1;
+    end
+  end
 
   // writes
   logic [7:0] write [BLOCKS];
@@ -267,8 +284,8 @@ module hmp_share
     end
   end
 
-  // oldest block of the output frame, or the oldest finished read-back while a
-  // merge write waits for its slot
+  // oldest block of the output frame, or the oldest read-back while a merge
+  // write waits for its slot
   logic [BLOCKS-1:0] waiting;
   logic [BLOCKS-1:0] waiting_read;
   logic [BLOCKS-1:0] first;
@@ -276,7 +293,7 @@ module hmp_share
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_waiting
     assign waiting[b] = current[b] & !started[b];
-    assign waiting_read[b] = waiting[b] & readback[b] & complete[b];
+    assign waiting_read[b] = waiting[b] & readback[b];
   end
 
   always_comb begin
@@ -294,7 +311,11 @@ module hmp_share
 
   logic [BLOCKS-1:0] chosen;
 
-  assign chosen = (write_blocked && first_read != '0) ? first_read : first;
+  // read-back also passes a 2x2 block that still waits for words
+  logic head_waits;
+
+  assign head_waits = (first & ~complete & ~readback) != '0;
+  assign chosen = ((write_blocked || head_waits) && first_read != '0) ? first_read : first;
 
   always_comb begin
     head_valid = 1'b0;
@@ -327,8 +348,6 @@ module hmp_share
   // word may sit in the held slice's local queue. A block of the next frame
   // holds the quarter, so that it cannot crowd out this frame's read-back.
   logic [3:0] open_room;
-  logic [6:0] room;
-  logic [6:0] need;
   logic       head_open;
   logic       next_frame;
 

@@ -29,8 +29,8 @@ are named as such and are open until that pass has been made.
        period.
      - ``tests/hmp_latency_tb.sv`` asserts one crossbar request per bank in
        four cycles under the in-step workload and prints the queue
-       high-water mark. Bench run ``+test=workload`` checks 512 cycles per
-       row.
+       high-water mark. Bench run ``+test=workload`` checks the row time
+       and prints it.
    * - R2
      - Requests for bank 0 and then bank 1 of one slice on consecutive
        cycles. With one inlet register the waiting bank 0 request is
@@ -46,15 +46,16 @@ are named as such and are open until that pass has been made.
      - serious
      - A buffer share and a hold per quarter, a read-back share, free
        order between quarters.
-     - Bench runs with each lane stalled alone for 1, 100, 1,000 and
-       10,000 cycles at four row phases, with a watchdog.
+     - Bench runs ``+test=stalls +part=0`` and ``+part=1``: each lane
+       stalled alone for 1, 100, 1,000 and 10,000 cycles at four row
+       phases, with a watchdog.
    * - R4
      - The read-back of the last band waits for the next frame's input.
      - serious
      - Read-back starts when the band's last add has returned. ``pd_eof``
        marks the frame's last beat.
-     - Bench run with one frame and then idle lanes, at 8 and 256 rows,
-       bounded at 1,024 cycles.
+     - Bench run ``+test=idle``: one frame and then idle lanes, at 256 and
+       8 rows, bounded at 1,024 cycles.
    * - R5
      - A registered reset keeps ready high for three edges after
        ``rst_n`` falls, and beats are accepted and lost.
@@ -100,7 +101,8 @@ are named as such and are open until that pass has been made.
      - minor
      - The project's own true-overwrite model in every simulation and as
        the sign-off macro model.
-     - Bench run with rows 0 to 3 of nonzero data in every bank.
+     - Bench run ``+test=saturate``: rows 0 to 3 of nonzero data in every
+       bin of every bank.
    * - R11
      - A ring shift on the first edge after ring reset release is lost.
      - minor
@@ -128,7 +130,7 @@ are named as such and are open until that pass has been made.
      - Histograms carry the frame parity. Next-frame histograms wait for the
        current ``pd_eof``, and the quarter is held by its full share while
        crossbar requests still reach its banks.
-     - Bench run with lane 3 late at a frame boundary.
+     - Bench run ``+test=boundary``: lane 3 late at a frame boundary.
    * - S2
      - Output ready low in row 8, then row 9's 2x2 output fills the output,
        no share fills, and 4x4 writes wait on unread slots until the merge
@@ -136,8 +138,9 @@ are named as such and are open until that pass has been made.
      - serious
      - Hold also from merge-queue occupancy. Read-back has its own queue and
        goes first while a merge write waits on an unread slot.
-     - Bench back-pressure run with long ready-low stretches in even rows
-       after an 8x8 band, and the level engine's queue-overflow assertions.
+     - Bench runs ``+test=backpressure``: long ready-low stretches in the
+       even row after an 8x8 band and the next odd row, with the level
+       engine's overflow assertions.
    * - S3
      - With lanes out of step no single cycle is every quarter's frame
        start, so a configuration change splits a frame.
@@ -145,8 +148,8 @@ are named as such and are open until that pass has been made.
      - The configuration is chosen at the first lane's frame start and held
        in an entry per frame parity. Each quarter switches at its own frame
        start.
-     - Bench run with a rows-per-frame change while lanes 0 and 3 are in
-       different frames.
+     - Bench run ``+test=boundary``: rows per frame changed from 16 to 8
+       while lanes 0 and 3 are in different frames.
    * - S4
      - Quarter ``q`` running ``4q`` cycles late cancels the quarter term of
        the bank map, and one in-order queue needs 72 cycles per 32-cycle
@@ -154,8 +157,8 @@ are named as such and are open until that pass has been made.
      - serious
      - A merge queue per quarter, and the picker sends any head whose bank
        is free.
-     - Bench run with staggered lanes, which prints its rows' cycle count
-       and fails above 520.
+     - Bench run ``+test=staggered``, which prints its row time and fails
+       above 520 cycles.
    * - S5
      - A reset of one domain alone after an odd number of updates makes a
        false update, depending on the count.

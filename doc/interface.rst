@@ -408,21 +408,41 @@ goes to 8x8 slot ``(8q+l, k)``: ``WR`` when the 4x4 region row is even,
 have come. The 2x2 words of the two pairs, and the 4x4 words of the two
 regions, may return in either order.
 
+Pending operations. A merge operation waits in the pairing entry that
+made it until it is sent. Each quarter has two sets of eight 4x4 entries
+and two sets of eight 8x8 entries, one for each region of a pair of
+regions, so an operation never has to leave before the next region needs
+its entry.
+
 Slot flags. Each 4x4 and 8x8 slot has a flag that is set when its region is
 finished and cleared when all eight read-back words of it have returned. A
-``WR`` to a slot whose flag is set waits in its quarter's merge queue. A
-waiting write never delays a read-back. Each quarter has its own merge
-queue, and any queue head whose bank is free may be sent.
+``WR`` to a slot whose flag is set waits in its entry, and it never delays
+another operation or a read-back.
 
-Read-back. A finished region is read by eight ``RD`` requests, sent when the
-read-back buffer has room for all eight words, and leaves as one histogram.
-Read-back starts as soon as the region is finished and never waits for input.
+Request slots. Quarter ``q`` sends on ``lreq(q mod 2)`` in cycles whose
+parity since reset is ``floor(q/2)``, one request in two cycles at most. In
+its slot a quarter sends the first of its candidates whose bank is free, in
+the order 4x4 operation, 8x8 operation, read-back ``RD``. The engine keeps
+one bank mirror for both ports, so the top never has to hold a request.
 
-Hold. ``lhold[q]`` is raised when quarter ``q``'s 2x2 output share or merge
-queue is near full, with room left for every return already on its way
-(after ``lhold[q]`` rises, at most 8 more local returns of slice ``q``
-arrive). While a merge write waits on an unread slot, read-back histograms
-leave ahead of 2x2 histograms.
+Read-back. A finished region is read by eight ``RD`` requests into a block
+of its own quarter's output share, allocated before the first ``RD`` is
+sent, and leaves as one histogram. Read-back starts as soon as the region is
+finished and never waits for input, and its order within the quarter is the
+order given above.
+
+Output share. Each quarter's share is a queue of four histogram blocks of
+eight words. 2x2 histograms and read-back histograms take blocks in the
+order in which they start, and a histogram leaves only when its block is
+complete. A read-back block may leave ahead of an unfinished 2x2 block.
+
+Hold. ``lhold[q]`` is raised when quarter ``q``'s share would have less room
+than the returns already on their way (after ``lhold[q]`` rises, at most 8
+more local returns of slice ``q`` arrive), or when an operation of the
+quarter is blocked. It is never raised for an incomplete head block, so a
+hold cannot wait on words that the hold itself stops. While a merge write
+waits on an unread slot, read-back histograms leave ahead of 2x2
+histograms.
 
 Top
 ~~~

@@ -170,14 +170,21 @@ slot, whose write is the only one still pending when the next read happens
 Queues, holds and frames
 ------------------------
 
-Each quarter has its own merge queue in the level engine, and the request
-picker may send any queue head whose bank is free, so lanes out of step by a
-few cycles keep the full rate. Read-back requests have their own queue and
-never wait behind a write that is waiting for an unread slot.
+Each quarter's merge operations wait in the pairing entries that made
+them, and each quarter has its own request slot, one cycle in two on one of
+the two ports. In its slot a quarter may send any pending operation whose
+bank is free, so lanes out of step by a few cycles do not block each other.
+A quarter needs at most 0.375 requests per cycle (4x4 operations at 0.25
+and 8x8 operations at 0.125 in rows ``8m+3`` and ``8m+7``, or 192 read-back
+words in the 512 cycles after an 8x8 band), against the slot's 0.5. A
+write that waits for an unread slot is passed over and never holds back a
+read-back.
 
-The formatter keeps a 2x2 buffer share for each quarter and a read-back
-buffer. It raises a quarter's ``hold`` before that share or the quarter's
-merge queue can overflow from returns already on their way. A held slice
+The formatter keeps an output share of four histogram blocks for each
+quarter, which holds both the quarter's 2x2 histograms and its read-back
+histograms, so the order within a quarter comes from the share. It raises
+a quarter's ``hold`` before the share can overflow from returns already on
+their way. A held slice
 stops its local operations, its local queues fill and its lane's ready
 falls, while crossbar requests still reach its banks. The other quarters go
 on.

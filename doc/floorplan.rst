@@ -100,7 +100,11 @@ middle channel  passing bus, lanes 1 and 2, repair buffers             12 um
 
 The strip and channel widths count from the die edge or between partition
 edges. The north gap is the south row's middle (level engine and both south
-channels) less the two strips. Partitions are placed with ``place_macro``,
+channels) less the two strips. The strips are narrower than their limit, so
+that the north gap reaches 4.32 um over each south channel
+(``channel_overlap``). The bank ports of the south slices then run straight
+north into the gap and do not turn along the middle channel, where the
+passing bus and the lanes already take most of the horizontal tracks. Partitions are placed with ``place_macro``,
 which moves them onto the routing tracks, so the outline keeps two rows and
 two sites of room for that move.
 
@@ -113,9 +117,12 @@ pins                            edge           place
                                                east of the middle
 ``clk``, ``rst_n``,             north          middle of the north gap
 ``scan_en``, ``test_mode``,
-chains 16 to 23
-chains 0 to 7, 8 to 15          north          ends of the north gap, beside
-                                               the slices that hold them
+chains 21 and 23
+chains 0 to 7 and 20,           north          ends of the north gap, beside
+8 to 15 and 22                                 the slices and strips that
+                                               hold them
+chains 16 to 19                 north          over the scan pins of
+                                               u_level, 5 um either side
 ``pd_*``                        south          under the pins of u_level
 ``depth_in``                    west           north row
 ``ring_clk``, ``ring_rst_n``,   west           lowest 6 um of the north row
@@ -126,6 +133,13 @@ chains 0 to 7, 8 to 15          north          ends of the north gap, beside
 Pins on the north and south edges use M5 and M7, those on the west and east
 edges M4 and M6.
 
+The long nets of the middle channel have their layers assigned
+(``net_layers``) before placement, and again before global routing, so that
+the buffers added by repair keep them. The passing bus runs on M6 with M7
+for its vertical parts, and lanes 1 and 2 on M4 with M5. The nets are found
+from the registers or ports at either end through the buffers and inverters
+between them.
+
 Abstracts
 ---------
 
@@ -133,13 +147,21 @@ Each partition's layout view and timing views are written from its placed
 database (``ABSTRACT_SOURCE`` in the Makefile, which moves to the routed
 database once it exists) into ``build/abstract/LEVEL/``. The LEF blocks
 every layer that the partition uses, M1 to M6, and keeps the signal pins
-and the M6 supply pins. The Liberty views are written in two sessions with
+and the M6 supply pins. On each pin layer the obstruction stops 0.6 um
+short of the edge along the span of the pins on that edge, 0.5 um beyond
+the outer pins (``pin_access_depth`` and ``pin_access_margin``), so the
+top's global router sees the tracks in front of the pins. When the
+partitions are routed, that band must carry only the wires into the pins.
+The mirrored slices' pins land on the top's tracks, as do all others. The Liberty views are written in two sessions with
 one corner each (``LEVEL_slow.lib`` and ``LEVEL_fast.lib``), because a
 session with both corners gives the fast view the slow clock-to-output.
 The port drivers of the constraints are left out while the views are
 written, since the timing model would add the clock port's driver to every
 arc. The views come from a database without a clock tree, so their clock
 pins carry the whole unbuffered clock load and their clock latency is zero.
+The slice view also states a minimum pulse width of about 2.9 ns on its
+clock pin, which is an artefact of that load. Both are left for the pass
+that builds the clock tree.
 
 Power grid
 ----------
@@ -166,7 +188,10 @@ twin after the floorplan. ASAP7's ``SDFH`` cells have only ``QN``, as the
 and every chain stage inverts. After a first global placement the flops of
 each clock are split by position into strips of equal count from west to
 east, one for each of that clock's chains, and each strip is stitched as a
-snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. No chain
+snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. At the top,
+chains 20, 21 and 22 take the flops of the west strip, the north gap and
+the east strip (``chain_regions``), so no chain crosses a slice. They are
+not balanced (288, 1,327 and 288 flops). No chain
 mixes clocks, so none needs a lockup latch. Repair builds the buffer tree of
 ``scan_en``.
 
@@ -193,41 +218,60 @@ rework.
 level                cells    cell area     core             die              placed WNS (SS)
 ==================== ======== ============= ================ ================ ===============
 ``hmp_slice``        9,688    1,707 um2     83.4 x 104.2 um  84.5 x 105.3 um  +50.5 ps
-``hmp_level_engine`` 80,752   16,138 um2    267.0 x 104.2 um 268.1 x 105.3 um +21.3 ps
-``hmp_top``          5,855    862 um2       453.3 x 224.1 um 455.5 x 226.3 um -46.4 ps
+``hmp_level_engine`` 87,044   16,895 um2    279.6 x 104.2 um 280.6 x 105.3 um -14.7 ps
+``hmp_top``          5,920    870 um2       473.1 x 224.9 um 475.2 x 227.1 um +44.1 ps
 ==================== ======== ============= ================ ================ ===============
 
 The top's cell count and area are its own logic after synthesis. Its placed
 slack is timed with the partitions' slow views and ideal clocks, so paths
-inside a partition are not part of it. Its total negative slack is
--201.9 ps over 13 endpoints. Ten are east stages of the passing bus, whose
-path from the west strip runs 430 um along the middle channel in one cycle
-(worst -46.4 ps). The others are chains of the level engine and of the top
-at their ports (``scan_out[19]`` -40.8 ps, ``u_level/scan_in[2]`` -29.9 ps,
-``scan_out[22]`` -5.2 ps).
+inside a partition are not part of it. The level engine's RTL was changing
+while these figures were taken, and its own placement misses by 14.7 ps
+(total -72.5 ps, on ``u_share.pending`` and ``u_picker`` registers).
 
-=================== ===================================
-top figure          value
-=================== ===================================
-south channels      8.0 and 8.2 um
-middle channel      10.8 um
-west, east strip    11.9 um
-north gap           262.8 um
-north gap logic     646 um2, 13.7 um wide at 45%
-outline             2.01:1
-=================== ===================================
+Before the channel rework the top missed by 46.4 ps (total -201.9 ps over
+13 endpoints). Ten were east stages of the passing bus, whose 430 um path
+was estimated at the default wire values and took 22 buffers. The others
+were chains at their ports (``scan_out[19]`` -40.8 ps,
+``u_level/scan_in[2]`` -29.9 ps, ``scan_out[22]`` -5.2 ps). With the bus on
+M6 the estimate uses that layer's resistance and repair needs far fewer
+buffers, and with the chain ports moved the top meets timing.
 
-A first global route of the placed top leaves 2,954 gcell edges short of
-tracks, almost all on the horizontal layers M2, M4 and M6. The worst spot
-(361% of the routable capacity) is where the west south channel, the
-middle channel and the west end of the north gap meet, and the east
-crossing is its mirror. The wires there are the bank ports of the four
-slices and lanes 1 and 2 on their way into the partitions, whose abstracts
-block M1 to M6 up to their edges. The pictures ``congestion.png`` and
-``congestion_west.png`` in ``build/hmp_top/pictures/`` show the markers.
-The top is not routable as it stands. Wider south channels, pins of the
-partitions that the top can reach on M5 and M7, and abstracts that keep
-the pin layers open near the pins are the next steps.
+=================== ======================== ========================
+top figure          before                   after
+=================== ======================== ========================
+south channels      8.0 and 8.2 um           11.6 and 11.8 um
+middle channel      10.8 um                  11.6 um
+west, east strip    11.9 um                  7.4 and 7.5 um
+north gap           262.8 um                 291.4 um
+die                 455.5 x 226.3 um         475.2 x 227.1 um
+outline             2.01:1                   2.09:1
+placed WNS, TNS     -46.4 ps, -201.9 ps      +44.1 ps, 0
+gcell edges short   2,954                    269
+worst crossing      361%                     under 200%
+=================== ======================== ========================
+
+Part of the die growth comes from the level engine, which was 12 um wider
+in the later run. The north gap logic stays at 654 um2, 13.8 um wide at
+45%.
+
+The global route overflowed at the channel crossings for three reasons. The
+bank ports of each south slice left their channel into the middle channel
+and turned along it to reach the north gap, across the passing bus and the
+lane jog. A top chain snaked between a strip and the north gap, so each
+of its rows crossed a north slice. And the lanes and the bus shared the
+same layers. The gap now reaches over the south channels, the chains keep
+to their region and the layers are assigned. Cutting the abstracts'
+obstruction back in front of the pins removed a few percent more.
+
+The remaining 269 edges are mostly on M6 at the west end of the middle
+channel and in the west strip, where the 288 bus bits turn from the strip
+into the channel. The strip is 6.3 um wide, so M7 alone cannot take the
+bus down it. The crossings themselves no longer show up. The count moves
+a lot with small changes: runs with other versions of the level engine and
+with the settings tried on the way gave from 49 to about 1,400 edges, and
+two global routes of one placement gave 97 and 269. The
+pictures ``congestion.png`` and ``congestion_west.png`` in
+``build/hmp_top/pictures/`` show the markers.
 
 Outline
 -------
@@ -238,15 +282,15 @@ room for the east pins. With the middle channel, the south band and the
 margins the die is 226.3 um tall.
 
 The width is the south row: two slices, the level engine and two channels
-of 8.1 um. The north gap is then the level engine plus 16.2 um less the two
-strips. Because the strips may be at most 12 um wide, the north gap is at
-least the level engine's width less about 5 um, whatever logic it holds.
+of 11.7 um. The north gap is then the level engine plus 23.4 um less the two
+strips, which are set by the overlap of the gap over the channels.
 
 =============================== ============ ============ ============
 level engine                    width        die          aspect
 =============================== ============ ============ ============
 77,882 cells (first RTL)        252.6 um     440.0 um     1.94:1
-80,752 cells (measured)         268.1 um     455.5 um     2.01:1
+80,752 cells                    268.1 um     455.5 um     2.01:1
+87,044 cells (measured)         280.6 um     475.2 um     2.09:1
 about 30,000 cells (expected)   about 98 um  about 285 um 1.26:1
 =============================== ============ ============ ============
 

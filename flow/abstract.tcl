@@ -15,4 +15,78 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level
 # the layout view once, from the slow session
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+    # pin spans by layer and edge
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    array set span {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+                if {$x1 >= $width - 0.001} { set edge right; set range [list $y0 $y1]
+                } elseif {$x0 <= 0.001} { set edge left; set range [list $y0 $y1]
+                } elseif {$y1 >= $height - 0.001} { set edge top; set range [list $x0 $x1]
+                } else { set edge bottom; set range [list $x0 $x1] }
+                lassign $range low high
+                if {[info exists span($layer,$edge)]} {
+                    lassign $span($layer,$edge) old_low old_high
+                    set low [expr {min($low, $old_low)}]
+                    set high [expr {max($high, $old_high)}]
+                }
+                set span($layer,$edge) [list $low $high]
+            }
+        }
+    }
+
+    # the obstruction of a pin layer stops short of the edge in front of its pins
+    proc subtract {rects band} {
+        lassign $band bx0 by0 bx1 by1
+        set kept {}
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} { lappend kept $rect; continue }
+            if {$y0 < $by0} { lappend kept [list $x0 $y0 $x1 $by0] }
+            if {$by1 < $y1} { lappend kept [list $x0 $by1 $x1 $y1] }
+            set low [expr {max($y0, $by0)}]
+            set high [expr {min($y1, $by1)}]
+            if {$x0 < $bx0} { lappend kept [list $x0 $low $bx0 $high] }
+            if {$bx1 < $x1} { lappend kept [list $bx1 $low $x1 $high] }
+        }
+        return $kept
+    }
+    set file [open $out/$level.lef]
+    set lef [read $file]
+    close $file
+    array set rects {}
+    foreach key [lsort [array names span]] {
+        lassign [split $key ,] layer edge
+        lassign $span($key) low high
+        set low [expr {$low - $pin_access_margin}]
+        set high [expr {$high + $pin_access_margin}]
+        set depth $pin_access_depth
+        set band [dict get [list \
+            right [list [expr {$width - $depth}] $low $width $high] \
+            left [list 0 $low $depth $high] \
+            top [list $low [expr {$height - $depth}] $high $height] \
+            bottom [list $low 0 $high $depth]] $edge]
+        if {![info exists rects($layer)]} { set rects($layer) [list [list 0 0 $width $height]] }
+        set rects($layer) [subtract $rects($layer) $band]
+        puts [format "%s obstruction cut back %.2f um along the %s edge, %.2f to %.2f um" $layer $depth $edge $low $high]
+    }
+    foreach layer [array names rects] {
+        set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $layer [format %g $width] [format %g $height]]
+        if {[string first $whole $lef] < 0} { stage_fail "no whole obstruction on $layer to cut back" }
+        set cut "    LAYER $layer ;\n"
+        foreach rect $rects($layer) { append cut "     RECT  [join [lmap value $rect {format %.3f $value}]] ;\n" }
+        set lef [string map [list $whole $cut] $lef]
+    }
+    set file [open $out/$level.lef w]
+    puts -nonewline $file $lef
+    close $file
 }

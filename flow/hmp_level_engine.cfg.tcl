@@ -21,6 +21,10 @@ set pin_groups {
 
 # routing
 set signal_layers M2-M6
+
+# abstract: the top reaches the pins through a band in front of them
+set pin_access_depth 0.6
+set pin_access_margin 0.5
 set clock_layers M4-M6
 
 # scan: chains of each clock

@@ -14,9 +14,10 @@ set partition_places {
 }
 
 # channels and strips
-set channel_height 10.8
+set channel_height 11.61
 set south_band 2.16
-set channel_width 8.1
+set channel_width 11.7
+set channel_overlap 4.32
 set strip_limit 12.0
 set gap_utilization 0.45
 
@@ -33,12 +34,18 @@ set pin_layer_vertical {M5 M7}
 set ring_pins {ring_clk ring_rst_n cfg_in cfg_shift cfg_update cfg_out}
 set control_pins {clk rst_n scan_en test_mode}
 
-# chains by the side of the north gap nearest their partition
+# chains by the side of the north gap nearest their flops
+# the top's chains 20 and 22 end in the strips, so their ports go to the ends of the gap
 set scan_sides {
-    west {0 1 2 3 4 5 6 7}
-    middle {16 17 18 19 20 21 22 23}
-    east {8 9 10 11 12 13 14 15}
+    west {0 1 2 3 4 5 6 7 20}
+    middle {21 23}
+    east {8 9 10 11 12 13 14 15 22}
 }
+
+# the level engine's chains stand over its scan pins
+set engine_chains {16 17 18 19}
+set engine_scan_reach 5.0
+
 set free_ports {pd_*}
 
 # pin sides for the check: edge, first and last share of the edge, ports
@@ -52,12 +59,27 @@ set pin_groups {
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# the passing bus and the lane jogs in the middle channel: from, to, layers
+set net_layers {
+    u_depth_west.data_out* u_depth_east.data_out* M6-M7
+    fe1_* u_slice1 M4-M5
+    fe2_* u_slice2 M4-M5
+}
+
 set supply_top_layer M9
 
 # scan: chains of each clock
 set chains {
     clk {20 21 22}
     ring_clk {23}
+}
+
+# chains of clk by region, and flops outside the fences join the first
+set chain_regions {
+    21 north_gap
+    20 west_strip
+    22 east_strip
 }
 
 # placement

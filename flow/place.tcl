@@ -13,6 +13,8 @@ if {[string trim $unconstrained] ne ""} {
     stage_fail "unconstrained endpoints"
 }
 
+assign_net_layers [ord::get_db_block]
+
 # placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -133,9 +133,25 @@ dict for {clock numbers} $chains {
     set clock_flops [dict get $flops $clock]
     set per_chain [expr {int(ceil([llength $clock_flops] / double([llength $numbers])))}]
     set by_x [lsort -real -index 1 $clock_flops]
+
+    # a chain with a region takes that region's flops, so no chain crosses a partition
+    set by_region {}
+    foreach flop $by_x {
+        set group [[lindex $flop 0] getGroup]
+        dict lappend by_region [expr {$group eq "NULL" ? "" : [$group getName]}] $flop
+    }
     foreach chain $numbers {
         set index [lsearch -exact $numbers $chain]
-        set strip [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+        if {[info exists chain_regions] && [dict exists $chain_regions $chain]} {
+            set region [dict get $chain_regions $chain]
+            set strip [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : {}}]
+            if {$region eq [lindex [dict values $chain_regions] 0] && [dict exists $by_region ""]} {
+                lappend strip {*}[dict get $by_region ""]
+            }
+            if {![llength $strip]} { stage_fail "chain $chain has no flop in $region" }
+        } else {
+            set strip [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+        }
         set keyed {}
         foreach flop $strip {
             lassign $flop inst x y

@@ -163,3 +163,56 @@ proc assign_by_location {block} {
         }
     }
 }
+
+# nets from a group of drivers to a group of loads, through the buffers and inverters between them
+proc nets_between {block from to} {
+    set nets {}
+    set front {}
+    foreach inst [$block getInsts] {
+        if {![string match $from [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match $from [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set reached 0
+            set onward {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match $to [$inst getName]] || [string match $to [[$inst getMaster] getName]]} {
+                    set reached 1
+                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend onward [$out getNet] }
+                    }
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match $to [$bterm getName]]} { set reached 1 }
+            }
+            if {$reached || [llength $onward]} {
+                dict set nets [$net getName] 1
+                lappend next {*}$onward
+            }
+        }
+        set front $next
+    }
+    return [dict keys $nets]
+}
+
+# layers of the channel's long nets
+proc assign_net_layers {block} {
+    if {![info exists ::net_layers]} return
+    foreach {from to layers} $::net_layers {
+        set names [nets_between $block $from $to]
+        if {![llength $names]} { stage_fail "no net runs from $from to $to" }
+        set_net_routing -layers $layers [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]]
+        puts "[llength $names] nets from $from to $to on $layers"
+    }
+}

@@ -61,7 +61,9 @@ if {$south_middle < $gap_need + 2 * $strip_need} {
 # the strip limit counts from the die edge, and the partition may snap one site outward
 set snap_x [expr {2 * $site_width}]
 set strip_room [expr {floor(($strip_limit - $core_margin - $snap_x) / $site_width - 1) * $site_width}]
-set strip [snap [expr {max($strip_need, min($strip_room, ($south_middle - $gap_need) / 2))}] $site_width]
+
+# the north gap reaches over each south channel, so the south slices' bank ports run straight north
+set strip [snap [expr {max($strip_need, min($strip_room, $channel_width - $partition_halo - $channel_overlap))}] $site_width]
 set gap [expr {$south_middle - 2 * $strip}]
 puts [format "north gap: logic %.1f um2 needs %.2f um, gets %.2f um" $own_area(north_gap) $gap_need $gap]
 puts [format "strips: logic %.1f and %.1f um2 need %.2f um, get %.2f um" $own_area(west_strip) $own_area(east_strip) $strip_need $strip]
@@ -152,6 +154,12 @@ set gap_groups [list $scan_pins(west) fe1_* [concat $control_pins $scan_pins(mid
 foreach patterns $gap_groups begin [lrange $gap_x 0 end-1] end [lrange $gap_x 1 end] {
     constrain_pins $patterns top [list $begin $end]
 }
+
+# chains of the level engine straight above its own scan pins
+lassign [pin_span [$block findInst u_level] scan_* x] scan_x0 scan_x1
+set scan_x0 [expr {max($gap_x0, $scan_x0 - $engine_scan_reach)}]
+set scan_x1 [expr {min($gap_x1, $scan_x1 + $engine_scan_reach)}]
+constrain_pins [concat {*}[lmap chain $engine_chains {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]] top [list $scan_x0 $scan_x1]
 constrain_pins pd_* bottom [pin_span [$block findInst u_level] pd_* x]
 set ring_top [expr {$north_y + 6.0}]
 constrain_pins $ring_pins left [list $north_y $ring_top]

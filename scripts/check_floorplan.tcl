@@ -211,6 +211,8 @@ foreach inst [$block getInsts] {
 }
 dict for {clock clock_lengths} $lengths {
     puts "chains on $clock: lengths $clock_lengths"
+    # chains cut by region follow their regions' flop counts
+    if {[info exists chain_regions]} continue
     if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 2} {
         fault "chains on $clock are unbalanced: $clock_lengths"
     }

@@ -8,6 +8,7 @@ module hmp_formatter
   input  logic                rst_n,
   input  logic                gate_test,
 
+  input  logic [3:0]          head_present,
   input  logic [3:0]          head_valid,
   input  logic [BLOCK_W-1:0]  head_block [4],
   input  logic [15:0]         head_meta [4],
@@ -18,6 +19,8 @@ module hmp_formatter
   output logic [BLOCK_W-1:0]  active_block,
   output logic [1:0]          beat,
   input  logic [3:0]          fine_free [4],
+  input  logic [3:0]          quarter_held,
+  input  logic [3:0]          words_stopped,
 
   output logic                out_parity,
 
@@ -57,21 +60,43 @@ module hmp_formatter
   assign release_block = (load & beat == 2'd3) ? source : 4'd0;
 
   // next histogram, round robin over quarters
+  // While the quarters stream in step, 2x2 histograms go in strict quarter
+  // turn. A quarter whose 2x2 head is still filling is waited for unless it is
+  // held or its words have stopped, and only read-back may pass it meanwhile.
   logic [3:0] ready_quarter;
+  logic [3:0] fine_head;
+  logic [3:0] eligible;
   logic [1:0] pick;
   logic       found;
   logic [1:0] last_served;
+  logic [1:0] turn;
+  logic       awaited;
 
   for (genvar q = 0; q < 4; q++) begin : g_ready
+    assign fine_head[q] = head_present[q] & (head_meta[q][15:14] == LEVEL_2X2);
     assign ready_quarter[q] = head_valid[q]
       & !(head_meta[q][15:14] == LEVEL_2X2 & head_meta[q][9] & !fine_free[q][0]);
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaited <= 1'b0;
+    end else begin
+      awaited <= fine_head[turn] & !quarter_held[turn] & !words_stopped[turn];
+    end
+  end
+
+  assign eligible = awaited ? ready_quarter & ~fine_head : ready_quarter;
+
   always_comb begin
     pick = last_served;
     found = 1'b0;
+    if (ready_quarter[turn] && fine_head[turn]) begin
+      pick = turn;
+      found = 1'b1;
+    end
     for (int n = 1; n <= 4; n++) begin
-      if (!found && ready_quarter[last_served + 2'(n)]) begin
+      if (!found && eligible[last_served + 2'(n)]) begin
         pick = last_served + 2'(n);
         found = 1'b1;
       end
@@ -109,6 +134,7 @@ module hmp_formatter
       beat <= '0;
       frame_end <= 1'b0;
       last_served <= 2'd3;
+      turn <= 2'd0;
       quarter_done <= '0;
     end else begin
       if (load) begin
@@ -125,6 +151,9 @@ module hmp_formatter
           frame_end <= ends_frame;
           quarter_done <= ends_frame ? 4'd0 : done_next;
           last_served <= pick;
+          if (pick_meta[15:14] == LEVEL_2X2) begin
+            turn <= pick + 2'd1;
+          end
         end
       end
     end

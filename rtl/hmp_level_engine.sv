@@ -270,10 +270,14 @@ module hmp_level_engine
   logic [7:0]          read_pending [QUARTERS][BLOCKS];
   logic [ADDR_W-1:0]   read_addr [QUARTERS][BLOCKS];
   logic [2:0]          read_base [QUARTERS][BLOCKS];
+  logic [7:0]          oldest_pending [QUARTERS];
+  logic [BLOCK_W-1:0]  oldest_block [QUARTERS];
   logic [QUARTERS-1:0] read_issued;
   logic [BLOCK_W-1:0]  issue_block [QUARTERS];
   logic [7:0]          issue_bank [QUARTERS];
+  logic [QUARTERS-1:0] head_present;
   logic [QUARTERS-1:0] head_valid;
+  logic [QUARTERS-1:0] words_stopped;
   logic [BLOCK_W-1:0]  head_block [QUARTERS];
   logic [15:0]         head_meta [QUARTERS];
   logic [QUARTERS-1:0] start;
@@ -313,11 +317,14 @@ module hmp_level_engine
       .pending(read_pending[q]),
       .block_addr(read_addr[q]),
       .block_base(read_base[q]),
+      .oldest_pending(oldest_pending[q]),
+      .oldest_block(oldest_block[q]),
       .issue_valid(read_issued[q]),
       .issue_block(issue_block[q]),
       .issue_bank(issue_bank[q]),
       .done_valid(done_valid[q]),
       .done_meta(done_meta[q]),
+      .head_present(head_present[q]),
       .head_valid(head_valid[q]),
       .head_block(head_block[q]),
       .head_meta(head_meta[q]),
@@ -327,6 +334,7 @@ module hmp_level_engine
       .active_block(active_block),
       .beat(beat),
       .beat_data(share_beat[q]),
+      .words_stopped(words_stopped[q]),
       .hold_request(share_hold[q])
     );
   end
@@ -517,6 +525,8 @@ module hmp_level_engine
     .read_pending(read_pending),
     .read_addr(read_addr),
     .read_base(read_base),
+    .oldest_pending(oldest_pending),
+    .oldest_block(oldest_block),
     .read_issued(read_issued),
     .read_block(issue_block),
     .read_bank(issue_bank),
@@ -549,6 +559,7 @@ module hmp_level_engine
     .clk(clk),
     .rst_n(local_rst_n),
     .gate_test(gate_test),
+    .head_present(head_present),
     .head_valid(head_valid),
     .head_block(head_block),
     .head_meta(head_meta),
@@ -559,6 +570,8 @@ module hmp_level_engine
     .active_block(active_block),
     .beat(beat),
     .fine_free(fine_free),
+    .quarter_held(lhold),
+    .words_stopped(words_stopped),
     .out_parity(out_parity),
     .capture(capture),
     .capture_slot(capture_slot),

@@ -33,6 +33,8 @@ module hmp_request_picker
   input  logic [7:0]          read_pending [4][BLOCKS],
   input  logic [ADDR_W-1:0]   read_addr [4][BLOCKS],
   input  logic [2:0]          read_base [4][BLOCKS],
+  input  logic [7:0]          oldest_pending [4],
+  input  logic [BLOCK_W-1:0]  oldest_block [4],
   output logic [3:0]          read_issued,
   output logic [BLOCK_W-1:0]  read_block [4],
   output logic [7:0]          read_bank [4],
@@ -84,6 +86,7 @@ module hmp_request_picker
   logic [7:0][7:0]  fine_onehot [2];
   logic [15:0][7:0] coarse_onehot [2];
   logic [7:0]       read_hit [2];
+  logic [7:0]       read_oldest [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_candidates
     logic [7:0][7:0]  fine_next;
@@ -126,17 +129,19 @@ module hmp_request_picker
         fine_onehot[p] <= '0;
         coarse_onehot[p] <= '0;
         read_hit[p] <= '0;
+        read_oldest[p] <= '0;
       end else begin
         fine_onehot[p] <= fine_next;
         coarse_onehot[p] <= coarse_next;
         read_hit[p] <= read_next;
+        read_oldest[p] <= !phase ? oldest_pending[p + 2] : oldest_pending[p];
       end
     end
   end
 
-  // 4x4 sums first, then 8x8 sums, then read-back
+  // 4x4 sums first, then 8x8 sums, then read-back, oldest block first
   function automatic pick_t pick(input logic [7:0][7:0] fine, input logic [15:0][7:0] coarse,
-                                 input logic [7:0] reads, input logic [7:0] usable);
+                                 input logic [7:0] reads, input logic [7:0] oldest, input logic [7:0] usable);
     logic [7:0]  fine_ok;
     logic [15:0] coarse_ok;
     logic [7:0]  read_ok;
@@ -151,7 +156,7 @@ module hmp_request_picker
     for (int k = 0; k < 16; k++) begin
       coarse_ok[k] = |(coarse[k] & usable);
     end
-    read_ok = reads & usable;
+    read_ok = ((oldest & usable) != '0) ? oldest & usable : reads & usable;
     fine_first = fine_ok & (~fine_ok + 8'd1);
     coarse_first = coarse_ok & (~coarse_ok + 16'd1);
     read_first = read_ok & (~read_ok + 8'd1);
@@ -185,11 +190,12 @@ module hmp_request_picker
   pick_t      chosen [2];
   logic [3:0] first_slice;
 
-  assign first_pick = pick(fine_onehot[0], coarse_onehot[0], read_hit[0], bank_free);
-  assign second_any = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], bank_free);
+  assign first_pick = pick(fine_onehot[0], coarse_onehot[0], read_hit[0], read_oldest[0], bank_free);
+  assign second_any = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], read_oldest[1], bank_free);
 
   for (genvar s = 0; s < 4; s++) begin : g_without
-    assign second_without[s] = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], bank_free & ~(8'b11 << (2 * s)));
+    assign second_without[s] = pick(fine_onehot[1], coarse_onehot[1], read_hit[1], read_oldest[1],
+                                    bank_free & ~(8'b11 << (2 * s)));
     assign first_slice[s] = can_choose[0] & (|first_pick.bank[2*s +: 2]);
   end
 
@@ -234,6 +240,9 @@ module hmp_request_picker
         if ((read_pending[q][b] & chosen[P].entry[7:0]) != '0) begin
           read_block[q] = BLOCK_W'(b);
         end
+      end
+      if ((oldest_pending[q] & chosen[P].entry[7:0]) != '0) begin
+        read_block[q] = oldest_block[q];
       end
     end
 

@@ -3,7 +3,7 @@ module hmp_share
 #(
   parameter int BLOCKS = 4,
   parameter int WINDOW = 10,
-  parameter int QUIET = 448,
+  parameter int QUIET = 480,
   localparam int BLOCK_W = $clog2(BLOCKS)
 ) (
   input  logic                       clk,
@@ -35,6 +35,8 @@ module hmp_share
   output logic [7:0]                 pending [BLOCKS],
   output logic [ADDR_W-1:0]          block_addr [BLOCKS],
   output logic [2:0]                 block_base [BLOCKS],
+  output logic [7:0]                 oldest_pending,
+  output logic [BLOCK_W-1:0]         oldest_block,
   input  logic                       issue_valid,
   input  logic [BLOCK_W-1:0]         issue_block,
   input  logic [7:0]                 issue_bank,
@@ -42,6 +44,7 @@ module hmp_share
   output logic                       done_valid,
   output logic [15:0]                done_meta,
 
+  output logic                       head_present,
   output logic                       head_valid,
   output logic [BLOCK_W-1:0]         head_block,
   output logic [15:0]                head_meta,
@@ -52,6 +55,7 @@ module hmp_share
   input  logic [1:0]                 beat,
   output logic [OUT_W-1:0]           beat_data,
 
+  output logic                       words_stopped,
   output logic                       hold_request
 );
 
@@ -124,6 +128,7 @@ module hmp_share
   logic [6:0] need;
 
   assign stream_idle = idle_time == 6'd63;
+  assign words_stopped = idle_time[5:4] != 2'd0;
   assign alloc_grant = alloc_request & !open_new & any_free
     & (!stream_open | write_blocked | (stream_idle & room >= need + 7'd8));
 
@@ -174,7 +179,10 @@ module hmp_share
 
   // After the last pair of a row the next row of words is at least an even row
   // away, about 500 cycles. Read-back may fill the share in that time, and the
-  // room rule only applies again when that gap is nearly over.
+  // room rule only applies again when that gap is nearly over. QUIET leaves 16
+  // or more cycles for the hold to reach the slice. It must not be lower,
+  // because in step the read-back after rows 8m+7 takes about 470 cycles and
+  // an earlier room check raises the hold.
   logic [8:0] quiet_time;
   logic       quiet_end;
 
@@ -309,6 +317,31 @@ module hmp_share
     end
   end
 
+  // oldest read-back block with words still to request
+  logic [BLOCKS-1:0] reading;
+  logic [BLOCKS-1:0] first_reading;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_reading
+    assign reading[b] = pending[b] != 8'd0;
+  end
+
+  always_comb begin
+    oldest_pending = '0;
+    oldest_block = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      first_reading[b] = reading[b];
+      for (int o = 0; o < BLOCKS; o++) begin
+        if (o != b && older[o][b]) begin
+          first_reading[b] = first_reading[b] & !reading[o];
+        end
+      end
+      if (first_reading[b]) begin
+        oldest_pending = pending[b];
+        oldest_block = BLOCK_W'(b);
+      end
+    end
+  end
+
   logic [BLOCKS-1:0] chosen;
 
   // read-back also passes a 2x2 block that still waits for words
@@ -316,6 +349,8 @@ module hmp_share
 
   assign head_waits = (first & ~complete & ~readback) != '0;
   assign chosen = ((write_blocked || head_waits) && first_read != '0) ? first_read : first;
+
+  assign head_present = chosen != '0;
 
   always_comb begin
     head_valid = 1'b0;

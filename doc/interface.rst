@@ -219,9 +219,11 @@ Throughput and latency
 
 With every lane offering a beat in every cycle and ``pd_ready`` held high,
 every lane accepts one beat per cycle, so a row takes 512 cycles, and no
-``hold`` is raised. The output order is then: during a quarter's odd rows its
-2x2 histograms leave as they finish, served round robin over quarters, which
-with lanes in step gives quarter 0, 1, 2, 3 for each column pair. The 4x4 and
+``hold`` is raised. The output order is then: during the odd rows the 2x2
+histograms leave in strict quarter turn, quarter 0, 1, 2, 3 for each column
+pair. The formatter waits for the quarter whose turn it is while that
+quarter's histogram is filling, unless the quarter is held or has sent no
+word for 16 cycles, and then serves the other quarters round robin. The 4x4 and
 8x8 histograms of a row band leave after the band's last add has returned.
 With lanes not in step the order within a quarter stays as given below, and
 the order between quarters is free.
@@ -427,9 +429,10 @@ one bank mirror for both ports, so the top never has to hold a request.
 
 Read-back. A finished region is read by eight ``RD`` requests into a block
 of its own quarter's output share, allocated before the first ``RD`` is
-sent, and leaves as one histogram. Read-back starts as soon as the region is
-finished and never waits for input, and its order within the quarter is the
-order given above.
+sent, and leaves as one histogram. A band's read-back starts once its
+regions are finished and the quarter's 2x2 stream of that row has ended or
+has sent nothing for 16 cycles, so it never waits for further input. Its
+order within the quarter is the order given above.
 
 Output share. Each quarter's share is a queue of four histogram blocks of
 eight words. 2x2 histograms and read-back histograms take blocks in the

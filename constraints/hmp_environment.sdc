@@ -21,10 +21,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the macros have a typical view only, so they get twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-
 # budgets are shares of a clock period, from its mean arrival at the registers
 proc port_budget {direction clock share ports} {
     set period [get_property [get_clocks $clock] period]

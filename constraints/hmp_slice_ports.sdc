@@ -1,5 +1,9 @@
 source constraints/hmp_environment.sdc
 
+# the macros have a typical view only, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # lane, straight from the top ports
 port_budget input clk 0.50 [get_ports {fe_valid fe_data[*] fe_offset[*] fe_sof}]
 port_budget output clk 0.55 [get_ports fe_ready]

@@ -35,8 +35,9 @@ them without parameter overrides.
 crossbar and pair adder handle per cycle and the number of 16-bit saturating
 adders in each read-add-write unit. It is 8. A lane then accepts one beat per
 cycle, and the block takes 32 bins per cycle, one 256-column row every 512
-cycles. The value 8 is the largest that the plan accepts (4 to 8), and the
-measured size in `Area and outline`_ is kept against the plan there.
+cycles. The value 8 is the largest that the plan accepts (4 to 8). The
+measured sizes differ from the plan's estimates in both directions and are
+given in `Area and outline`_.
 
 Data flow
 ---------
@@ -245,3 +246,41 @@ pins on M6. The top routes signals up to M7 and has an M8 and M9 mesh joined
 to the partitions' M6. Static IR drop is limited to 3% per rail in all,
 shared out as 1.0% in each partition and 2.0% at the top, because the drops
 of the two levels add. Each SRAM counts as 3 mW.
+
+Area and outline
+----------------
+
+The cell counts of the first synthesis at ``MERGE_LANES`` = 8, with every
+register kept, are far from the plan's estimates, and the parameter is
+already at its largest accepted value, so nothing could bring them nearer.
+Nothing was added or removed to approach the estimates.
+
+==================== ============ ============ ===============================
+level                plan         synthesis    main contents
+==================== ============ ============ ===============================
+``hmp_slice``        19,000       9,688        3,986 registers, 4 SRAMs
+``hmp_level_engine`` 18,000       87,044       about 38,000 registers
+``hmp_top`` own      14,000       5,920        1,929 registers
+whole block          108,000      131,716      4 slices, engine and top
+==================== ============ ============ ===============================
+
+The level engine is storage-bound. Its output format needs each histogram
+complete before it leaves, so every quarter keeps an output share of four
+histogram blocks (32 words, 4,096 bits): in step the quarter served last
+waits 12 cycles for its turn while the next histogram fills, and a hold
+must leave room for the 8 returns already on their way. Each quarter also
+keeps two sets of eight 4x4 pairing entries and two sets of eight 8x8
+pairing entries, which hold a pair's first words until the partner arrives
+and then serve as the queue of pending operations. These come to 32,768
+bits for the four quarters before any control, against the plan's
+estimate of 18,000 cells for the whole engine.
+
+The outline follows from the partitions. A slice is 84.5 x 105.3 um: two
+SRAMs stacked (84 um) with their halo and 18 um of room for the 320 pins of
+its inner edge set its height, and its width follows from the area at 52%.
+The level engine, at the slice height and 58% starting utilization, is
+280.6 um wide, so the south row is 475.2 um wide and the outline is
+475.2 x 227.1 um (2.09:1) instead of 1.5:1. The north gap, which must span
+the level engine less the two strips of at most 12 um, is then far wider
+than its logic needs. Both follow from the level engine's size and are open
+items of the layout (:doc:`floorplan`).

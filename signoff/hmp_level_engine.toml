@@ -14,6 +14,11 @@ sdc = ["constraints/hmp_level_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/hmp_level_engine_shift.sdc"]
 
+# the SRAMs stand in the slices; the bench of the whole top needs their model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,3 +52,32 @@ reason = "four-phase update request and acknowledge between clk and ring_clk"
 scheme = "qualified"
 from = ["u_ring.shadow*", "u_config.status_frames*", "u_config.status_sof_err*"]
 reason = "shadow and captured status are held stable by the handshake while the other side copies them"
+
+# budgets of the modes that the specification leaves open, the same shares as in the other mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "pd_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "depth_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]

@@ -57,7 +57,7 @@ LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES)
 
 .PHONY: all ci-place ci-eqcheck check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
-	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level))
+	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -125,6 +125,12 @@ picture-congestion: groute-hmp_top
 	$(call draw_picture,hmp_top,groute,MARKERS=$(abspath $(call stage_dir,hmp_top,groute))/congestion.rpt,congestion)
 	$(call draw_picture,hmp_top,groute,MARKERS=$(abspath $(call stage_dir,hmp_top,groute))/congestion.rpt \
 		AREA='$(CROSSING_WEST)' RESOLUTION=0.05,congestion_west)
+
+# the README's picture, small enough to commit
+picture-readme: place-hmp_top
+	@mkdir -p $(BUILD)/hmp_top/pictures doc/images
+	$(call draw_picture,hmp_top,place,RESOLUTION=0.6,readme)
+	cp $(BUILD)/hmp_top/pictures/readme.png doc/images/hmp_top_placed.png
 
 # checks
 check_floorplan = LEVEL=$(1) CFG=flow/$(1).cfg.tcl PLACED=$(call stage_dir,$(1),place)/place.odb \

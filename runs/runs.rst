@@ -1,0 +1,115 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in ``func`` with
+scan flops, 5% OCV, 30 ps uncertainty and ideal clocks. Hold, DRC and
+detailed-routing figures belong to stages not yet run. Overflow is in
+gcell edges short of tracks. Area counts standard cells and macros. Run
+r03 was a synthesis of an intermediate version whose RTL was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - commit
+   * - r01
+     - ``hmp_slice``
+     - placement
+     - +50.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,911
+     - 4,900
+     - 3745c99
+   * - r02
+     - ``hmp_level_engine``
+     - placement
+     - -75.7
+     - -54,100
+     - not run
+     - not run
+     - not run
+     - 77,882
+     - 15,203
+     - 3745c99
+   * - r03
+     - ``hmp_level_engine``
+     - synthesis
+     - -590
+     - not given
+     - not run
+     - not run
+     - not run
+     - 64,660
+     - not kept
+     - not kept
+   * - r04
+     - ``hmp_top``
+     - latency simulation
+     - 8 cycles at every bank
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - f07d4f3
+   * - r05
+     - ``hmp_top``
+     - global route
+     - -46.4
+     - -201.9
+     - not run
+     - 2,954
+     - not run
+     - 5,855 own
+     - 862 own
+     - 33740c9
+   * - r06
+     - ``hmp_top``
+     - global route
+     - +44.1
+     - 0
+     - not run
+     - 374
+     - not run
+     - 18,250 placed
+     - 67,469 with partitions
+     - 764ba6b
+   * - r07
+     - ``hmp_level_engine``
+     - placement
+     - -14.7
+     - -72.5
+     - not run
+     - not run
+     - not run
+     - 98,871
+     - 20,434
+     - 764ba6b
+   * - r08
+     - ``hmp_slice``
+     - placement
+     - +50.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,911
+     - 4,900
+     - 764ba6b
+
+Records: ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
+``r05_top_placement.rst``.

@@ -1,6 +1,6 @@
 SYSTEM_PYTHON = /usr/bin/python3
 SIGNOFF_LEVELS = hmp_slice hmp_level_engine hmp_top
-SIGNOFF_FUNCTION = lock,design,bench
+SIGNOFF_FUNCTION = lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-model ci-function ci-early ci-latency ci-xprop
 

@@ -55,7 +55,7 @@ LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
 LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES)
 
-.PHONY: all ci-place ci-eqcheck check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -145,7 +145,7 @@ check-floorplan-top: place-hmp_top
 ci-place: place-hmp_slice check-floorplan
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
-ci-eqcheck: place-hmp_slice
+ci-equivalence: place-hmp_slice
 	$(call run_stage,hmp_slice,equivalence,sh $(EQCHECK_JOB) $(EQ_DIR)/run hmp_slice $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v \
 		$(call stage_dir,hmp_slice,synth)/stages $(THREADS) $(EQCHECK_WALL) '$(SLOW_LIBS) $(MACRO_LIBS)' -- $(RTL),\
 		$(call stage_hash,hmp_slice,place) $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v $(RTL) $(EQCHECK_JOB))

@@ -4,7 +4,7 @@ SIGNOFF_FUNCTION = lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-model ci-function ci-early ci-latency ci-xprop
 
-ci: ci-lock ci-model ci-function ci-place ci-eqcheck ci-early ci-latency ci-xprop
+ci: ci-lock ci-model ci-function ci-place ci-equivalence ci-early ci-latency ci-xprop
 	@echo "ci: every check passed"
 
 ci-lock:
@@ -28,4 +28,4 @@ ci-latency:
 	scripts/latency_check.sh
 
 ci-xprop:
-	scripts/xprop_reset.sh
+	SIM="$(SIM)" scripts/xprop_reset.sh

@@ -70,3 +70,9 @@ input_pct = [0, 55]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 55]
+
+# the engine alone, with stress, late quarters and resets in mid-traffic
+[[extra_bench]]
+top = "hmp_level_engine_tb"
+files = ["tests/hmp_level_engine_tb.sv"]
+plusargs = ["+frames=2", "+late=0 +late_cycles=300 +resets=4", "+ready=60 +stall=10 +seed=2", "+saturate=1 +ready=85 +seed=3 +late=3 +late_cycles=2100"]

@@ -81,3 +81,9 @@ name = "depth_*"
 modes = ["shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
+
+# resets of each domain alone and together, ring updates and status reads
+[[extra_bench]]
+top = "hmp_reset_tb"
+files = ["tests/hmp_reset_tb.sv"]
+plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6"]

@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards. A second set of cases (S1 to S6) came
 from a later reading of the plan. Each row gives the failing case, its
-severity, the fix now in :doc:`specification` and :doc:`interface`, and the
+severity, the fix now in ``specification.rst`` and ``interface.rst``, and the
 test or run that covers it. Runs that belong to the first full layout pass
 are named as such and are open until that pass has been made.
 
@@ -62,7 +62,8 @@ are named as such and are open until that pass has been made.
      - serious
      - Ready and valid are ANDed with the asynchronously asserted
        synchronizer output.
-     - ``tests/hmp_reset_tb.sv`` port monitors with ``rst_n`` at random
+     - ``tests/hmp_reset_tb.sv`` runs ``+test=core`` and ``+test=both``:
+       port monitors with ``rst_n`` at random
        phases, and the four-state reset simulation
        (``scripts/xprop_reset.sh``).
    * - R6
@@ -72,9 +73,11 @@ are named as such and are open until that pass has been made.
      - Ring shadow, four-phase request and acknowledge through
        ``hmp_sync``, core copy while the shadow is held, status captured on
        the synchronized request.
-     - ``tests/hmp_reset_tb.sv`` ring writes at random phases and within
+     - ``tests/hmp_reset_tb.sv`` runs ``+test=writes``, ``+test=ring`` and
+       ``+test=status_short``: ring writes at random phases and within
        one cycle of a frame start, resets in each handshake cycle, status
-       read across a carry.
+       read across a carry (0x000F to 0x0010; the longer run
+       ``+test=status`` reads across 0x00FF to 0x0100 and is run by hand).
    * - R7
      - Identical slices leave the north gap a wide empty channel.
      - serious
@@ -108,7 +111,8 @@ are named as such and are open until that pass has been made.
      - minor
      - The first shift may come on the third ``ring_clk`` edge after
        release.
-     - ``tests/hmp_reset_tb.sv`` shifts on that edge and one edge earlier.
+     - ``tests/hmp_reset_tb.sv`` run ``+test=ring`` shifts on that edge and
+       one edge earlier.
    * - R12
      - A gated register whose enable is low in reset keeps an unknown
        value.
@@ -165,12 +169,14 @@ are named as such and are open until that pass has been made.
      - serious
      - Four-phase request that idles low, and a shadow that ring reset does
        not clear.
-     - ``tests/hmp_reset_tb.sv`` each reset alone after 1 to 4 updates.
+     - ``tests/hmp_reset_tb.sv`` run ``+test=updates``: each reset alone
+       after 1 to 4 updates.
    * - S6
      - The ready gate opens before the slices leave reset, and two beats are
        accepted and dropped.
      - serious
      - The gate opens from a register that rises one cycle after the
        partitions' local reset stage.
-     - ``tests/hmp_reset_tb.sv`` with lane valid held high across the
+     - ``tests/hmp_reset_tb.sv`` run ``+test=core`` and the main bench's
+       reset checks, with lane valid held high across the
        release of ``rst_n``.

@@ -10,7 +10,7 @@ bits. It is built in ASAP7 at 1.0 GHz from four ingress slices, one level
 engine and the top's own logic, with 16 SRAM macros.
 
 The ports, registers and all observable behaviour are defined in
-:doc:`interface`. This document gives the structure, the derivation of the
+``interface.rst``. This document gives the structure, the derivation of the
 main sizes and margins, the clocking and the floorplan.
 
 Structure
@@ -199,12 +199,12 @@ takes it at its own first beat of that frame.
 Clocks and resets
 -----------------
 
-========== =========== ============================ =====================
-clock      port        functional (``func``)        scan shift (``shift``)
-========== =========== ============================ =====================
-``clk``    ``clk``     1.000 ns                     10.000 ns
-``ring_clk`` ``ring_clk`` 10.000 ns, asynchronous  10.000 ns
-========== =========== ============================ =====================
+============== ============== ============================ ======================
+clock          port           functional (``func``)        scan shift (``shift``)
+============== ============== ============================ ======================
+``clk``        ``clk``        1.000 ns                     10.000 ns
+``ring_clk``   ``ring_clk``   10.000 ns, asynchronous      10.000 ns
+============== ============== ============================ ======================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing
 is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with minimum
@@ -216,7 +216,7 @@ register as a synchronous reset at the same depth, because ASAP7 has no scan
 flop with an asynchronous reset. The lane ready and output valid ports are
 gated by the synchronizer output, and the gate opens one cycle after the
 partitions have left reset. Every clock-gate enable is ORed with the reset,
-so gated registers clear too. :doc:`interface` gives what each reset alone
+so gated registers clear too. ``interface.rst`` gives what each reset alone
 does and its minimum length.
 
 The crossings between ``clk`` and ``ring_clk`` are the request and
@@ -283,4 +283,4 @@ The level engine, at the slice height and 58% starting utilization, is
 475.2 x 227.1 um (2.09:1) instead of 1.5:1. The north gap, which must span
 the level engine less the two strips of at most 12 um, is then far wider
 than its logic needs. Both follow from the level engine's size and are open
-items of the layout (:doc:`floorplan`).
+items of the layout (``floorplan.rst``).

@@ -71,7 +71,8 @@
       "+test=boundary",
       "+test=saturate",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=leader"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,6 +158,8 @@ module hmp_tb;
   int lanes_done [MAX_FRAMES] = '{default: 0};
   longint frame_done_cycle [MAX_FRAMES] = '{default: -1};
   int pending [MAX_FRAMES] = '{default: 0};
+  int frame_leader [MAX_FRAMES] = '{default: -1};
+  bit frame_together [MAX_FRAMES] = '{default: 1'b0};
 
   // configuration seen by the bench
   int config_rows = 256;
@@ -434,6 +436,23 @@ module hmp_tb;
     lane_loaded[q] = 1'b1;
   endtask
 
+  // a slice reads its rows code at the end of row 6 to mark the last row of an 8-row frame,
+  // so the other lanes wait until the leader is well past that point
+  function automatic bit start_held(int q);
+    int frame = lane_frame[q];
+    int leader;
+    if (lane_row[q] != 0 || lane_beat[q] != 0 || frame >= MAX_FRAMES)
+      return 1'b0;
+    leader = frame_leader[frame];
+    if (leader >= 0 && q != leader)
+      return lane_frame[leader] < frame || (lane_frame[leader] == frame && lane_row[leader] * ROW_BEATS + lane_beat[leader] < 7 * ROW_BEATS + 64);
+    if (frame_together[frame])
+      for (int other = 0; other < LANES; other++)
+        if (lane_frame[other] < frame)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic drive_lane(int q);
     bit offer;
     bit frame_start;
@@ -456,7 +475,7 @@ module hmp_tb;
       endcase
 
     frame_start = lane_row[q] == 0 && lane_beat[q] == 0 && !frame_started[lane_frame[q]];
-    offer = lane_enable[q] && lane_frame[q] < frames_to_send && cycle + 1 >= stall_until[q] && !(frame_start && config_hold);
+    offer = lane_enable[q] && lane_frame[q] < frames_to_send && cycle + 1 >= stall_until[q] && !(frame_start && config_hold) && !start_held(q);
     if (offer && valid_random)
       offer = random_below(100) < valid_percent[q];
 
@@ -841,6 +860,13 @@ module hmp_tb;
       report_error($sformatf("%0d histograms never came", expected.num()));
   endtask
 
+  function automatic bit lanes_past_row(int frame, int row);
+    for (int q = 0; q < LANES; q++)
+      if (lane_frame[q] != frame || lane_row[q] < row)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic real mean_row_cycles(int first_row, int last_row);
     real total = 0.0;
     for (int q = 0; q < LANES; q++)
@@ -940,6 +966,15 @@ module hmp_tb;
         add_sof_error(0, 3, 2, 37);
         add_sof_error(1, 3, 0, 0);
       end
+      "leader": begin
+        first_rows = 16;
+        frames_to_send = 8;
+        for (int lane = 0; lane < LANES; lane++) begin
+          frame_leader[2 * lane + 1] = lane;
+          if (lane > 0)
+            frame_together[2 * lane] = 1'b1;
+        end
+      end
       "saturate": begin
         first_rows = 16;
         frames_to_send = 2;
@@ -1016,6 +1051,22 @@ module hmp_tb;
         ring_access(ring_written);
         if (sof_error_expect != 4'b0011)
           report_error("bench: framing errors were not injected");
+      end
+      "leader": begin
+        // each lane in turn starts the frame after an update alone
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (!lanes_past_row(2 * lane, 2))
+            wait_cycles(1);
+          configure((lane % 2 == 0) ? 8 : 16);
+          for (int q = 0; q < LANES; q++)
+            if (lane_frame[q] != 2 * lane)
+              report_error($sformatf("bench: lane %0d left frame %0d before the update ended", q, 2 * lane));
+        end
+        wait_all_frames();
+        idle_check(300);
+        for (int frame = 1; frame < frames_to_send; frame += 2)
+          if (frame_rows[frame] != ((frame % 4 == 1) ? 8 : 16))
+            report_error($sformatf("bench: frame %0d ran with %0d rows", frame, frame_rows[frame]));
       end
       "random": begin
         while (out_frame < frames_to_send) begin

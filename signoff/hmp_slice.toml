@@ -66,3 +66,9 @@ input_pct = [0, 55]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 55]
+
+# the slice alone: forwarding between operations in consecutive read slots, which legal top-level traffic never makes
+[[extra_bench]]
+top = "hmp_slice_tb"
+files = ["tests/hmp_slice_tb.sv"]
+plusargs = ["+test=forward", "+test=traffic +seed=1"]

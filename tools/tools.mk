@@ -7,11 +7,14 @@ SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
 
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+WIDE_THREADS = 8
+PNR_RUN_WIDE = $(PNR) -exit -no_init -no_splash -threads $(WIDE_THREADS)
 
 EQCHECK = eqcheck
 EQCHECK_JOB = tools/eqcheck.sh
 EQCHECK_WALL = 1800
 
 SIM = poppy
+SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version

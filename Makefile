@@ -6,7 +6,7 @@ include flow/asap7.mk
 BUILD = build
 PARTITIONS = hmp_slice hmp_level_engine
 LEVELS = $(PARTITIONS) hmp_top
-STAGES = synth floorplan pdn scan place
+STAGES = synth floorplan pdn scan place cts route final gds
 
 RTL_PACKAGE = rtl/hmp_pkg.sv
 RTL = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -41,10 +41,14 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) \
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' RC_SCRIPT='$(RC_SCRIPT)' \
 	TRACKS_SCRIPT='$(TRACKS_SCRIPT)' SITE='$(SITE)' TAP_CELL='$(TAP_CELL)' \
-	DONT_USE='$(DONT_USE)'
+	DONT_USE='$(DONT_USE)' FILL_CELLS='$(FILL_CELLS)'
 
 layout_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) $(3) \
 	$(PNR_RUN) flow/$(or $(4),$(2)).tcl
+
+# from the clock tree on, both corners are loaded and the router gets more threads
+route_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) \
+	CORNERS='slow fast' RCX_RULES=$(RCX_RULES) $(3) $(PNR_RUN_WIDE) flow/$(2).tcl
 
 # the top sees the partitions through their abstracts
 abstract_dir = $(BUILD)/abstract/$(1)
@@ -55,7 +59,7 @@ LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
 LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES)
 
-.PHONY: all ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -86,6 +90,30 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: scan-%
 	$(call run_stage,$*,place,$(call layout_stage,$*,place,INPUT=$(call stage_dir,$*,scan)/scan.odb SDC=constraints/$*_func.sdc),\
 		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
+	$(call run_stage,$*,cts,$(call route_stage,$*,cts,INPUT=$(call stage_dir,$*,place)/place.odb SDC=constraints/$*_func.sdc),\
+		$(call stage_hash,$*,place) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/cts.tcl flow/scan_order.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+
+$(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
+	$(call run_stage,$*,route,$(call route_stage,$*,route,INPUT=$(call stage_dir,$*,cts)/cts.odb SDC=constraints/$*_func.sdc),\
+		$(call stage_hash,$*,cts) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/route.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+
+$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+	$(call run_stage,$*,final,$(call route_stage,$*,final,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc),\
+		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/final.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+
+# the gds: the routed def with the kit's cells and the partitions' own gds
+GDS_FILES_hmp_top = $(foreach level,$(PARTITIONS),$(call stage_dir,$(level),gds)/$(level).gds)
+GDS_INPUTS_hmp_top = $(foreach level,$(PARTITIONS),$(call stage_hash,$(level),gds))
+$(foreach level,$(LEVELS),gds-$(level)): gds-%: final-%
+	$(call run_stage,$*,gds,TOP=$* LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF=$(call stage_dir,$*,final)/$*.def \
+		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter hmp_top,$*),$(PARTITION_LEFS))' \
+		CELL_GDS='$(CELL_GDS)' PARTITION_GDS='$(GDS_FILES_$*)' ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' OUT=$(call stage_dir,$*,gds)/$*.gds \
+		$(KLAYOUT_PYTHON) flow/gds.py,\
+		$(call stage_hash,$*,final) $(GDS_INPUTS_$*) flow/gds.py)
+
+gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
+
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
@@ -95,14 +123,16 @@ groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
 		$(call stage_hash,hmp_top,place) flow/setup.tcl flow/groute.tcl flow/hmp_top.cfg.tcl)
 
-# partition abstracts: one session a corner, the layout view from the slow one
-ABSTRACT_SOURCE = place
+# partition views from the routed layout: one session a corner, the layout view
+# from the slow one, the netlist, parasitics and constraints beside them
 abstract_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call abstract_dir,$(1)) CORNER=$(2) \
-	INPUT=$(call stage_dir,$(1),$(ABSTRACT_SOURCE))/$(ABSTRACT_SOURCE).odb SDC=constraints/$(1)_func.sdc $(PNR_RUN) flow/abstract.tcl
+	INPUT=$(call stage_dir,$(1),route)/route.odb SPEF=$(call stage_dir,$(1),final)/$(1).spef \
+	SDC=constraints/$(1)_func.sdc $(PNR_RUN) flow/abstract.tcl
 
-$(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: $(ABSTRACT_SOURCE)-%
-	$(call run_stage,abstract,$*,$(call abstract_session,$*,slow) && $(call abstract_session,$*,fast),\
-		$(call stage_hash,$*,$(ABSTRACT_SOURCE)) flow/setup.tcl flow/abstract.tcl $(call sdc_files,$*))
+$(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: final-%
+	$(call run_stage,abstract,$*,$(call abstract_session,$*,slow) && $(call abstract_session,$*,fast) && \
+		cp $(call stage_dir,$*,final)/$*.v $(call stage_dir,$*,final)/$*.spef $(call sdc_files,$*) $(call abstract_dir,$*)/,\
+		$(call stage_hash,$*,final) flow/setup.tcl flow/abstract.tcl $(call sdc_files,$*))
 
 # pictures, drawn by the open tools from the DEF
 # the viewer stays open after an error, so it runs under a time limit
@@ -149,6 +179,31 @@ ci-equivalence: place-hmp_slice
 	$(call run_stage,hmp_slice,equivalence,sh $(EQCHECK_JOB) $(EQ_DIR)/run hmp_slice $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v \
 		$(call stage_dir,hmp_slice,synth)/stages $(THREADS) $(EQCHECK_WALL) '$(SLOW_LIBS) $(MACRO_LIBS)' -- $(RTL),\
 		$(call stage_hash,hmp_slice,place) $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v $(RTL) $(EQCHECK_JOB))
+
+# scan shift through every chain of the routed netlists
+scan_shift_netlist = $(call stage_dir,$(1),final)/$(1).v
+SCAN_SHIFT_PARTITIONS_hmp_top = $(foreach level,$(PARTITIONS),$(call scan_shift_netlist,$(level)))
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: final-%
+	SIM_NETLIST='$(SIM_NETLIST)' scripts/scan_shift.sh $* $(call scan_shift_netlist,$*) $(SCAN_SHIFT_PARTITIONS_$*)
+
+scan-shift-hmp_top: $(foreach level,$(PARTITIONS),final-$(level))
+
+# flat timing across the levels, from each level's routed netlist and parasitics
+FLAT_DIR = $(BUILD)/flat
+flat_session = LIBS='$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)' \
+	NETLISTS='$(foreach level,$(LEVELS),$(call stage_dir,$(level),final)/$(level).v)' \
+	TOP_SPEF=$(call stage_dir,hmp_top,final)/hmp_top.spef \
+	PARTITION_SPEFS='$(foreach slice,0 1 2 3,u_slice$(slice) $(call stage_dir,hmp_slice,final)/hmp_slice.spef) \
+		u_level $(call stage_dir,hmp_level_engine,final)/hmp_level_engine.spef' \
+	SDC=constraints/hmp_top_$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(FLAT_DIR) $(PNR_RUN) scripts/flat_timing.tcl \
+	> $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=1
+
+flat-timing: $(foreach level,$(LEVELS),final-$(level))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(call flat_session,func,slow); $(call flat_session,func,fast); \
+	$(call flat_session,shift,slow); $(call flat_session,shift,fast); \
+	cat $(FLAT_DIR)/*.summary; grep -h "^FLAT" $(FLAT_DIR)/*.log; exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -2,7 +2,7 @@ source constraints/hmp_environment.sdc
 
 # requests to the top queues
 port_budget output clk 0.60 [get_ports {lreq*_valid lreq*_bank[*] lreq*_op[*] lreq*_addr[*] lreq*_tag[*] lreq*_data[*]}]
-port_budget input clk 0.35 [get_ports {lreq*_ready}]
+port_budget input clk 0.25 [get_ports {lreq*_ready}]
 
 # returns from the top return registers
 port_budget input clk 0.35 [get_ports {lret*_valid lret*_xbar lret*_bank lret*_op[*] lret*_addr[*] lret*_tag[*] lret*_data[*]}]

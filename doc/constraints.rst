@@ -67,7 +67,10 @@ engine, 100 ps from the lane pins to a slice, and 50 ps from the level
 engine's south edge to the peak-detector pins. A partition's input delay is
 the launching share plus the wire, and its output delay is the wire plus
 the capturing share. Registers of the top keep 200 ps when they launch and
-450 ps when they capture. Ports straight to the top's pins take the
+450 ps when they capture. The exception is ``lreq*_ready``, which leaves
+the top straight from the request queue's full flag and keeps 100 ps, because
+inside the level engine it decides the picker's next choice and so every
+share's pending flags. Ports straight to the top's pins take the
 specification's outside budget in place of a top share.
 
 Slice:
@@ -91,7 +94,7 @@ Level engine:
 ports                                        dir   launch    wire  capture      delay
 ============================================ ===== ========= ===== ============ =========
 ``lreq*`` but ``lreq*_ready``                out   400 LE    150   450 top      600
-``lreq*_ready`` (queue not full)             in    200 top   150   650 LE       350
+``lreq*_ready`` (queue not full)             in    100 top   150   750 LE       250
 ``lret*`` (return registers)                 in    200 top   150   650 LE       350
 ``lhold`` (to the hold register)             out   400 LE    150   450 top      600
 ``pd_data``, ``pd_level``, ``pd_x``,         out   450 LE    50    500 outside  550

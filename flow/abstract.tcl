@@ -7,8 +7,9 @@ rename ::set_driving_cell ::unused_set_driving_cell
 proc ::set_driving_cell {args} {}
 read_checked_sdc $::env(SDC)
 if {$unmatched} { stage_fail "$unmatched constraint queries match nothing" }
-source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 

@@ -30,3 +30,10 @@ TAP_CELL = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 TIE_HIGH = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
 TIE_LOW = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
 SITE = asap7sc7p5t
+
+# routing and the gds
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(call VT_TAG,$(vt))))

@@ -46,7 +46,7 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 if {[llength $macros]} {
     set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
     set stack [expr {int(ceil([llength $macros] / double([llength $macro_columns])))}]
-    set least_rows [expr {int(ceil(($stack * $macro_height + $macro_halo + $macro_north_room) / $row_height))}]
+    set least_rows [expr {int(ceil(($stack * $macro_height + ($stack - 1) * $macro_stack_gap + $macro_halo + $macro_north_room) / $row_height))}]
     if {$rows < $least_rows} {
         set rows $least_rows
         set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
@@ -79,7 +79,7 @@ foreach inst $macros {
     set column [llength $macro_columns]
     set x [expr {$core_ux - $column * $width - ($column - 1) * $macro_channel}]
     set x [expr {$x + $ram * ($width + $macro_channel)}]
-    set y [expr {$core_ly + $bank * $height}]
+    set y [expr {$core_ly + $bank * ($height + $macro_stack_gap)}]
     set orientation [lindex $macro_columns $ram 1]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     lappend placed_macros $inst

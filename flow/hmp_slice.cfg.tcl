@@ -4,7 +4,10 @@ set aspect_ratio 1.30
 set core_margin 0.54
 set macro_halo 2.0
 set macro_channel 20.0
-set macro_north_room 18.0
+set macro_north_room 17.46
+# stacked srams keep two rows apart: the pins along their south edges sit too close to the
+# obstruction of the macro below for the router's wire ends
+set macro_stack_gap 0.54
 set tap_distance 25
 
 # macro columns along the east edge, from the south
@@ -42,3 +45,21 @@ set place_density 0.62
 set strap_pitch 5.4
 set macro_strap_pitch 2.7
 set synchronizer_patterns {}
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_tree_options {}
+set port_window 30
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_buffer_delay 50
+
+# repair after the tree and at global route
+set setup_margin 5
+set hold_margin 6
+set hold_buffer_percent 40
+
+# global route
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

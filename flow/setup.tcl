@@ -3,18 +3,23 @@ set out $::env(STAGE_DIR)
 file mkdir $out
 source $::env(CFG)
 
-# one corner a session, the slow one unless named
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# one corner a session, the slow one unless named; repair stages load both
+proc corner_libs {corner} {
+    set libs [concat [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner] $::env(MACRO_LIBS)]
+    if {[info exists ::env(PARTITION_LIBS_$corner)]} { lappend libs {*}$::env(PARTITION_LIBS_$corner) }
+    return $libs
 }
-
-# partitions by their timing views at the top
-if {[info exists ::env(PARTITION_LIBS_$corner)]} {
-    foreach lib $::env(PARTITION_LIBS_$corner) {
-        read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
     }
+    set corner [lindex $corners 0]
+} else {
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    set corners [list $corner]
+    foreach lib [corner_libs $corner] { read_liberty $lib }
 }
 
 # sdc that names nothing fails the stage

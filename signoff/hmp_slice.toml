@@ -3,8 +3,8 @@ design = "designs/hmp_slice.json"
 
 [files]
 synth = "build/hmp_slice/synth/hmp_slice.v"
-def = "build/hmp_slice/place/place.def"
-gds = "build/hmp_slice/final/hmp_slice.gds"
+def = "build/hmp_slice/final/hmp_slice.def"
+gds = "build/hmp_slice/gds/hmp_slice.gds"
 
 [[mode]]
 name = "func"

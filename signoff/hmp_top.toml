@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/hmp_top/synth/hmp_top.v"
-def = "build/hmp_top/place/place.def"
-gds = "build/hmp_top/final/hmp_top.gds"
+def = "build/hmp_top/final/hmp_top.def"
+gds = "build/hmp_top/gds/hmp_top.gds"
 
 [[mode]]
 name = "func"
@@ -22,14 +22,14 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "hmp_slice"
 lef = "build/abstract/hmp_slice/hmp_slice.lef"
-gds = "build/hmp_slice/final/hmp_slice.gds"
-lib = { slow = "build/abstract/hmp_slice/hmp_slice_SS.lib", fast = "build/abstract/hmp_slice/hmp_slice_FF.lib" }
+gds = "build/hmp_slice/gds/hmp_slice.gds"
+lib = { slow = "build/abstract/hmp_slice/hmp_slice_slow.lib", fast = "build/abstract/hmp_slice/hmp_slice_fast.lib" }
 
 [[macro]]
 name = "hmp_level_engine"
 lef = "build/abstract/hmp_level_engine/hmp_level_engine.lef"
-gds = "build/hmp_level_engine/final/hmp_level_engine.gds"
-lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_SS.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_FF.lib" }
+gds = "build/hmp_level_engine/gds/hmp_level_engine.gds"
+lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_slow.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,191 @@
+source flow/setup.tcl
+read_db $::env(INPUT)
+read_checked_sdc $::env(SDC)
+if {$unmatched} { stage_fail "$unmatched constraint queries match nothing" }
+source $::env(RC_SCRIPT)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+assign_net_layers [ord::get_db_block]
+
+# the platform's clock wire is far more resistive than M5, where the tree runs
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# srams leave the clock net while the tree is built, so they are not put on a
+# macro tree of their own far ahead of the registers that feed them
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend detached $inst [$pin getNet]
+    $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -balance_levels {*}$clock_tree_options
+
+# each sram joins the branch above the nearest leaf of its own clock, so its
+# pin loads no leaf and its clock runs slightly ahead of its registers
+proc subtree_leaves {net} {
+    set leaves {}
+    set front [list $net]
+    while {[llength $front]} {
+        set onward {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+                foreach out [$inst getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                    set sinks 0
+                    foreach load [[$out getNet] getITerms] {
+                        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { incr sinks }
+                    }
+                    if {$sinks} { lappend leaves [list $inst $net] }
+                    lappend onward [$out getNet]
+                }
+            }
+        }
+        set front $onward
+    }
+    return $leaves
+}
+foreach {inst old_net} $detached {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [subtree_leaves $old_net] {
+        lassign $leaf buffer parent
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} { set best $parent; set best_distance $distance }
+    }
+    if {$best eq ""} { stage_fail "no leaf under [$old_net getName] for [$inst getName]" }
+    $pin connect $best
+    puts [format "%s clock from %s, %.1f um from the leaf" [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+source flow/scan_order.tcl
+order_chains_by_leaf $block $chains
+
+# timing with the tree: port budgets move to the registers' mean arrival
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# port registers keep within the window of the mean arrival: late ones get a light buffer of
+# their own beside them, fed from the net that drives their leaf buffer
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
+    set time [clock_arrival $pin]
+    if {$time ne ""} { dict set arrivals [get_full_name $inst] $time }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|test_mode)$}]
+set port_registers [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+set late {}
+foreach inst [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+    if {![dict exists $arrivals $inst] || [dict get $arrivals $inst] - $mean <= $port_window} continue
+    set clock_pin [[$block findInst $inst] findITerm CLK]
+    set leaf_driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+    dict lappend late [$leaf_driver getName] $clock_pin
+}
+set port_buffer [[ord::get_db] findMaster $port_clock_buffer]
+set index 0
+# the feed is the deepest net of the branch that arrives early enough for the buffer's delay
+proc branch_feed {block leaf target} {
+    set net [[[$block findInst $leaf] findITerm A] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return $net }
+        set time [clock_arrival [get_pins [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
+        if {$time eq "" || $time <= $target || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+dict for {leaf pins} $late {
+    set parent [branch_feed $block $leaf [expr {$mean - $port_buffer_delay}]]
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_clock_buffer_$index]
+    set net [odb::dbNet_create $block port_clock_net_$index]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    incr index
+}
+global_connect
+puts [format "mean clock arrival %.1f ps, %d late port registers under %d leaves get their own buffer" \
+    $mean [llength [concat {*}[dict values $late]]] [dict size $late]]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $out/skew.rpt
+report_clock_latency -digits 1 > $out/latency.rpt
+
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_tree_$corner.rpt
+}
+
+# the test enables of the clock gates are constant in both modes, so repair sees them with case analysis lifted
+buffer_ports -inputs -outputs
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -case_ports
+set_case_analysis 0 $test_ports
+# area is cheap against a missed period here, and the near misses are worth closing
+set_opt_config -area_per_period 20 -close_reachable 1
+repair_timing -setup -remap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+assign_by_location $block
+detailed_placement
+estimate_parasitics -placement
+
+with_output_to_variable placement { check_placement -verbose }
+if {[regexp -nocase {violat|error|fail} $placement]} {
+    puts $placement
+    stage_fail "placement is not legal"
+}
+
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $out/setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+write_stage cts

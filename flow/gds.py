@@ -1,0 +1,45 @@
+import os
+import sys
+
+import klayout.db as db
+
+top = os.environ["TOP"]
+tech = db.Technology()
+tech.load(os.environ["LYT"])
+options = tech.load_layout_options
+options.lefdef_config.lef_files = os.environ["LEFS"].split()
+
+layout = db.Layout()
+layout.read(os.environ["DEF"], options)
+
+# the cells keep only their names, and the gds files fill them
+for cell in layout.each_cell():
+    if cell.name != top and not cell.name.startswith("VIA"):
+        cell.clear()
+for gds in os.environ["CELL_GDS"].split():
+    layout.read(gds)
+
+# partitions replace their own cells, which hold the same library cells
+replace = db.LoadLayoutOptions()
+replace.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in os.environ.get("PARTITION_GDS", "").split():
+    layout.read(gds, replace)
+
+# only what the design uses
+final = db.Layout()
+final.dbu = layout.dbu
+final.create_cell(top).copy_tree(layout.cell(top))
+
+allowed = tuple(os.environ.get("ALLOW_EMPTY", "").split()) or ("\0",)
+empty = sorted({cell.name for cell in final.each_cell() if cell.is_empty()})
+missing = [name for name in empty if not name.startswith(allowed)]
+if missing:
+    print("Error: cells without layout: " + " ".join(missing[:20]))
+    sys.exit(1)
+if len(final.top_cells()) != 1:
+    print("Error: top cells " + " ".join(cell.name for cell in final.top_cells()))
+    sys.exit(1)
+print("cells without layout, as allowed: " + " ".join(empty))
+
+final.write(os.environ["OUT"])
+print(f"{top}: {final.cells()} cells written to {os.environ['OUT']}")

@@ -1,0 +1,144 @@
+# chains are stitched anew once the tree is built, so that neighbours on a chain share a
+# leaf buffer: their hold check then sees no on-chip variation of the tree above it
+
+# next scan flop from a net, through the buffers and inverters that repair put on the chain
+proc chain_next {net visited_name} {
+    upvar $visited_name visited
+    set front [list $net]
+    while {[llength $front]} {
+        set onward {}
+        foreach net $front {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+                if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                    lappend visited $inst
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend onward [$out getNet] }
+                    }
+                }
+            }
+        }
+        set front $onward
+    }
+    return {}
+}
+
+proc chain_flops {block chain visited_name} {
+    upvar $visited_name visited
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops {}
+    while 1 {
+        set found [chain_next $net visited]
+        if {![llength $found]} {
+            set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]}]
+            stage_fail "chain $chain breaks after [llength $flops] flops, at net [$net getName] with pins $loads"
+        }
+        lassign $found kind object
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} { stage_fail "chain $chain ends at [$object getName]" }
+            return $flops
+        }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_order {items start} {
+    set order {}
+    set here $start
+    while {[llength $items]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach item $items {
+            set d [distance [lindex $item 1] $here]
+            if {$d < $best_distance} { set best $index; set best_distance $d }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend order [lindex $item 0]
+        set here [lindex $item 1]
+    }
+    return $order
+}
+
+proc order_chains_by_leaf {block chains} {
+    set moved 0
+    set links 0
+    set shared 0
+    foreach chain [concat {*}[dict values $chains]] {
+        set visited {}
+        set flops [chain_flops $block $chain visited]
+
+        # flops by leaf net, groups visited nearest first from the scan input
+        set groups {}
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst [$inst getLocation]]
+        }
+        set centres {}
+        dict for {leaf members} $groups {
+            set x 0
+            set y 0
+            foreach member $members {
+                lassign [lindex $member 1] mx my
+                set x [expr {$x + $mx}]
+                set y [expr {$y + $my}]
+            }
+            lappend centres [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
+        }
+        set pin [lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0]
+        set box [lindex [$pin getBoxes] 0]
+        set here [list [$box xMin] [$box yMin]]
+        set order {}
+        foreach leaf [nearest_order $centres $here] {
+            set part [nearest_order [dict get $groups $leaf] $here]
+            lappend order {*}$part
+            set here [[lindex $part end] getLocation]
+        }
+
+        # restitch, then drop the repeaters that the old links leave without loads
+        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        set last_leaf ""
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $previous} { incr moved }
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$leaf eq $last_leaf} { incr shared }
+            set last_leaf $leaf
+            incr links
+        }
+        set bterm [$block findBTerm scan_out\[$chain\]]
+        $bterm disconnect
+        $bterm connect $previous
+        foreach inst [lreverse $visited] {
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+            }
+            if {$output eq "" || $output eq "NULL"} continue
+            set loads [llength [$output getBTerms]]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {!$loads} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    puts "scan links restitched $moved, links within one leaf $shared of $links"
+}

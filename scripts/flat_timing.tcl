@@ -1,0 +1,35 @@
+# one corner and one mode a session, the partitions' netlists and parasitics under their instances
+set out $::env(OUT)
+file mkdir $out
+foreach lib $::env(LIBS) { read_liberty $lib }
+foreach netlist $::env(NETLISTS) { read_verilog $netlist }
+link_design hmp_top
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(TOP_SPEF)
+foreach {instance spef} $::env(PARTITION_SPEFS) {
+    read_spef -path $instance $spef
+}
+
+set name $::env(MODE)_$::env(CORNER)
+report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 > $out/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $out/${name}_hold.rpt
+report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $out/${name}_setup_ends.rpt
+report_checks -path_delay min -group_path_count 2000 -format end -digits 1 > $out/${name}_hold_ends.rpt
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set tns [sta::total_negative_slack -max]
+set summary [format "%s %s setup %.1f ps tns %.1f ps hold %.1f ps" $::env(MODE) $::env(CORNER) $setup $tns $hold]
+set file [open $out/${name}.summary w]
+puts $file $summary
+close $file
+puts $summary
+if {$setup < 0 || $hold < 0} {
+    puts "FLAT FAIL $name"
+    exit 1
+}
+puts "FLAT PASS $name"

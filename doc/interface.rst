@@ -392,7 +392,11 @@ port                    dir   width meaning
 The level engine receives every return of slice ``q`` on ``lretq_``, so
 quarter ``q`` is slice ``q``. It never sends two requests for one bank within
 four cycles, nor two requests for one slice in one cycle. The top enforces
-both rules again.
+both rules again. Both also hold while ``lreqN_ready`` is low, because a
+waiting request keeps its bank busy until the cycle after it is taken and
+holds back the other port's requests to its slice. Two requests of one
+quarter are then taken at least two cycles apart, so the quarter still
+receives at most one return per cycle.
 
 Coarse slots. 4x4 region ``x`` (``x = 16q + i``, ``i`` from 0 to 15) keeps
 word ``k`` at address ``128 + x`` of bank ``(x + k + 2*floor(x/16)) mod 8``.

@@ -48,6 +48,9 @@ module hmp_request_picker
   output logic [WORD_W-1:0]   req_data [2]
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_FINE = 2'd1;
   localparam logic [1:0] KIND_COARSE = 2'd2;
@@ -60,24 +63,49 @@ module hmp_request_picker
   } pick_t;
 
   // Quarter q owns port q mod 2 in the cycles whose phase is q/2. A choice is
-  // registered, and its request is built from the entry in the next cycle. The
-  // bank mirror counts from the choice, and a choice that waits for its port
-  // keeps its bank busy.
+  // registered, and its request is built from the entry in the next cycle. A
+  // bank is busy for three cycles after its choice, while its choice or request
+  // waits for the port, and in the cycle after its request is taken. The last
+  // two only matter under back-pressure, because otherwise sent_2 and sent_3
+  // already cover them.
   logic       phase;
   logic [7:0] sent_1;
   logic [7:0] sent_2;
   logic [7:0] sent_3;
   logic [7:0] held;
+  logic [7:0] waiting;
+  logic [7:0] accepted;
   logic [7:0] bank_free;
   logic [1:0] port_open;
   logic [1:0] can_choose;
+  logic [1:0] advance;
+  logic [1:0] clash;
+  logic [1:0] repeated;
   logic [1:0] choice_valid;
   logic [7:0] choice_onehot [2];
+  logic [3:0] choice_slice [2];
 
   assign port_open = ~req_valid | req_ready;
-  assign can_choose = ~choice_valid | port_open;
+  assign can_choose = ~choice_valid | advance;
   assign held = (choice_valid[0] ? choice_onehot[0] : 8'd0) | (choice_valid[1] ? choice_onehot[1] : 8'd0);
-  assign bank_free = ~(sent_1 | sent_2 | sent_3 | held);
+  assign waiting = (req_valid[0] ? 8'(1 << req_bank[0]) : 8'd0) | (req_valid[1] ? 8'(1 << req_bank[1]) : 8'd0);
+  assign bank_free = ~(sent_1 | sent_2 | sent_3 | held | waiting | accepted);
+
+  // A choice stays in its register while the other port's next request is in
+  // the same slice, so that the two can never be taken in one cycle. Port 0
+  // moves first. A choice also stays while the request of its own quarter is
+  // being taken, because the two returns could then reach the quarter in one
+  // cycle. Without back-pressure neither case arises.
+  for (genvar p = 0; p < 2; p++) begin : g_slice
+    for (genvar s = 0; s < 4; s++) begin : g_pair
+      assign choice_slice[p][s] = |choice_onehot[p][2*s +: 2];
+    end
+  end
+
+  assign clash[0] = req_valid[1] & ~req_ready[1] & choice_slice[0][req_bank[1][2:1]];
+  assign clash[1] = (req_valid[0] & ~req_ready[0] & choice_slice[1][req_bank[0][2:1]])
+                  | (choice_valid[0] & port_open[0] & (choice_slice[0] == choice_slice[1]));
+  assign advance = choice_valid & port_open & ~clash & ~repeated;
 
   // candidates of the quarter in the next slot, registered
   // The quarter that owns the next slot sends nothing in this cycle, so its
@@ -212,23 +240,24 @@ module hmp_request_picker
     end
   end
 
-  // sent flags and read-back issue
+  // An entry is marked sent only when its request is built, because the merge
+  // unit may write a sent entry again while its choice still waits for the
+  // port. Its bank stays busy until then, so it is not chosen twice.
+  logic [15:0] fine_taken [2];
+  logic [31:0] coarse_taken [2];
+
   always_comb begin
     fine_sent = '0;
     coarse_sent = '0;
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (chosen[p].kind == KIND_FINE && chosen[p].entry[k]) begin
-          fine_sent[8 * (phase ? p + 2 : p) + k] = 1'b1;
-        end
-      end
-      for (int k = 0; k < 16; k++) begin
-        if (chosen[p].kind == KIND_COARSE && chosen[p].entry[k]) begin
-          coarse_sent[16 * (phase ? p + 2 : p) + k] = 1'b1;
-        end
+      for (int h = 0; h < 2; h++) begin
+        fine_sent[8 * (p + 2 * h) +: 8] = fine_taken[p][8 * h +: 8];
+        coarse_sent[16 * (p + 2 * h) +: 16] = coarse_taken[p][16 * h +: 16];
       end
     end
   end
+
+  // read-back issue
 
   for (genvar q = 0; q < 4; q++) begin : g_issue
     localparam int P = q % 2;
@@ -257,11 +286,14 @@ module hmp_request_picker
       sent_1 <= '0;
       sent_2 <= '0;
       sent_3 <= '0;
+      accepted <= '0;
     end else begin
       phase <= !phase;
       sent_1 <= chosen[0].bank | chosen[1].bank;
       sent_2 <= sent_1;
       sent_3 <= sent_2;
+      accepted <= (req_valid[0] & req_ready[0] ? 8'(1 << req_bank[0]) : 8'd0)
+                | (req_valid[1] & req_ready[1] ? 8'(1 << req_bank[1]) : 8'd0);
     end
   end
 
@@ -274,7 +306,6 @@ module hmp_request_picker
     logic [15:0]        fine_select;
     logic [31:0]        coarse_select;
     logic               load;
-    logic               advance;
 
     always_comb begin
       bank = '0;
@@ -286,7 +317,8 @@ module hmp_request_picker
     end
 
     assign load = chosen[p].kind != KIND_NONE;
-    assign advance = choice_valid[p] & port_open[p];
+    assign fine_taken[p] = advance[p] ? fine_select : '0;
+    assign coarse_taken[p] = advance[p] ? coarse_select : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -367,13 +399,18 @@ module hmp_request_picker
       if (!rst_n) begin
         req_valid[p] <= 1'b0;
       end else if (port_open[p]) begin
-        req_valid[p] <= choice_valid[p];
+        req_valid[p] <= advance[p];
       end
     end
 
+    logic req_phase;
+
+    assign repeated[p] = req_valid[p] & req_ready[p] & (req_phase == quarter[1]);
+
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (advance[p]) begin
         req_bank[p] <= bank;
+        req_phase <= quarter[1];
         if (kind == KIND_READ) begin
           req_op[p] <= OP_RD;
           req_addr[p] <= read_address;
@@ -388,7 +425,7 @@ module hmp_request_picker
 
     hmp_clock_gate u_gate (
       .clk(clk),
-      .enable((advance & kind != KIND_READ) | ~rst_n),
+      .enable((advance[p] & kind != KIND_READ) | ~rst_n),
       .test_mode(gate_test),
       .gated_clk(data_clk)
     );
@@ -420,7 +457,7 @@ module hmp_request_picker
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int p = 0; p < 2; p++) begin
         assert (!(req_valid[p] && req_ready[p] && since_send[req_bank[p]] < 3'd4))
           else $error("two requests to bank %0d within four cycles", req_bank[p]);
@@ -429,5 +466,7 @@ module hmp_request_picker
         else $error("two requests to slice %0d in one cycle", req_bank[0][2:1]);
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

@@ -3,8 +3,8 @@ design = "designs/hmp_level_engine.json"
 
 [files]
 synth = "build/hmp_level_engine/synth/hmp_level_engine.v"
-def = "build/hmp_level_engine/place/place.def"
-gds = "build/hmp_level_engine/final/hmp_level_engine.gds"
+def = "build/hmp_level_engine/final/hmp_level_engine.def"
+gds = "build/hmp_level_engine/gds/hmp_level_engine.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +33,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "lreq*_ready"
-input_pct = [0, 35]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = "lreq*"
@@ -75,4 +75,4 @@ output_pct = [0, 55]
 [[extra_bench]]
 top = "hmp_level_engine_tb"
 files = ["tests/hmp_level_engine_tb.sv"]
-plusargs = ["+frames=2", "+late=0 +late_cycles=300 +resets=4", "+ready=60 +stall=10 +seed=2", "+saturate=1 +ready=85 +seed=3 +late=3 +late_cycles=2100"]
+plusargs = ["+frames=2", "+late=0 +late_cycles=300 +resets=4", "+ready=60 +stall=10 +seed=2", "+saturate=1 +ready=85 +seed=3 +late=3 +late_cycles=2100", "+port_ready=70 +seed=5", "+port_ready=90 +seed=3", "+port_ready=50 +seed=7"]

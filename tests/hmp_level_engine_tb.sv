@@ -6,6 +6,7 @@ module hmp_level_engine_tb;
   int rows = 16;
   int frames = 2;
   int ready_percent = 100;
+  int port_ready_percent = 100;
   int stall_percent = 0;
   int seed = 1;
   int saturate = 0;
@@ -21,6 +22,7 @@ module hmp_level_engine_tb;
     void'($value$plusargs("rows=%d", rows));
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("port_ready=%d", port_ready_percent));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("saturate=%d", saturate));
@@ -36,6 +38,7 @@ module hmp_level_engine_tb;
 
   // engine ports
   logic              lreq_valid [2];
+  logic              lreq_ready [2] = '{1'b1, 1'b1};
   logic [2:0]        lreq_bank [2];
   logic [1:0]        lreq_op [2];
   logic [7:0]        lreq_addr [2];
@@ -79,14 +82,14 @@ module hmp_level_engine_tb;
     .scan_in(4'd0),
     .scan_out(scan_out),
     .lreq0_valid(lreq_valid[0]),
-    .lreq0_ready(1'b1),
+    .lreq0_ready(lreq_ready[0]),
     .lreq0_bank(lreq_bank[0]),
     .lreq0_op(lreq_op[0]),
     .lreq0_addr(lreq_addr[0]),
     .lreq0_tag(lreq_tag[0]),
     .lreq0_data(lreq_data[0]),
     .lreq1_valid(lreq_valid[1]),
-    .lreq1_ready(1'b1),
+    .lreq1_ready(lreq_ready[1]),
     .lreq1_bank(lreq_bank[1]),
     .lreq1_op(lreq_op[1]),
     .lreq1_addr(lreq_addr[1]),
@@ -274,10 +277,29 @@ module hmp_level_engine_tb;
     end
   end
 
+  // port rules
+  int bank_taken [8] = '{default: -8};
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (lreq_valid[0] && lreq_ready[0] && lreq_valid[1] && lreq_ready[1] && lreq_bank[0][2:1] == lreq_bank[1][2:1]) begin
+        fail($sformatf("two requests to slice %0d in one cycle", lreq_bank[0][2:1]));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (lreq_valid[p] && lreq_ready[p]) begin
+          if (cycle - bank_taken[lreq_bank[p]] < 4) begin
+            fail($sformatf("two requests to bank %0d within four cycles", lreq_bank[p]));
+          end
+          bank_taken[lreq_bank[p]] = cycle;
+        end
+      end
+    end
+  end
+
   // requests into the inlets, read slots and returns
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (rst_n && lreq_valid[p]) begin
+      if (rst_n && lreq_valid[p] && lreq_ready[p]) begin
         xbar_op_t op;
         op.ready = cycle + 2;
         op.op = lreq_op[p];
@@ -348,6 +370,11 @@ module hmp_level_engine_tb;
   // inputs change on the falling edge
   always @(negedge clk) begin
     pd_ready <= ready_next;
+    if (port_ready_percent < 100) begin
+      for (int p = 0; p < 2; p++) begin
+        lreq_ready[p] <= $urandom_range(0, 99) < port_ready_percent;
+      end
+    end
     for (int s = 0; s < 4; s++) begin
       lret_valid[s] <= drive_valid[s];
       lret_xbar[s] <= drive_valid[s] ? drive[s].xbar : 1'b0;
@@ -365,7 +392,7 @@ module hmp_level_engine_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (rst_n && lreq_valid[p] && lreq_op[p] != OP_RD) begin
+      if (rst_n && lreq_valid[p] && lreq_ready[p] && lreq_op[p] != OP_RD) begin
         int level;
         int quarter;
         int region;
@@ -586,8 +613,8 @@ module hmp_level_engine_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("rows %0d frames %0d ready %0d%% stall %0d%% seed %0d saturate %0d late %0d by %0d resets %0d period %0.3f ns",
-      rows, frames, ready_percent, stall_percent, seed, saturate, late_quarter, late_cycles, resets, period_ns);
+    $display("rows %0d frames %0d ready %0d%% port ready %0d%% stall %0d%% seed %0d saturate %0d late %0d by %0d resets %0d period %0.3f ns",
+      rows, frames, ready_percent, port_ready_percent, stall_percent, seed, saturate, late_quarter, late_cycles, resets, period_ns);
 
     // Resets in mid-traffic, each a few cycles after an odd pair of quarter 1
     // or 3 has left, while its 4x4 sums are being requested.
@@ -609,7 +636,8 @@ module hmp_level_engine_tb;
 
     // full frames after the last reset
     lane_frames = frames;
-    limit = cycle + (frames * rows * 512 * 100) / (ready_percent > 0 ? ready_percent : 1) * (100 + stall_percent) / 100 + 20000;
+    limit = cycle + (frames * rows * 512 * 100) / (ready_percent > 0 ? ready_percent : 1) * (100 + stall_percent) / 100
+      * 100 / (port_ready_percent > 0 ? port_ready_percent : 1) + 20000;
     while (eof_count < frames && cycle < limit) begin
       @(posedge clk);
     end
@@ -627,7 +655,7 @@ module hmp_level_engine_tb;
     end
 
     // in step: no hold, no lane stall, no long tail
-    if (ready_percent == 100 && stall_percent == 0 && late_quarter < 0) begin
+    if (ready_percent == 100 && port_ready_percent == 100 && stall_percent == 0 && late_quarter < 0) begin
       if (hold_cycles != 0 || stall_cycles != 0) begin
         fail($sformatf("lanes in step: %0d hold cycles and %0d lane stall cycles", hold_cycles, stall_cycles));
       end
@@ -635,7 +663,7 @@ module hmp_level_engine_tb;
         fail($sformatf("lanes in step: last input at cycle %0d, want %0d", last_input_cycle, lane_start + frames * rows * 512 - 2));
       end
     end
-    if (ready_percent == 100 && last_output_cycle - last_input_cycle > 1024) begin
+    if (ready_percent == 100 && port_ready_percent == 100 && last_output_cycle - last_input_cycle > 1024) begin
       fail($sformatf("frame tail of %0d cycles", last_output_cycle - last_input_cycle));
     end
     $display("hold cycles %0d, lane stall cycles %0d, merge requests %0d, last input %0d, last output %0d, errors %0d",

@@ -30,6 +30,9 @@ module hmp_bank
   output logic [WORD_W-1:0] ret_data
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam int HALF_W = WORD_W / 2;
   localparam int ENTRY_W = 2 + ADDR_W + TAG_W + WORD_W;
 
@@ -243,10 +246,12 @@ module hmp_bank
 
   // inlet check
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(sreq_valid && inlet_valid && !inlet_taken))
         else $error("bank %0d: crossbar request into a full inlet", BANK);
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

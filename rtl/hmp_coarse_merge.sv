@@ -28,6 +28,9 @@ module hmp_coarse_merge
   output logic [WORD_W-1:0] data [64]
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   // Entry 16q + 8s + k pairs word k of 8x8 regions l with l mod 2 = s in
   // quarter q. The two sets let the adds of region pair l+1 arrive while the
   // sums of pair l still wait to be sent.
@@ -130,7 +133,7 @@ module hmp_coarse_merge
 
     // pairing checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert ($countones(hit) <= 1)
           else $error("8x8 pairing: two 4x4 returns of quarter %0d in one cycle", q);
         for (int e = 0; e < 16; e++) begin
@@ -142,5 +145,7 @@ module hmp_coarse_merge
       end
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

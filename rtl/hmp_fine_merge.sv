@@ -27,6 +27,9 @@ module hmp_fine_merge
   output logic [3:0]        free [4]
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   // Entry e is word e%8 of quarter e/8. The even pair waits in its own word
   // while the sums of the previous region are still being sent, so that each
   // region has two pair times to leave.
@@ -137,7 +140,7 @@ module hmp_fine_merge
 
   // pairing checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int e = 0; e < 32; e++) begin
         assert (!(keep[e] && kept[e]))
           else $error("4x4 pairing: entry %0d still holds a pair for pair %0d", e, capture_pair);
@@ -148,5 +151,7 @@ module hmp_fine_merge
       end
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

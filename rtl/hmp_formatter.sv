@@ -224,18 +224,22 @@ module hmp_formatter
   assign pd_data = ~data_inverted;
   assign {pd_level, pd_x, pd_y, pd_last, pd_eof} = ~label_inverted;
 
-  // 2x2 beats for the 4x4 pairing, in a copy so that pd_data drives the pins alone
+  // 2x2 beats for the 4x4 pairing, in a copy so that pd_data drives the pins alone.
+  // pd_ready arrives late from outside and the gate is clocked early, so the gate
+  // opens for a waiting 2x2 beat and load selects the data.
   logic capture_clk;
 
   hmp_clock_gate u_capture_gate (
     .clk(clk),
-    .enable((load & meta[15:14] == LEVEL_2X2) | ~rst_n),
+    .enable((active & beat_free & meta[15:14] == LEVEL_2X2) | ~rst_n),
     .test_mode(gate_test),
     .gated_clk(capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_data <= beat_data;
+    if (load) begin
+      capture_data <= beat_data;
+    end
   end
 
 endmodule

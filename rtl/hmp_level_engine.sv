@@ -73,6 +73,9 @@ module hmp_level_engine
   output logic                pd_eof
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam int BLOCK_W = $clog2(BLOCKS);
 
   assign scan_out = '0;
@@ -618,7 +621,7 @@ module hmp_level_engine
   end
 
   always_ff @(posedge clk) begin
-    if (local_rst_n) begin
+    if (local_rst_n && checks_on) begin
       for (int s = 0; s < QUARTERS; s++) begin
         assert (!(in_valid[s] && in_xbar[s] && outstanding[{2'(s), in_bank[s]}] == 4'd0))
           else $error("return on slice %0d bank %0d matches no outstanding request", s, in_bank[s]);
@@ -631,5 +634,7 @@ module hmp_level_engine
       end
     end
   end
+
+  always @(posedge clk) if (local_rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

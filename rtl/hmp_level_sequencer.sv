@@ -32,6 +32,9 @@ module hmp_level_sequencer
   output logic [31:0]         flag8
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   // finished words per quarter and region
   logic [7:0] finished4 [4][16];
   logic [7:0] finished8 [4][8];
@@ -93,7 +96,7 @@ module hmp_level_sequencer
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert ((finished4[q][i] & arrive) == 8'd0)
             else $error("4x4 word of quarter %0d region %0d returned twice", q, i);
         end
@@ -125,7 +128,7 @@ module hmp_level_sequencer
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert ((finished8[q][l] & arrive) == 8'd0)
             else $error("8x8 word of quarter %0d region %0d returned twice", q, l);
         end
@@ -203,7 +206,7 @@ module hmp_level_sequencer
 
   // sequencer checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((finish4 & flag4) == 64'd0)
         else $error("4x4 slot finished again before read-back");
       assert ((finish8 & flag8) == 32'd0)
@@ -212,5 +215,7 @@ module hmp_level_sequencer
         else $error("read-back of a slot that is not finished");
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

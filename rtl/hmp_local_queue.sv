@@ -16,6 +16,9 @@ module hmp_local_queue
   output logic [WIDTH-1:0] head_entry
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam int POINTER_W = $clog2(DEPTH);
 
   logic [WIDTH-1:0]     entry [DEPTH];
@@ -64,12 +67,14 @@ module hmp_local_queue
 
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == (POINTER_W + 1)'(DEPTH)))
         else $error("local queue overflow");
       assert (!(pop && count == '0))
         else $error("local queue underflow");
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

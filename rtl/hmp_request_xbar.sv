@@ -28,6 +28,9 @@ module hmp_request_xbar
   output logic [QUARTERS-1:0][WORD_W-1:0]  sreq_data
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam int PORTS = 2;
 
   typedef struct packed {
@@ -219,7 +222,7 @@ module hmp_request_xbar
   // checks
   // a grant from before a reset does not count
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on)
       bank_grant[bank] |-> !(($past(bank_grant[bank], 1) && $past(reset_n, 1))
                              || ($past(bank_grant[bank], 2) && $past(reset_n, 2) && $past(reset_n, 1))
                              || ($past(bank_grant[bank], 3) && $past(reset_n, 3) && $past(reset_n, 2) && $past(reset_n, 1))))
@@ -227,18 +230,20 @@ module hmp_request_xbar
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_eligible_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) eligible[port] == (head_valid[port] & ~bank_busy[head[port].bank]))
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) eligible[port] == (head_valid[port] & ~bank_busy[head[port].bank]))
     else $error("port %0d eligibility out of step", port);
   end
 
   for (genvar slice = 0; slice < QUARTERS; slice++) begin : g_slice_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(take[0][slice] && take[1][slice]))
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) !(take[0][slice] && take[1][slice]))
     else $error("slice %0d granted to both ports", slice);
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push[port] |-> !tail_valid[port])
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_on) push[port] |-> !tail_valid[port])
     else $error("request %0d taken into a full queue", port);
   end
+
+  always @(posedge clk) if (reset_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

@@ -59,6 +59,9 @@ module hmp_share
   output logic                       hold_request
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   // block state; meta is level, x, y, parity, last
   logic [BLOCKS-1:0] used;
   logic [BLOCKS-1:0] readback;
@@ -417,7 +420,7 @@ module hmp_share
 
   // share checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(open_new && !any_free))
         else $error("share overflow: no block for pair %0d", local_pair);
       assert ($countones(match) <= 1)
@@ -432,5 +435,7 @@ module hmp_share
       end
     end
   end
+
+  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

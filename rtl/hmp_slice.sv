@@ -35,6 +35,9 @@ module hmp_slice
   output logic [WORD_W-1:0]      sret_data
 );
 
+  // checks start at the first reset, so that a random start state is not judged
+  bit checks_on = 1'b0;
+
   localparam int INFO_W = 1 + ADDR_W + 2 + TAG_W;
   localparam int BEAT_W = MERGE_LANES * BIN_W;
 
@@ -224,10 +227,12 @@ module hmp_slice
 
   // return check
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(ret_valid[0] && ret_valid[1]))
         else $error("slice returns of both banks in one cycle");
     end
   end
+
+  always @(posedge clk) if (reset_n === 1'b0) checks_on <= 1'b1;
 
 endmodule

@@ -15,6 +15,8 @@ BLACKBOXES_hmp_top = $(PARTITIONS)
 SDC_COMMON = constraints/hmp_environment.sdc
 sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc $(SDC_COMMON)
 
+FLOW_COMMON = flow/setup.tcl flow/defaults.tcl
+
 stage_dir = $(BUILD)/$(1)/$(2)
 stage_hash = $(BUILD)/$(1)/$(2)/inputs.sha256
 
@@ -57,7 +59,7 @@ PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(l
 LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
-LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES)
+LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl
 
 .PHONY: all flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
@@ -76,31 +78,31 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 # layout stages
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 	$(call run_stage,$*,floorplan,$(call layout_stage,$*,floorplan,NETLIST=$(call stage_dir,$*,synth)/$*.v SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v flow/setup.tcl flow/floorplan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb),\
-		$(call stage_hash,$*,floorplan) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/pdn.tcl flow/$*.cfg.tcl)
+		$(call stage_hash,$*,floorplan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/pdn.tcl flow/$*.cfg.tcl)
 
 $(foreach level,$(LEVELS),scan-$(level)): scan-%: pdn-%
 	$(call run_stage,$*,scan,$(call layout_stage,$*,scan,INPUT=$(call stage_dir,$*,pdn)/pdn.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,pdn) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/scan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,pdn) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),place-$(level)): place-%: scan-%
 	$(call run_stage,$*,place,$(call layout_stage,$*,place,INPUT=$(call stage_dir,$*,scan)/scan.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	$(call run_stage,$*,cts,$(call route_stage,$*,cts,INPUT=$(call stage_dir,$*,place)/place.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,place) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/cts.tcl flow/scan_order.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,place) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call run_stage,$*,route,$(call route_stage,$*,route,INPUT=$(call stage_dir,$*,cts)/cts.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,cts) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/route.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,cts) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/route.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	$(call run_stage,$*,final,$(call route_stage,$*,final,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) flow/setup.tcl flow/final.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/final.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 # the gds: the routed def with the kit's cells and the partitions' own gds
 GDS_FILES_hmp_top = $(foreach level,$(PARTITIONS),$(call stage_dir,$(level),gds)/$(level).gds)
@@ -117,11 +119,11 @@ gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
-		flow/setup.tcl flow/top_floorplan.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+		$(FLOW_COMMON) flow/top_floorplan.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
 groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
-		$(call stage_hash,hmp_top,place) flow/setup.tcl flow/groute.tcl flow/hmp_top.cfg.tcl)
+		$(call stage_hash,hmp_top,place) $(FLOW_COMMON) flow/groute.tcl flow/hmp_top.cfg.tcl)
 
 # partition views from the routed layout: one session a corner, the layout view
 # from the slow one, the netlist, parasitics and constraints beside them
@@ -132,7 +134,7 @@ abstract_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(ca
 $(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: final-%
 	$(call run_stage,abstract,$*,$(call abstract_session,$*,slow) && $(call abstract_session,$*,fast) && \
 		cp $(call stage_dir,$*,final)/$*.v $(call stage_dir,$*,final)/$*.spef $(call sdc_files,$*) $(call abstract_dir,$*)/,\
-		$(call stage_hash,$*,final) flow/setup.tcl flow/abstract.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,final) $(FLOW_COMMON) flow/abstract.tcl $(call sdc_files,$*))
 
 # pictures, drawn by the open tools from the DEF
 # the viewer stays open after an error, so it runs under a time limit

@@ -87,6 +87,20 @@ if {$corner eq "slow"} {
         foreach rect $rects($layer) { append cut "     RECT  [join [lmap value $rect {format %.3f $value}]] ;\n" }
         set lef [string map [list $whole $cut] $lef]
     }
+    # layers left to the top: only the supply straps stand there, and they are pins already
+    foreach layer [expr {[info exists open_layers] ? $open_layers : {}}] {
+        foreach used [list $signal_layers $clock_layers] {
+            lassign [split $used -] low high
+            set levels [lmap name [list $low $high $layer] {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
+            if {[lindex $levels 2] >= [lindex $levels 0] && [lindex $levels 2] <= [lindex $levels 1]} {
+                stage_fail "$layer is left to the top but carries routes of $used"
+            }
+        }
+        set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $layer [format %g $width] [format %g $height]]
+        if {[string first $whole $lef] < 0} { stage_fail "no whole obstruction on $layer to open" }
+        set lef [string map [list $whole ""] $lef]
+        puts "$layer left open to the top"
+    }
     set file [open $out/$level.lef w]
     puts -nonewline $file $lef
     close $file

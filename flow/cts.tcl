@@ -22,9 +22,13 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -balance_levels {*}$clock_tree_options
+if {[info exists partition_cells]} {
+    source flow/clock_balance.tcl
+    balance_partition_clocks $block clk $clock_tree_options
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
+}
 
 # each sram joins the branch above the nearest leaf of its own clock, so its
 # pin loads no leaf and its clock runs slightly ahead of its registers
@@ -78,6 +82,7 @@ read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+assign_by_location $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -160,18 +165,25 @@ foreach corner $corners {
     report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_tree_$corner.rpt
 }
 
-# the test enables of the clock gates are constant in both modes, so repair sees them with case analysis lifted
-buffer_ports -inputs -outputs
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design -case_ports
-set_case_analysis 0 $test_ports
-# area is cheap against a missed period here, and the near misses are worth closing
-set_opt_config -area_per_period 20 -close_reachable 1
-repair_timing -setup -remap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-assign_by_location $block
-detailed_placement
+if {$buffer_ports} { buffer_ports -inputs -outputs }
+
+# long channel nets lose the repeaters of the placement, which stand out of order along the
+# channel, and repair buffers them again along their routes
+foreach {from to} [expr {[info exists rebuffered_nets] ? $rebuffered_nets : {}}] {
+    set buffers {}
+    foreach name [nets_between $block $from $to] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} { lappend buffers [$inst getName] }
+        }
+    }
+    puts "[llength $buffers] repeaters removed between $from and $to"
+    # an empty list would strip every buffer, the clock tree's too
+    set cells [lmap name $buffers {get_cells [string map {[ \\[ ] \\]} $name]}]
+    if {[llength [concat {*}$cells]] != [llength $buffers]} { stage_fail "repeaters between $from and $to not found" }
+    if {[llength $cells]} { remove_buffers {*}$cells }
+}
+repair_stage $block
 estimate_parasitics -placement
 
 with_output_to_variable placement { check_placement -verbose }

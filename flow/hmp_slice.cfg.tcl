@@ -26,12 +26,14 @@ set pin_groups {
 }
 
 # routing
-set signal_layers M2-M6
+set signal_layers M2-M5
 
 # abstract: the top reaches the pins through a band in front of them
 set pin_access_depth 0.6
 set pin_access_margin 0.5
-set clock_layers M4-M6
+# M6 carries only the supply straps, so the top routes over the slice there
+set open_layers {M6}
+set clock_layers M4-M5
 
 # scan: chains of each clock
 set chains {
@@ -45,21 +47,3 @@ set place_density 0.62
 set strap_pitch 5.4
 set macro_strap_pitch 2.7
 set synchronizer_patterns {}
-
-# clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set clock_tree_options {}
-set port_window 30
-set port_clock_buffer BUFx4_ASAP7_75t_L
-set port_buffer_delay 50
-
-# repair after the tree and at global route
-set setup_margin 5
-set hold_margin 6
-set hold_buffer_percent 40
-
-# global route
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

@@ -14,7 +14,9 @@ set partition_places {
 }
 
 # channels and strips
-set channel_height 11.61
+# the middle channel takes the passing bus and the lanes to the south slices side by side on
+# M4 and M6, which needs twice the plain channel width
+set channel_height 23.22
 set south_band 2.16
 set channel_width 11.7
 set channel_overlap 4.32
@@ -62,9 +64,9 @@ set clock_layers M4-M7
 
 # the passing bus and the lane jogs in the middle channel: from, to, layers
 set net_layers {
-    u_depth_west.data_out* u_depth_east.data_out* M6-M7
-    fe1_* u_slice1 M4-M5
-    fe2_* u_slice2 M4-M5
+    u_depth_west.data_out* u_depth_east.data_out* M4-M7
+    fe1_* u_slice1 M4-M7
+    fe2_* u_slice2 M4-M7
 }
 
 set supply_top_layer M9
@@ -92,20 +94,30 @@ set upper_strap_pitch 10.8
 set mesh_pitch 21.6
 set synchronizer_patterns {*_sync.meta* *_sync.q*}
 
-# clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set clock_tree_options {}
-set port_window 30
-set port_clock_buffer BUFx4_ASAP7_75t_L
-set port_buffer_delay 50
+# clock tree: the builder spends skew on timing unless bounded, and the strips lie far apart
+set clock_tree_options {-max_skew 40}
+set clock_chain_buffer BUFx4_ASAP7_75t_L
+set clock_chain_step 25
+set clock_chain_tolerance 10
+set clock_chain_spacing 30
+set clock_register_drop 30
 
-# repair after the tree and at global route
-set setup_margin 5
-set hold_margin 6
-set hold_buffer_percent 40
+# most top ports meet a partition pin, and their buffers would stand over the partitions
+set buffer_ports 0
 
-# global route
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# repair at global route fills the channels with hold buffers until they overflow, so the top
+# keeps the repair of the tree stage
+set repair_at_global_route 0
+
+# repair keeps the passing bus's repeaters where they stand in the channel
+set setup_repair_options {}
+set repair_config {}
+
+# global route: a small reserve, so that global routing does not promise tracks that pin access takes
+set layer_adjustments {M2 0.2 M3 0.1 M4 0.15 M5 0.1 M6 0.15 M7 0.1}
+set clock_default_fence north_gap
+
+# nets whose placement repeaters are removed and laid again after the tree: from, to
+set rebuffered_nets {
+    u_depth_west.data_out* u_depth_east.data_out*
+}

@@ -20,18 +20,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-global_route -start_incremental
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design -case_ports
-set_case_analysis 0 $test_ports
-# area is cheap against a missed period here, and the near misses are worth closing
-set_opt_config -area_per_period 20 -close_reachable 1
-repair_timing -setup -remap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-assign_by_location $block
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+if {$repair_at_global_route} {
+    global_route -start_incremental
+    repair_stage $block
+    global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set out $::env(STAGE_DIR)
 file mkdir $out
+source flow/defaults.tcl
 source $::env(CFG)
 
 # one corner a session, the slow one unless named; repair stages load both
@@ -220,4 +221,20 @@ proc assign_net_layers {block} {
         set_net_routing -layers $layers [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]]
         puts "[llength $names] nets from $from to $to on $layers"
     }
+}
+
+# design and timing repair with the test ports free: the clock gates' test enables are
+# constant in both modes, so repair would not see their loads otherwise
+proc repair_stage {block} {
+    global setup_margin hold_margin hold_buffer_percent setup_repair_options repair_config
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -case_ports
+    set_case_analysis 0 $test_ports
+
+    if {[llength $repair_config]} { set_opt_config {*}$repair_config }
+    repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    assign_by_location $block
+    detailed_placement
 }

@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+source flow/defaults.tcl
 source $::env(CFG)
 read_db $::env(PLACED)
 

@@ -76,3 +76,8 @@ output_pct = [0, 55]
 top = "hmp_level_engine_tb"
 files = ["tests/hmp_level_engine_tb.sv"]
 plusargs = ["+frames=2", "+late=0 +late_cycles=300 +resets=4", "+ready=60 +stall=10 +seed=2", "+saturate=1 +ready=85 +seed=3 +late=3 +late_cycles=2100", "+port_ready=70 +seed=5", "+port_ready=90 +seed=3", "+port_ready=50 +seed=7"]
+
+[[allow]]
+what = "unread_input"
+names = ["lret0_addr[7]", "lret1_addr[7]", "lret2_addr[7]", "lret3_addr[7]"]
+reason = "a local return's word address is 4p + k/2, below 128, and crossbar returns are told apart by their tag, so bit 7 carries nothing the engine needs"

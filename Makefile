@@ -61,7 +61,7 @@ LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
 LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl
 
-.PHONY: all flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -139,10 +139,10 @@ $(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: final-%
 # pictures, drawn by the open tools from the DEF
 # the viewer stays open after an error, so it runs under a time limit
 VIEWER = timeout 600 openroad -gui -no_init -no_splash
-PICTURE_STAGE = place
+PICTURE_STAGE = final
 picture_resolution = $(if $(filter hmp_top,$(1)),0.25,0.1)
 draw_picture = QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	PARTITION_LEFS='$(if $(filter hmp_top,$(1)),$(PARTITION_LEFS))' DEF=$(call stage_dir,$(1),$(2))/$(2).def \
+	PARTITION_LEFS='$(if $(filter hmp_top,$(1)),$(PARTITION_LEFS))' DEF=$(call stage_dir,$(1),$(2))/$(if $(filter final,$(2)),$(1),$(2)).def \
 	IMAGE=$(abspath $(BUILD))/$(1)/pictures/$(or $(4),$(2)).png RESOLUTION=$(call picture_resolution,$(1)) $(3) \
 	$(VIEWER) flow/picture.tcl > $(BUILD)/$(1)/pictures/$(or $(4),$(2)).log 2>&1
 
@@ -158,14 +158,18 @@ picture-congestion: groute-hmp_top
 	$(call draw_picture,hmp_top,groute,MARKERS=$(abspath $(call stage_dir,hmp_top,groute))/congestion.rpt \
 		AREA='$(CROSSING_WEST)' RESOLUTION=0.05,congestion_west)
 
-# the README's picture, small enough to commit
-picture-readme: place-hmp_top
-	@mkdir -p $(BUILD)/hmp_top/pictures doc/images
-	$(call draw_picture,hmp_top,place,RESOLUTION=0.6,readme)
-	cp $(BUILD)/hmp_top/pictures/readme.png doc/images/hmp_top_placed.png
+# the pictures to commit, small enough for the repository
+picture-readme: final-hmp_top final-hmp_slice final-hmp_level_engine
+	@mkdir -p $(BUILD)/hmp_top/pictures $(BUILD)/hmp_slice/pictures $(BUILD)/hmp_level_engine/pictures doc/images
+	$(call draw_picture,hmp_top,final,RESOLUTION=0.6,readme)
+	$(call draw_picture,hmp_slice,final,RESOLUTION=0.2,readme)
+	$(call draw_picture,hmp_level_engine,final,RESOLUTION=0.4,readme)
+	cp $(BUILD)/hmp_top/pictures/readme.png doc/images/hmp_top_routed.png
+	cp $(BUILD)/hmp_slice/pictures/readme.png doc/images/hmp_slice_routed.png
+	cp $(BUILD)/hmp_level_engine/pictures/readme.png doc/images/hmp_level_engine_routed.png
 
 # checks
-check_floorplan = LEVEL=$(1) CFG=flow/$(1).cfg.tcl PLACED=$(call stage_dir,$(1),place)/place.odb \
+check_floorplan = LEVEL=$(1) STAGE=$(or $(2),place) CFG=flow/$(1).cfg.tcl PLACED=$(call stage_dir,$(1),$(or $(2),place))/$(or $(2),place).odb \
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
 check-floorplan: place-hmp_slice
@@ -173,6 +177,10 @@ check-floorplan: place-hmp_slice
 
 check-floorplan-top: place-hmp_top
 	$(call check_floorplan,hmp_top)
+
+# the same checks on the routed layout of each level
+$(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
+	$(call check_floorplan,$*,route)
 
 ci-place: place-hmp_slice check-floorplan
 
@@ -206,6 +214,21 @@ flat-timing: $(foreach level,$(LEVELS),final-$(level))
 	$(call flat_session,func,slow); $(call flat_session,func,fast); \
 	$(call flat_session,shift,slow); $(call flat_session,shift,fast); \
 	cat $(FLAT_DIR)/*.summary; grep -h "^FLAT" $(FLAT_DIR)/*.log; exit $$status
+
+# every level to its GDS, the sign-off of each, then the project's own checks
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing
+	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)
+	scripts/latency_check.sh
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -5,7 +5,7 @@ The block is a 2x2 array of slices with the level engine in the south gap,
 the top's request and return logic in the north gap and a horizontal
 channel between the rows. The slice is placed R0 at the north-west and
 south-west and MY at the east, so in its own frame the inner edge is east.
-Both partitions route on M1 to M6. The top routes its signals on M2 to M7,
+Both partitions route on M2 to M6. The top routes its signals on M2 to M7,
 and only M7 crosses a partition. M8 and M9 carry the top's supply mesh.
 
 Slice
@@ -95,7 +95,9 @@ north gap       ``u_request_xbar``, ``u_return_regs``, ``u_config``,   none
 west strip      ``u_depth_west``, ``u_ring``                           12 um
 east strip      ``u_depth_east``                                       12 um
 south channels  repair buffers                                         12 um
-middle channel  passing bus, lanes 1 and 2, repair buffers             12 um
+middle channel  passing bus, lanes 1 and 2, repair buffers             12 um,
+                                                                       23.2 um
+                                                                       built
 =============== ====================================================== ==========
 
 The strip and channel widths count from the die edge or between partition
@@ -133,35 +135,68 @@ chains 16 to 19                 north          over the scan pins of
 Pins on the north and south edges use M5 and M7, those on the west and east
 edges M4 and M6.
 
+The middle channel is built 23.2 um tall, twice the plain channel limit.
+At 11.6 um the routed top was left with 84,776 violations, most of them
+shorts on M6 along the channel: 288 bus bits and the lane 1 and 2 jogs run
+there side by side, and M6 has 181 tracks in 11.6 um while only M7 crosses
+the level engine. At 23.2 um the top routes clean. The channel is an open
+item against the 12 um limit.
+
 The long nets of the middle channel have their layers assigned
 (``net_layers``) before placement, and again before global routing, so that
-the buffers added by repair keep them. The passing bus runs on M6 with M7
-for its vertical parts, and lanes 1 and 2 on M4 with M5. The nets are found
+the buffers added by repair keep them. The passing bus and lanes 1 and 2
+take M4 to M7. After the clock tree the bus loses the repeaters of the
+placement, which stood out of order along the channel so that one bit ran
+about twice its length, and repair buffers it again (``rebuffered_nets``). The nets are found
 from the registers or ports at either end through the buffers and inverters
 between them.
 
 Abstracts
 ---------
 
-Each partition's layout view and timing views are written from its placed
-database (``ABSTRACT_SOURCE`` in the Makefile, which moves to the routed
-database once it exists) into ``build/abstract/LEVEL/``. The LEF blocks
-every layer that the partition uses, M1 to M6, and keeps the signal pins
-and the M6 supply pins. On each pin layer the obstruction stops 0.6 um
-short of the edge along the span of the pins on that edge, 0.5 um beyond
-the outer pins (``pin_access_depth`` and ``pin_access_margin``), so the
-top's global router sees the tracks in front of the pins. When the
-partitions are routed, that band must carry only the wires into the pins.
-The mirrored slices' pins land on the top's tracks, as do all others. The Liberty views are written in two sessions with
-one corner each (``LEVEL_slow.lib`` and ``LEVEL_fast.lib``), because a
-session with both corners gives the fast view the slow clock-to-output.
-The port drivers of the constraints are left out while the views are
-written, since the timing model would add the clock port's driver to every
-arc. The views come from a database without a clock tree, so their clock
-pins carry the whole unbuffered clock load and their clock latency is zero.
-The slice view also states a minimum pulse width of about 2.9 ns on its
-clock pin, which is an artefact of that load. Both are left for the pass
-that builds the clock tree.
+Each partition's layout view and timing views are written from its routed
+database and its extracted parasitics into ``build/abstract/LEVEL/``,
+together with the routed netlist, the parasitics and the constraints as
+the hand-off. The LEF blocks every layer that the partition uses, M1 to M6,
+and keeps the signal pins and the M6 supply pins. On each pin layer the
+obstruction stops 0.6 um short of the edge along the span of the pins on
+that edge, 0.5 um beyond the outer pins (``pin_access_depth`` and
+``pin_access_margin``), so the top's router reaches the pins. The Liberty
+views are written in two sessions with one corner each
+(``LEVEL_slow.lib`` and ``LEVEL_fast.lib``), because a session with both
+corners gives the fast view the slow clock-to-output. The port drivers of
+the constraints are left out while the views are written, since the timing
+model would add the clock port's driver to every arc. A partition whose
+flow sets ``open_layers`` leaves those layers to the top when only its
+supply straps use them.
+
+Clock trees
+-----------
+
+In each partition the tree is built with the SRAMs off the clock net, so
+that they do not get a macro tree of their own ahead of their registers.
+Each SRAM then joins the net above the nearest leaf buffer of its own
+branch (the free clock or its clock gate), which clocks it slightly before
+the registers that feed it. The scan chains are then stitched anew by leaf
+(``flow/scan_order.tcl``), so that neighbours on a chain share a leaf
+buffer and their hold check sees no on-chip variation of the tree above it.
+In the level engine this cut the hold buffers from 32,656 to about 6,300.
+Port registers more than 30 ps later than the mean arrival get a light
+buffer of their own, fed from the net up their branch that brings them
+nearest the mean, because the free branch of the tree is deeper than the
+gated ones.
+
+At the top the partitions' trees are part of the clock path: the level
+engine's view states 432 ps of insertion at SS and the slice's 358 ps. A
+tree builder that balances the top's registers against them makes up the
+time with long wires, which scale far less than cells between corners, and
+the first top tree left hold misses of up to 200 ps at FF. The top's clock
+therefore runs through buffer chains (``flow/clock_balance.tcl``): one from
+the ``clk`` pin to each partition's clock pin, its cells spread along the
+north gap and the channels, and one to the middle of each fence, below
+which the tree builder makes a small tree. The chains are trimmed by whole
+buffers until each partition's registers and each fence's registers arrive
+with the level engine's, counting the fast corner's miss at half weight.
 
 Power grid
 ----------

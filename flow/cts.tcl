@@ -117,22 +117,23 @@ foreach inst [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
 }
 set port_buffer [[ord::get_db] findMaster $port_clock_buffer]
 set index 0
-# the feed is the deepest net of the branch that arrives early enough for the buffer's delay
-proc branch_feed {block leaf target} {
+# nets up the branch from the leaf buffer's input to the root
+proc branch_nets {block leaf} {
+    set nets {}
     set net [[[$block findInst $leaf] findITerm A] getNet]
     while 1 {
+        lappend nets $net
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq ""} { return $net }
-        set time [clock_arrival [get_pins [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
-        if {$time eq "" || $time <= $target || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $nets }
+        set net [[$driver findITerm A] getNet]
     }
 }
+
+# each buffer takes the feed up the branch that brings its registers nearest the mean
 dict for {leaf pins} $late {
-    set parent [branch_feed $block $leaf [expr {$mean - $port_buffer_delay}]]
     set x 0
     set y 0
     foreach pin $pins {
@@ -145,12 +146,25 @@ dict for {leaf pins} $late {
     $net setSigType CLOCK
     $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     foreach pin $pins {
         $pin disconnect
         $pin connect $net
     }
+    set best ""
+    set best_gap 1e9
+    foreach feed [branch_nets $block $leaf] {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+        set time [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"]]}]] / [llength $pins]}]
+        if {abs($time - $mean) < $best_gap} {
+            set best $feed
+            set best_gap [expr {abs($time - $mean)}]
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
     incr index
 }
 global_connect

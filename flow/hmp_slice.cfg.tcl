@@ -26,14 +26,12 @@ set pin_groups {
 }
 
 # routing
-set signal_layers M2-M5
+set signal_layers M2-M6
 
 # abstract: the top reaches the pins through a band in front of them
 set pin_access_depth 0.6
 set pin_access_margin 0.5
-# M6 carries only the supply straps, so the top routes over the slice there
-set open_layers {M6}
-set clock_layers M4-M5
+set clock_layers M4-M6
 
 # scan: chains of each clock
 set chains {
@@ -47,3 +45,4 @@ set place_density 0.62
 set strap_pitch 5.4
 set macro_strap_pitch 2.7
 set synchronizer_patterns {}
+

@@ -131,7 +131,6 @@ set band 3.0
 dict for {clock numbers} $chains {
     if {![dict exists $flops $clock]} { stage_fail "no flop is clocked from $clock" }
     set clock_flops [dict get $flops $clock]
-    set per_chain [expr {int(ceil([llength $clock_flops] / double([llength $numbers])))}]
     set by_x [lsort -real -index 1 $clock_flops]
 
     # a chain with a region takes that region's flops, so no chain crosses a partition
@@ -150,7 +149,9 @@ dict for {clock numbers} $chains {
             }
             if {![llength $strip]} { stage_fail "chain $chain has no flop in $region" }
         } else {
-            set strip [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+            set first [expr {$index * [llength $by_x] / [llength $numbers]}]
+            set last [expr {($index + 1) * [llength $by_x] / [llength $numbers] - 1}]
+            set strip [lrange $by_x $first $last]
         }
         set keyed {}
         foreach flop $strip {

@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {[info exists utilization]} {
+# the floorplan's target binds the placed layout; later stages add the tree and hold buffers
+if {[info exists utilization] && $::env(STAGE) eq "place"} {
     puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
     if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
         fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
@@ -128,7 +129,13 @@ foreach group $pin_groups {
 
 # routing layers and supply pins
 set highest 0
-set top_layer [lindex [split $signal_layers -] 1]
+# layer limits of the level's locked limits
+set file [open signoff/$level.limits.toml]
+set limits [read $file]
+close $file
+if {![regexp {top_layer = "(\w+)"} $limits -> top_layer] || ![regexp {top_supply_layer = "(\w+)"} $limits -> supply_layer]} {
+    fault "no layer limits in signoff/$level.limits.toml"
+}
 set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -139,7 +146,6 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set supply_layer [expr {[info exists supply_top_layer] ? $supply_top_layer : $top_layer}]
 set supply_level [[[[ord::get_db] getTech] findLayer $supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -214,7 +220,7 @@ dict for {clock clock_lengths} $lengths {
     puts "chains on $clock: lengths $clock_lengths"
     # chains cut by region follow their regions' flop counts
     if {[info exists chain_regions]} continue
-    if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 2} {
+    if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 1} {
         fault "chains on $clock are unbalanced: $clock_lengths"
     }
 }

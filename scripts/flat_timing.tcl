@@ -20,6 +20,10 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 
 report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $out/${name}_setup_ends.rpt
 report_checks -path_delay min -group_path_count 2000 -format end -digits 1 > $out/${name}_hold_ends.rpt
 
+# tree across the levels: every register, the partitions' included
+report_clock_latency -digits 1 > $out/${name}_latency.rpt
+report_clock_skew -digits 1 > $out/${name}_skew.rpt
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set tns [sta::total_negative_slack -max]

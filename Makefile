@@ -6,7 +6,7 @@ include flow/asap7.mk
 BUILD = build
 PARTITIONS = hmp_slice hmp_level_engine
 LEVELS = $(PARTITIONS) hmp_top
-STAGES = synth floorplan pdn scan place cts route final gds
+STAGES = synth floorplan pdn scan place cts route eco final gds
 
 RTL_PACKAGE = rtl/hmp_pkg.sv
 RTL = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -100,9 +100,19 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call run_stage,$*,route,$(call route_stage,$*,route,INPUT=$(call stage_dir,$*,cts)/cts.odb SDC=constraints/$*_func.sdc),\
 		$(call stage_hash,$*,cts) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/route.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
+# levels whose hold is repaired again on the extracted routed layout
+ECO_LEVELS = hmp_slice hmp_top
+final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+
+$(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%: route-%
+	$(call run_stage,$*,eco,$(call route_stage,$*,eco,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc),\
+		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/eco.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+
+$(foreach level,$(ECO_LEVELS),final-$(level)): final-%: eco-%
+
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
-	$(call run_stage,$*,final,$(call route_stage,$*,final,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/final.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+	$(call run_stage,$*,final,$(call route_stage,$*,final,INPUT=$(call stage_dir,$*,$(call final_source,$*))/$(call final_source,$*).odb SDC=constraints/$*_func.sdc),\
+		$(call stage_hash,$*,$(call final_source,$*)) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/final.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 # the gds: the routed def with the kit's cells and the partitions' own gds
 GDS_FILES_hmp_top = $(foreach level,$(PARTITIONS),$(call stage_dir,$(level),gds)/$(level).gds)
@@ -128,7 +138,7 @@ groute-hmp_top: place-hmp_top
 # partition views from the routed layout: one session a corner, the layout view
 # from the slow one, the netlist, parasitics and constraints beside them
 abstract_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call abstract_dir,$(1)) CORNER=$(2) \
-	INPUT=$(call stage_dir,$(1),route)/route.odb SPEF=$(call stage_dir,$(1),final)/$(1).spef \
+	INPUT=$(call stage_dir,$(1),$(call final_source,$(1)))/$(call final_source,$(1)).odb SPEF=$(call stage_dir,$(1),final)/$(1).spef \
 	SDC=constraints/$(1)_func.sdc $(PNR_RUN) flow/abstract.tcl
 
 $(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: final-%

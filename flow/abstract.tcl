@@ -87,19 +87,31 @@ if {$corner eq "slow"} {
         foreach rect $rects($layer) { append cut "     RECT  [join [lmap value $rect {format %.3f $value}]] ;\n" }
         set lef [string map [list $whole $cut] $lef]
     }
-    # layers left to the top: only the supply straps stand there, and they are pins already
-    foreach layer [expr {[info exists open_layers] ? $open_layers : {}}] {
-        foreach used [list $signal_layers $clock_layers] {
-            lassign [split $used -] low high
-            set levels [lmap name [list $low $high $layer] {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
-            if {[lindex $levels 2] >= [lindex $levels 0] && [lindex $levels 2] <= [lindex $levels 1]} {
-                stage_fail "$layer is left to the top but carries routes of $used"
-            }
+    # layers left to the top keep their own shapes as obstructions, taken from a second view
+    # whose shapes are only merged, not spread over the die; signals must not use them
+    set open [expr {[info exists open_layers] ? $open_layers : {}}]
+    if {[llength $open]} {
+        write_abstract_lef -bloat_factor 1 $out/$level.shapes.lef
+        set file [open $out/$level.shapes.lef]
+        set shapes [read $file]
+        close $file
+    }
+    foreach layer $open {
+        lassign [split $signal_layers -] low high
+        set levels [lmap name [list $low $high $layer] {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
+        if {[lindex $levels 2] >= [lindex $levels 0] && [lindex $levels 2] <= [lindex $levels 1]} {
+            stage_fail "$layer is left to the top but carries signal routes"
         }
         set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $layer [format %g $width] [format %g $height]]
         if {[string first $whole $lef] < 0} { stage_fail "no whole obstruction on $layer to open" }
-        set lef [string map [list $whole ""] $lef]
-        puts "$layer left open to the top"
+        set own ""
+        set obstruction [string range $shapes [string first "  OBS" $shapes] end]
+        set pattern [string map [list LAYER_NAME $layer] {LAYER LAYER_NAME ;\n((?:\s+RECT[^\n]*\n)*)}]
+        if {[regexp $pattern $obstruction -> own_rects]} {
+            set own "    LAYER $layer ;\n$own_rects"
+        }
+        set lef [string map [list $whole $own] $lef]
+        puts "$layer left open to the top, [regexp -all {RECT} $own] shapes of its own"
     }
     set file [open $out/$level.lef w]
     puts -nonewline $file $lef

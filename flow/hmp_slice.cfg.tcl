@@ -26,11 +26,13 @@ set pin_groups {
 }
 
 # routing
-set signal_layers M2-M6
+set signal_layers M2-M5
 
 # abstract: the top reaches the pins through a band in front of them
 set pin_access_depth 0.6
 set pin_access_margin 0.5
+# M6 keeps only the supply straps and some clock wires, so the top routes over the slice there
+set open_layers {M6}
 set clock_layers M4-M6
 
 # scan: chains of each clock
@@ -46,3 +48,10 @@ set strap_pitch 5.4
 set macro_strap_pitch 2.7
 set synchronizer_patterns {}
 
+
+# repair after the tree and at global route: extraction moves hold by up to 25 ps
+set hold_margin 25
+set setup_margin 20
+
+# repair of the routed layout, by its extracted wires
+set eco_hold_margin 3

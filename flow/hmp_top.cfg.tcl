@@ -121,3 +121,6 @@ set clock_default_fence north_gap
 set rebuffered_nets {
     u_depth_west.data_out* u_depth_east.data_out*
 }
+
+# repair of the routed layout, by its extracted wires
+set eco_hold_margin 3

@@ -8,46 +8,118 @@ set_dont_use $::env(DONT_USE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-# hold by the extracted wires, which move the tree's arrivals more than estimates tell
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
-write_spef $out/route.spef
-read_spef $out/route.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-assign_by_location $block
-detailed_placement
-
-# new cells' nets lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
+# the highest layer of signals or clocks
 set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+set clock_top [lindex [split $clock_layers -] 1]
+if {[[[[ord::get_db] getTech] findLayer $clock_top] getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]} {
+    set top_layer $clock_top
+}
+define_process_corner -ext_model_index 0 X
+
+# registers that the tree left far from their leaf buffer, across a column of srams, get a
+# buffer of their own beside them on the leaf net, and the nets are routed again
+proc route_again {block nets top_layer out} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+}
+set reach [expr {$eco_leaf_distance * [$block getDbUnitsPerMicron]}]
+set far_groups {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] px py
+        if {abs($px - $dx) + abs($py - $dy) > $reach} { lappend far $iterm }
+    }
+    if {[llength $far]} { lappend far_groups $net $far }
+}
+if {[llength $far_groups]} {
+    global_route -start_incremental
+    set nets {}
+    set master [[ord::get_db] findMaster $port_clock_buffer]
+    set index 0
+    foreach {net far} $far_groups {
+        set x 0
+        set y 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        set buffer [odb::dbInst_create $block $master far_clock_buffer_$index]
+        set branch [odb::dbNet_create $block far_clock_net_$index]
+        $branch setSigType CLOCK
+        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        dict set nets [$net getName] $net
+        dict set nets [$branch getName] $branch
+        incr index
+    }
+    global_connect
+    detailed_placement
+    puts "eco: $index far register groups get a buffer of their own"
+    route_again $block $nets $top_layer $out
+}
+
+# hold, slew and load by the extracted wires, which move the tree's arrivals more than
+# estimates tell; each round routes the changed nets again and extracts anew
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+    write_spef $out/route.spef
+    read_spef $out/route.spef
+    set hold [sta::worst_slack -min]
+    with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+    set faults [regexp -all {VIOLATED} $electrical]
+    puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew and load faults" $round [sta::worst_slack -max] $hold $faults]
+    if {$hold >= $eco_hold_margin && !$faults} break
+
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+    repair_design
+    assign_by_location $block
+    detailed_placement
+
+    # nets of new or resized cells lose their wires and are routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "eco round $round: [dict size $touched] nets routed again"
+    route_again $block $touched $top_layer $out
+}
 
 set drc_count 0
-set file [open $out/drc.rpt]
-foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr drc_count }
+if {[file exists $out/drc.rpt]} {
+    set file [open $out/drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr drc_count }
+    }
+    close $file
 }
-close $file
 puts "router drc violations: $drc_count"
 write_stage eco

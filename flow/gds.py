@@ -41,5 +41,8 @@ if len(final.top_cells()) != 1:
     sys.exit(1)
 print("cells without layout, as allowed: " + " ".join(empty))
 
-final.write(os.environ["OUT"])
+# no time stamps, so that a layout built again gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+final.write(os.environ["OUT"], save)
 print(f"{top}: {final.cells()} cells written to {os.environ['OUT']}")

@@ -31,7 +31,7 @@ set signal_layers M2-M5
 # abstract: the top reaches the pins through a band in front of them
 set pin_access_depth 0.6
 set pin_access_margin 0.5
-# M6 keeps only the supply straps and some clock wires, so the top routes over the slice there
+# M6 keeps only the supply straps and clock wires, so the top routes over the slice there
 set open_layers {M6}
 set clock_layers M4-M6
 
@@ -55,3 +55,5 @@ set setup_margin 20
 
 # repair of the routed layout, by its extracted wires
 set eco_hold_margin 3
+set eco_rounds 3
+set eco_leaf_distance 25

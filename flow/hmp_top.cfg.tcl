@@ -122,5 +122,8 @@ set rebuffered_nets {
     u_depth_west.data_out* u_depth_east.data_out*
 }
 
-# repair of the routed layout, by its extracted wires
+# repair of the routed layout, by its extracted wires: at the top each round's hold buffers
+# rerouted thousands of nets and cost more setup than they gained hold, so none is run
 set eco_hold_margin 3
+set eco_rounds 0
+set eco_leaf_distance 1000

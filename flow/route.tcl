@@ -38,7 +38,12 @@ write_guides $out/route.guide
 write_db $out/groute.odb
 
 # detailed route
+# the highest layer of signals or clocks
 set top_layer [lindex [split $signal_layers -] 1]
+set clock_top [lindex [split $clock_layers -] 1]
+if {[[[[ord::get_db] getTech] findLayer $clock_top] getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]} {
+    set top_layer $clock_top
+}
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
     -bottom_routing_layer M2 -top_routing_layer $top_layer -save_guide_updates -verbose 1
 

@@ -2,15 +2,15 @@ name,figure,value
 hmp_slice,bench_merge_lanes,8
 hmp_slice,bench_row_cycles,512
 hmp_slice,bench_row_cycles_staggered,512
-hmp_slice,cell_area_um2,2360.39
+hmp_slice,cell_area_um2,2499.27
 hmp_slice,core_area_um2,8689.45
 hmp_slice,die_area_um2,8893.22
 hmp_slice,excepted_endpoints,0
 hmp_slice,exceptions,4
-hmp_slice,hold_slack_ns,0.009913
+hmp_slice,hold_slack_ns,0.019067
 hmp_slice,period_ns,1
-hmp_slice,power_mw,30.2981
-hmp_slice,setup_slack_ns,0.067063
+hmp_slice,power_mw,30.6399
+hmp_slice,setup_slack_ns,0.04322
 hmp_slice,synth_cells,9684
 hmp_slice,timed_endpoints,16886
-hmp_slice,wire_length_um,98291.9
+hmp_slice,wire_length_um,108692

@@ -160,7 +160,7 @@ foreach net [$block getNets] {
 # scan chains from scan_in to scan_out, through buffers and inverters that repair added
 proc chain_step {net port} {
     set nets [list $net]
-    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 200 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

@@ -111,7 +111,7 @@ set repair_at_global_route 0
 
 # repair keeps the passing bus's repeaters where they stand in the channel
 set setup_repair_options {}
-set repair_config {}
+set repair_config {-area_per_period 20}
 
 # global route: a small reserve, so that global routing does not promise tracks that pin access takes
 set layer_adjustments {M2 0.2 M3 0.1 M4 0.15 M5 0.1 M6 0.15 M7 0.1}

@@ -139,10 +139,11 @@ groute-hmp_top: place-hmp_top
 # from the slow one, the netlist, parasitics and constraints beside them
 abstract_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call abstract_dir,$(1)) CORNER=$(2) \
 	INPUT=$(call stage_dir,$(1),$(call final_source,$(1)))/$(call final_source,$(1)).odb SPEF=$(call stage_dir,$(1),final)/$(1).spef \
-	SDC=constraints/$(1)_func.sdc $(PNR_RUN) flow/abstract.tcl
+	SDC=constraints/$(1)_func.sdc $(3) $(PNR_RUN) flow/abstract.tcl
 
 $(foreach level,$(PARTITIONS),abstract-$(level)): abstract-%: final-%
 	$(call run_stage,abstract,$*,$(call abstract_session,$*,slow) && $(call abstract_session,$*,fast) && \
+		$(call abstract_session,$*,slow,VIEW=typical SLOW_LIBS='$(TYPICAL_LIBS)') && \
 		cp $(call stage_dir,$*,final)/$*.v $(call stage_dir,$*,final)/$*.spef $(call sdc_files,$*) $(call abstract_dir,$*)/,\
 		$(call stage_hash,$*,final) $(FLOW_COMMON) flow/abstract.tcl $(call sdc_files,$*))
 

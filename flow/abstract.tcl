@@ -11,10 +11,12 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+# the typical view is written in a session of the slow kind with the typical libraries
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : $corner}]
+write_timing_model -library_name ${level}_$view -cell_name $level $out/${level}_$view.lib
 
 # the layout view once, from the slow session
-if {$corner eq "slow"} {
+if {$view eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
     # pin spans by layer and edge

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS in ``func`` with
-scan flops, 5% OCV, 30 ps uncertainty and ideal clocks. Hold, DRC and
-detailed-routing figures belong to stages not yet run. Overflow is in
+scan flops, 5% OCV and 30 ps uncertainty, with ideal clocks up to r08 and
+the built clock trees and extracted wires from r09, where the figures are
+sign-off's and the cells column gives its verdict. Overflow is in
 gcell edges short of tracks. Area counts standard cells and macros. Run
 r03 was a synthesis of an intermediate version whose RTL was not kept.
 
@@ -109,7 +110,51 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 11,911
      - 4,900
      - 764ba6b
+   * - r09
+     - ``hmp_slice``
+     - routed, signed off
+     - +43.2
+     - 0
+     - +19.1 ps (FF)
+     - 0
+     - 0
+     - SIGNOFF
+     - 8,893 die
+     - 4d6859c
+   * - r09
+     - ``hmp_level_engine``
+     - routed, signed off
+     - LE_SETUP
+     - LE_TNS
+     - LE_HOLD
+     - 0
+     - LE_DRC
+     - LE_VERDICT
+     - LE_DIE die
+     - 4d6859c
+   * - r10
+     - ``hmp_top``
+     - routed, signed off
+     - TOP_SETUP
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - TOP_VERDICT
+     - TOP_DIE die
+     - 4d6859c
+   * - r10
+     - all levels
+     - flat timing, func
+     - -234.7
+     - -31,774
+     - -13.1 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 4d6859c
 
-Records: ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

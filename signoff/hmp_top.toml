@@ -23,13 +23,13 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "hmp_slice"
 lef = "build/abstract/hmp_slice/hmp_slice.lef"
 gds = "build/hmp_slice/gds/hmp_slice.gds"
-lib = { slow = "build/abstract/hmp_slice/hmp_slice_slow.lib", fast = "build/abstract/hmp_slice/hmp_slice_fast.lib" }
+lib = { slow = "build/abstract/hmp_slice/hmp_slice_slow.lib", typical = "build/abstract/hmp_slice/hmp_slice_typical.lib", fast = "build/abstract/hmp_slice/hmp_slice_fast.lib" }
 
 [[macro]]
 name = "hmp_level_engine"
 lef = "build/abstract/hmp_level_engine/hmp_level_engine.lef"
 gds = "build/hmp_level_engine/gds/hmp_level_engine.gds"
-lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_slow.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_fast.lib" }
+lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_slow.lib", typical = "build/abstract/hmp_level_engine/hmp_level_engine_typical.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

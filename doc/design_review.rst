@@ -7,8 +7,7 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards. A second set of cases (S1 to S6) came
 from a later reading of the plan. Each row gives the failing case, its
 severity, the fix now in ``specification.rst`` and ``interface.rst``, and the
-test or run that covers it. Runs that belong to the first full layout pass
-are named as such and are open until that pass has been made.
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -84,21 +83,23 @@ are named as such and are open until that pass has been made.
      - The north gap is sized to the top's logic and the north slices sit
        further in. End strips of at most 12 um hold the passing-bus stages
        and the ring controller.
-     - Project floorplan check on the first top floorplan and the early
-       sign-off run of the placed top (first full pass).
+     - ``make check-layout-hmp_top`` on the routed top: strips 7.4 and
+       7.5 um, south channels 11.6 and 11.8 um, and the middle channel
+       23.2 um, which fails the 12 um limit (run r10, listed as open).
    * - R8
      - 344 west pins do not fit the 12 um channel mouth.
      - serious
      - The passing bus enters and leaves on the north-row end strips. Scan
        and test pins go on the north edge over the north gap.
-     - Pin placement with region constraints, the pin-side check and
-       global-route overflow at the bus entry (first full pass).
+     - Pin sides and layers by ``make check-layout-hmp_top`` (pass), and
+       the routed top (run r10): global route ends with 4 tracks of
+       overflow, the detailed route with 18 faults, all in the supply grid.
    * - R9
      - A 1.5% and 1.5% IR split leaves the top short of its real drop.
      - serious
      - 1.0% in each partition and 2.0% at the top.
-     - Sign-off IR at each level and the project's sum of partition and
-       top drops (first full pass).
+     - Sign-off's drop at each level and ``scripts/ir_sum.py`` over the
+       three runs (``make project-checks``).
    * - R10
      - The kit's SRAM model ORs a write into the old word.
      - minor
@@ -124,8 +125,9 @@ are named as such and are open until that pass has been made.
      - minor
      - Lane pins at the inner end of each slice's north edge. Lanes 1 and 2
        come down the north gap. Channel layers assigned.
-     - Global route of the first top placement with the congestion map at
-       the channel crossings (first full pass).
+     - The routed top (run r10): at 11.6 um the middle channel was left with
+       84,776 router faults, at 23.2 um with none there. The congestion map
+       at the crossings is drawn by ``make picture-congestion``.
    * - S1
      - Lane 3 pauses in the last row of frame ``N`` while the other quarters
        send frame ``N+1`` histograms with the same coordinates before frame

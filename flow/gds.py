@@ -30,6 +30,19 @@ final = db.Layout()
 final.dbu = layout.dbu
 final.create_cell(top).copy_tree(layout.cell(top))
 
+# the reader places a mirrored block at its DEF location by its origin, not by its outline,
+# so each block moves until its outline starts there
+top_cell = final.cell(top)
+for instance in list(top_cell.each_inst()):
+    box = instance.dbbox()
+    if box.empty() or instance.cell.child_cells() == 0:
+        continue
+    location = instance.dcplx_trans.disp
+    shift = db.DVector(location.x - box.left, location.y - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(db.DTrans(shift))
+        print(f"{instance.cell.name} at {location.x:.3f} {location.y:.3f} moved by {shift.x:.3f} {shift.y:.3f}")
+
 allowed = tuple(os.environ.get("ALLOW_EMPTY", "").split()) or ("\0",)
 empty = sorted({cell.name for cell in final.each_cell() if cell.is_empty()})
 missing = [name for name in empty if not name.startswith(allowed)]

@@ -245,23 +245,22 @@ engine 16 to 19).
 Measured sizes
 --------------
 
-These figures come from the RTL as it stood when the flow was last run,
-and change with it. The level engine is an intermediate version of its
-rework.
+These figures are sign-off's, from the routed layouts of commit
+``0443c0e`` (``runs/signoff/``).
 
-==================== ======== ============= ================ ================ ===============
-level                cells    cell area     core             die              placed WNS (SS)
-==================== ======== ============= ================ ================ ===============
-``hmp_slice``        9,688    1,707 um2     83.4 x 104.2 um  84.5 x 105.3 um  +50.5 ps
-``hmp_level_engine`` 87,044   16,895 um2    279.6 x 104.2 um 280.6 x 105.3 um -14.7 ps
-``hmp_top``          5,920    870 um2       473.1 x 224.9 um 475.2 x 227.1 um +44.1 ps
-==================== ======== ============= ================ ================ ===============
+==================== ================ ================ =========== ============ ===========
+level                die              core             die area    utilization  cells
+==================== ================ ================ =========== ============ ===========
+``hmp_slice``        84.5 x 105.3 um  83.4 x 104.2 um  8,893 um2   61.7%        15,500
+``hmp_level_engine`` LE_DIE           LE_CORE          LE_AREA     LE_UTIL      LE_CELLS
+``hmp_top``          TOP_DIE          TOP_CORE         TOP_AREA    TOP_UTIL     TOP_CELLS
+==================== ================ ================ =========== ============ ===========
 
-The top's cell count and area are its own logic after synthesis. Its placed
-slack is timed with the partitions' slow views and ideal clocks, so paths
-inside a partition are not part of it. The level engine's RTL was changing
-while these figures were taken, and its own placement misses by 14.7 ps
-(total -72.5 ps, on ``u_share.pending`` and ``u_picker`` registers).
+Utilization counts standard cells and macros over the core. The top's cells
+are its own, the partitions counted as macros.
+
+The figures below are from the placed layouts before the clock trees, and
+record how the channels were set.
 
 Before the channel rework the top missed by 46.4 ps (total -201.9 ps over
 13 endpoints). Ten were east stages of the passing bus, whose 430 um path

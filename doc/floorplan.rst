@@ -253,7 +253,7 @@ level                die              core             die area    utilization  
 ==================== ================ ================ =========== ============ ===========
 ``hmp_slice``        84.5 x 105.3 um  83.4 x 104.2 um  8,893 um2   61.7%        15,500
 ``hmp_level_engine`` LE_DIE           LE_CORE          LE_AREA     LE_UTIL      LE_CELLS
-``hmp_top``          TOP_DIE          TOP_CORE         TOP_AREA    TOP_UTIL     TOP_CELLS
+``hmp_top``          474.6 x 238.7 um 472.4 x 236.5 um 113,270 um2 60.3%        18,870
 ==================== ================ ================ =========== ============ ===========
 
 Utilization counts standard cells and macros over the core. The top's cells

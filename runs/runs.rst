@@ -135,13 +135,13 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
    * - r10
      - ``hmp_top``
      - routed, signed off
-     - TOP_SETUP
-     - TOP_TNS
-     - TOP_HOLD
+     - -209.3
+     - -10,300
+     - +8.2 ps (FF)
      - 0
-     - TOP_DRC
-     - TOP_VERDICT
-     - TOP_DIE die
+     - 0 (231 of 1,152 windows)
+     - FAIL
+     - 113,270 die
      - 4d6859c
    * - r10
      - all levels

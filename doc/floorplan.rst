@@ -246,13 +246,13 @@ Measured sizes
 --------------
 
 These figures are sign-off's, from the routed layouts of commit
-``0443c0e`` (``runs/signoff/``).
+``520ca85`` (``runs/signoff/``).
 
 ==================== ================ ================ =========== ============ ===========
 level                die              core             die area    utilization  cells
 ==================== ================ ================ =========== ============ ===========
 ``hmp_slice``        84.5 x 105.3 um  83.4 x 104.2 um  8,893 um2   61.7%        15,500
-``hmp_level_engine`` LE_DIE           LE_CORE          LE_AREA     LE_UTIL      LE_CELLS
+``hmp_level_engine`` 280.0 x 105.3 um 278.9 x 104.2 um 29,483 um2  77.1%        114,305
 ``hmp_top``          474.6 x 238.7 um 472.4 x 236.5 um 113,270 um2 60.3%        18,870
 ==================== ================ ================ =========== ============ ===========
 

@@ -120,18 +120,18 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 0
      - SIGNOFF
      - 8,893 die
-     - 4d6859c
+     - 520ca85
    * - r09
      - ``hmp_level_engine``
      - routed, signed off
-     - LE_SETUP
-     - LE_TNS
-     - LE_HOLD
+     - +20.6
      - 0
-     - LE_DRC
-     - LE_VERDICT
-     - LE_DIE die
-     - 4d6859c
+     - +4.6 ps (FF)
+     - 0
+     - 0 (62 of 308 windows)
+     - FAIL (audit time-out), size OPEN
+     - 29,483 die
+     - 520ca85
    * - r10
      - ``hmp_top``
      - routed, signed off
@@ -142,7 +142,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 0 (231 of 1,152 windows)
      - FAIL
      - 113,270 die
-     - 4d6859c
+     - 520ca85
    * - r10
      - all levels
      - flat timing, func
@@ -153,7 +153,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 
      - 
-     - 4d6859c
+     - 520ca85
 
 Records: ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and

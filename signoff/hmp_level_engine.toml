@@ -1,4 +1,5 @@
 include = "signoff/hmp_level_engine.limits.toml"
+patience = 6
 design = "designs/hmp_level_engine.json"
 
 [files]

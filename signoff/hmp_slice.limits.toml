@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% starting utilization, with 3% for snapping and pin room
+[[goal]]
+figure = "die_area_um2"
+max = 9200

@@ -73,3 +73,15 @@ output_pct = [0, 50]
 figure = "row_cycles_at_eight_lanes"
 value = "bench_row_cycles * bench_merge_lanes / 8"
 max = 512
+
+# partitions at their outlines, the top's own logic, and plain channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 86000
+
+# about 1.5:1, wider east-west
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6

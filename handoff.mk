@@ -1,4 +1,4 @@
-.PHONY: abstract-hmp_top handoff handoff-check
+.PHONY: abstract-hmp_top handoff handoff-check pin-order
 
 # views of the top itself, made like the partitions' with their views loaded
 partition_libs = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_$(1).lib)
@@ -48,3 +48,8 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level))
 
 handoff-check:
 	$(check_handoff)
+
+# pin order of every level, from its routed layout and the partitions' abstracts
+pin-order: $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
+	$(SYSTEM_PYTHON) scripts/pin_order.py --out doc/pins.rst $(foreach level,$(LEVELS),--level $(level) \
+		$(call stage_dir,$(level),final)/$(level).def $(if $(filter $(level),$(PARTITIONS)),$(call abstract_dir,$(level))/$(level).lef))

@@ -1,0 +1,369 @@
+Integration
+===========
+
+Chaldene-HMP is delivered as the hardened block ``hmp_top``, which holds
+four instances of the slice ``hmp_slice`` (``u_slice0`` to ``u_slice3``)
+and one of the level engine ``hmp_level_engine`` (``u_level``). This
+manual gives what the chip team needs to place, connect, time and test the
+block. The ports and their behaviour are defined in ``interface.rst``, the
+constraints in ``constraints.rst`` and the floorplan in ``floorplan.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of every level into
+``build/handoff/LEVEL/`` and reads each of them back. The LEF and the
+Liberty views are read by the timer together with a netlist that holds one
+instance of the level, the netlist is linked and read with the
+constraints of both modes and with its parasitics, and the GDS is opened
+and its top cell compared with the LEF outline. A view that is missing,
+empty or unreadable fails the target (``make handoff-check`` repeats the
+reading alone).
+
+=============================== ============================================ ==================
+file                            contents                                     written by
+=============================== ============================================ ==================
+``LEVEL.gds``                   layout, with the kit's cells and, for the    ``gds-LEVEL``
+                                top, the partitions' own GDS merged in
+``LEVEL.lef``                   outline, signal and supply pins,             ``abstract-LEVEL``
+                                obstructions of every layer used
+``LEVEL_slow.lib``              timing model at SS                           ``abstract-LEVEL``
+``LEVEL_typical.lib``           timing model at TT                           ``abstract-LEVEL``
+``LEVEL_fast.lib``              timing model at FF                           ``abstract-LEVEL``
+``LEVEL.v``                     routed netlist, fill and taps included       ``final-LEVEL``
+``LEVEL.spef``                  parasitics of the routed wires               ``final-LEVEL``
+``constraints/LEVEL_func.sdc``  functional mode                              ``constraints/``
+``constraints/LEVEL_shift.sdc`` scan shift mode                              ``constraints/``
+=============================== ============================================ ==================
+
+The flow extracts one parasitic corner with the kit's rules and times both
+corners with it. The Liberty views are written from the
+routed database, its parasitics and the ``func`` constraints, one session
+for each corner, with the port drivers left out (``constraints.rst``,
+"Partition views at the top"). The mode files read
+``constraints/LEVEL_ports.sdc`` and ``constraints/hmp_environment.sdc`` by
+a path relative to the level's folder, so they are read from there. The
+environment file sources the sign-off installation's ``sdc.tcl``, which
+gives the port budgets their reference at the mean clock arrival once the
+clock trees are built.
+
+The top's LEF and Liberty views are written the same way as the
+partitions', with the partitions' views loaded (``abstract-hmp_top``).
+Its LEF keeps the supply pins on M9 and cuts each pin layer's obstruction
+back in front of the pins.
+
+Pins
+----
+
+The order of the pins along every edge, with their layers and spans, is
+generated from the routed layouts in ``pins.rst`` (``make pin-order``).
+Pins are placed by interface. Each level's settings (``flow/LEVEL.cfg.tcl``)
+give every group of ports an edge and a span, and within that span the
+router places each pin near the logic that it connects to, at least one
+track from its neighbour and 1 um from the corners. The order of the bits
+within a bus is therefore not fixed and comes out of each run.
+
+==================== ===================================== ============ ========
+level                ports                                 edge         layers
+==================== ===================================== ============ ========
+``hmp_slice``        ``fe_*``                              north, east  M5
+                                                           part
+``hmp_slice``        bank ports, status, control, clock,   east, above  M4
+                     reset, scan                           the SRAMs
+``hmp_level_engine`` ``pd_*``                              south        M3, M5
+``hmp_level_engine`` requests, returns, hold, clock,       north        M3, M5
+                     reset, scan
+==================== ===================================== ============ ========
+
+The partitions use the spans of ``pin_groups`` in their settings. The top
+(``flow/top_floorplan.tcl``) takes every span from the partitions' pins or
+from the region of its own logic that connects to the port, so the top's
+pins follow the partitions when these move. Its horizontal edges use M5
+and M7 and its vertical edges M4 and M6.
+
+====================================== ====== ==========================================
+top ports                              edge   place
+====================================== ====== ==========================================
+``fe0_*``, ``fe3_*``                   north  over the lane pins of ``u_slice0`` and
+                                              ``u_slice3``
+``fe1_*``, ``fe2_*``                   north  beside the spans of ``fe0_*`` and
+                                              ``fe3_*``
+``clk``, ``rst_n``, ``scan_en``,       north  middle of the top's own region
+``test_mode``
+``scan_in``, ``scan_out``              north  the part of the top's region nearest the
+                                              flops of the chain
+``pd_*``                               south  under the ``pd_*`` pins of ``u_level``
+``ring_clk``, ``ring_rst_n``,          west   lowest rows of the top's own region
+``cfg_*``
+``depth_in``                           west   rows of the top's region above the ring
+``depth_out``                          east   rows of the top's region
+====================================== ====== ==========================================
+
+``u_slice2`` and ``u_slice3`` are placed mirrored (MY), so the east edge
+of the slice in ``pins.rst`` faces west at the top and the order along
+their north edges runs from the east.
+
+Port budgets
+------------
+
+The top's port budgets are fixed by the specification as shares of the
+clock period. A path that crosses a partition edge gets one period, split
+into the share of the side that launches, the top's wire and the share of
+the side that captures (``constraints.rst``, "Partition budgets"). The
+top's own registers take 200 ps when they launch and 450 ps when they
+capture, and the top's wire is 150 ps between the top's region and a
+partition, 100 ps from the lane pins to a slice and 50 ps from the level
+engine's south edge to the ``pd_*`` pins. The partition budget is the
+external delay that the partition's constraints set, in ps in ``func``,
+and the partition keeps the rest of the period.
+
+=================== ================================= ===== ================================== ===== ==========
+interface           partition ports                   dir   other side                         wire  budget
+=================== ================================= ===== ================================== ===== ==========
+lanes               slice ``fe_valid``, ``fe_data``,  in    400, the top's ``fe*`` budget      100   500
+                    ``fe_offset``, ``fe_sof``
+lanes               slice ``fe_ready``                out   400, the top's ``fe*`` budget      150   550
+                                                            (through the reset gate)
+bank requests       slice ``sreq_*``                  in    350, request queue and grant       150   500
+bank returns        slice ``sret_*``                  out   450, return register               150   600
+control             slice ``hold``, ``ctl_rows``,     in    200, hold, frame configuration     150   350
+                    ``rst_n``                               and distribution registers
+status              slice ``stat_frame``,             out   450, configuration registers       150   600
+                    ``stat_sof_err``
+level requests      engine ``lreq*`` but ready        out   450, request queue                 150   600
+queue state         engine ``lreq*_ready``            in    100, queue full flag               150   250
+level returns       engine ``lret*``                  in    200, return registers              150   350
+hold                engine ``lhold``                  out   450, hold register                 150   600
+peak detector       engine ``pd_*`` but valid, ready  out   500, the top's ``pd_*`` budget     50    550
+peak detector       engine ``pd_valid``               out   500, the top's ``pd_*`` budget     100   600
+                                                            (through the reset gate)
+peak detector       engine ``pd_ready``               in    500, the top's ``pd_*`` budget     50    550
+reset               engine ``rst_n``                  in    200, distribution register         150   350
+scan                ``scan_in``, ``scan_out``         both  500, half the period               50    550
+=================== ================================= ===== ================================== ===== ==========
+
+The partition files write each budget as a share of the ``clk`` period, so
+in ``shift`` every port keeps the same share of 10 ns. The scan ports are
+the exception, with 500 ps of wire in ``shift``. ``scan_en`` and
+``test_mode`` are held constant in both modes and have no budget.
+
+Clocks and modes
+----------------
+
+============== ================= ================== ===================================
+clock          ``func``          ``shift``          reaches
+============== ================= ================== ===================================
+``clk``        1.0 GHz           100 MHz            every partition and the top's
+                                                    logic but the ring
+``ring_clk``   100 MHz           100 MHz            the ring controller (``u_ring``)
+============== ================= ================== ===================================
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both
+at 1. The two clocks are asynchronous. The top's clock tree starts at the
+``clk`` pin in the top's region and reaches each partition's clock pin
+through a buffer chain, and the partitions' own trees are part of its
+clock path (``floorplan.rst``, "Clock trees"). Timing is signed off at SS and
+FF. The Liberty views also carry TT.
+
+Resets
+------
+
+Both resets are asserted low and asynchronously, and each is released
+through a two-stage synchronizer in the top. The core reset then passes a
+distribution register in the top and a local register in each partition,
+and acts as a synchronous reset there. The lane ready and output valid
+ports are gated by the synchronizer output from the moment ``rst_n`` falls.
+
+============== ================ ================================= ===================================
+reset          least length     alone, it                         first accepted transfer after
+                                                                  release
+============== ================ ================================= ===================================
+``rst_n``      16 ``clk``       returns the configuration to 256  a lane beat at rising ``clk``
+               cycles           rows and empties every counter,   edge 5, edge 0 being the first
+                                queue and pipeline, drops the     after release. It must be beat A0
+                                frame in progress, clears the     of row 0 of a new frame.
+                                frame count and framing flags,
+                                and keeps the ring, the shadow
+                                and the captured status
+``ring_rst_n`` 4 ``ring_clk``   clears the ring and its update    a shift at rising ``ring_clk``
+               cycles           request, and keeps the shadow,    edge 2 after release. The first
+                                the core's configuration and the  update is taken once the core has
+                                frame in progress                 dropped its acknowledge.
+both           both lengths     both of the above                 both of the above
+============== ================ ================================= ===================================
+
+The reset bench (``tests/hmp_reset_tb.sv``) shows the following, with each
+reset held for exactly its least length at a random phase:
+
+- ``feN_ready`` and ``pd_valid`` are low 1 ps after ``rst_n`` falls and
+  while it is low, and no transfer happens before edge 5 after release. A
+  beat offered across the release is taken at edge 5.
+- After ``rst_n`` alone the next frame runs at 256 rows, and a frame cut
+  by the reset is dropped. The frame that follows is complete and exact.
+- After ``ring_rst_n`` the ring reads as 0, shifts on the first two edges
+  after release are lost, and a frame in progress keeps its rows.
+- An update given near either reset takes effect or not within the
+  outcomes that ``interface.rst`` ("Clocks and resets") allows. The bench
+  moves the reset from about 10 ns before the update edge to 25 ns after
+  it and accepts either outcome where the two are possible.
+- ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
+  across every reset.
+
+The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
+unknown state, holds both resets for their least lengths and finds no
+unknown value on any control output afterward.
+
+What rests on reading of the RTL (``rtl/hmp_reset.sv``,
+``rtl/hmp_ring.sv``, ``rtl/hmp_config.sv``):
+
+- That the least lengths suffice at any phase. The bench holds each reset
+  for exactly that length and does not try shorter ones.
+- Which of the two outcomes an update in flight gets when ``rst_n`` comes
+  while the ring has seen the core's acknowledge. The request synchronizer
+  in the core and the acknowledge synchronizer in the ring are never
+  cleared, so an update whose request is still high after release is
+  applied again, and one whose request the ring has dropped is lost.
+- That a status capture is not repeated for a request that was already
+  acknowledged before ``rst_n``.
+
+Passing bus
+-----------
+
+``depth_in[287:0]`` leaves as ``depth_out[287:0]`` exactly two ``clk``
+cycles later. The bus has no valid, no ready and no reset, and nothing
+else in the block reads or drives it. Its two register stages stand at
+the west and east ends of the top's region, beside their pins, and the
+bus crosses the block between them. Both ports carry the 450 ps budget of
+the specification.
+
+Configuration ring
+------------------
+
+The ring controller runs on ``ring_clk`` and is the only logic on that
+clock. The host shifts a 32-bit word in and out through ``cfg_in`` and
+``cfg_out`` and applies it with ``cfg_update`` (``interface.rst``,
+"Configuration ring"). Only the update crosses the clocks: a request from
+the ring and an acknowledge from the core, each through a two-stage
+synchronizer (``hmp_sync``), while the shadow and the captured status are
+held stable by the handshake when the other side reads them. The
+constraints bound every crossing to 1,000 ps in both directions with
+``set_max_delay -ignore_clock_latency`` and set no hold check there. The
+chip must keep the two clocks asynchronous and must not group them, since
+clock groups would remove that bound.
+
+Scan
+----
+
+There are 24 chains, and none mixes clocks. Every flop except the
+synchronizers is a scan flop, and every chain stage inverts, because the
+kit's scan flops have only an inverted output (``floorplan.rst``, "Scan").
+
+============ ==================== ============ ==================== ==============================
+chains       level                clock        top ports            partition ports
+============ ==================== ============ ==================== ==============================
+0 to 3       ``u_slice0``         ``clk``      ``scan_in[3:0]``,    ``scan_in[3:0]``,
+                                               ``scan_out[3:0]``    ``scan_out[3:0]``
+4 to 7       ``u_slice1``         ``clk``      bits 7 to 4          bits 3 to 0
+8 to 11      ``u_slice2``         ``clk``      bits 11 to 8         bits 3 to 0
+12 to 15     ``u_slice3``         ``clk``      bits 15 to 12        bits 3 to 0
+16 to 19     ``u_level``          ``clk``      bits 19 to 16        bits 3 to 0
+20 to 22     top                  ``clk``      bits 22 to 20        none
+23           top, ``u_ring``      ``ring_clk`` bit 23               none
+============ ==================== ============ ==================== ==============================
+
+Chains 20, 21 and 22 hold the top's flops of the west end, the middle and
+the east end of its region. The chip's tester shifts every chain in
+``shift`` mode, with ``scan_en`` and ``test_mode`` at 1 and both clocks at
+100 MHz, and chain 23 on ``ring_clk``. The partitions' chains pass through
+the top from its ports to theirs.
+
+Supply
+------
+
+=========== ================= ===================================== =================
+level       supply pins       grid                                  joined by
+=========== ================= ===================================== =================
+partitions  M6 straps         M1, M2 rails, M5 and M6 straps, M5    the top's M7
+                              straps over the SRAMs to their M4     straps
+                              pins
+top         M9 straps         rails, M5 and M6 straps over its own  the chip's grid
+                              rows, M7 straps over the die, M8 and
+                              M9 mesh
+=========== ================= ===================================== =================
+
+The strap widths, pitches and positions of the supply pins of every level
+are in ``pins.rst``, "Supply pins". The top's M9 straps are the block's
+only supply pins. The chip's grid must join every M9 strap of ``VDD`` and
+``VSS``, and should do so along its length, because the current reaches
+the partitions only through the top's M8 and M9 mesh and its M7 straps.
+The drop figures below are the block's own, so the chip grid's drop comes
+on top of them. The limits are
+1.0% in each partition and 2.0% at the top, 3% per rail summed
+(``specification.rst``, "Power").
+
+=========================== ====== ============= ======================================
+drop, worst per rail        limit  measured      run
+=========================== ====== ============= ======================================
+``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), r09
+``hmp_level_engine``        1.0%   0.28%         ``signoff run`` (ir), r09
+``hmp_top``                 2.0%   1.94%         ``signoff run`` (ir), r10
+summed, top and partition   3%     2.4%          ``scripts/ir_sum.py``, r10
+=========================== ====== ============= ======================================
+
+Estimates
+---------
+
+The following figures are estimates, because they rest on a typical-only
+view or on an abstract.
+
+- ``fakeram_256x64`` has a typical timing view only. Every path through an
+  SRAM is timed at SS and FF with that view and a 10% derate, in the
+  partitions' own runs, in their Liberty views and in every top-level
+  figure that uses those views.
+- The top is timed with the partitions' Liberty views, so paths inside a
+  partition are not part of the top's slack.
+- The views model the ports only. They leave out the exceptions that
+  name a ``-through`` or ``-to`` point, which at the top are the clock
+  crossing bounds, so those crossings are timed only in the top's own
+  runs.
+- The top is routed against the partitions' LEF, which blocks every layer
+  they use but for the bands in front of their pins and the layers left
+  open to the top.
+- The top's drop analysis counts the level engine's power only as its
+  Liberty view states it, which is nothing, so the drop at the engine's
+  pins is too low. Each slice counts with the power of its own run.
+- The flat timing (``make flat-timing``) uses the routed netlists and
+  parasitics of every level and does not rest on the views, but it shares
+  the SRAM estimate.
+
+Open items
+----------
+
+The items of ``signoff/pending`` as they stand at commit ``1e28928``:
+
+============================================ ===========================================================
+item                                         state
+============================================ ===========================================================
+``hmp_level_engine:size:cells``              86,279 cells against at most 54,000 (36,000 planned); the
+                                             engine is storage-bound by its output shares and pairing
+                                             entries
+``hmp_top:slack:setup/func/SS``              -209.3 ps on 187 endpoints at SS, on the passing bus (about
+                                             20 two-drive repeaters over 470 um, strips 144 ps apart in
+                                             clock arrival) and the request queue into the slices' inlet
+                                             gates
+``hmp_top:electrical:port_buffers``          361 top ports meet a partition pin or logic with no buffer;
+                                             port buffers stood over the partitions and legalization
+                                             moved cells by up to 466 um
+``outline_aspect``                           1.99:1 (474.6 x 238.7 um) against about 1.5:1
+``north_gap_width``                          291 um wide for its logic
+``middle_channel_width``                     23.2 um against plain channels of at most 12 um
+``flat_timing``                              ``func``: -234.7 ps setup at SS, -13.1 ps hold at FF on 129
+                                             ``depth_out`` ports; ``shift``: -13.1 ps hold at FF
+``hmp_top:clocks:slew/func/TT``              115.6 ps against 60 ps on 71 register pins of the east strip
+``hmp_top:clocks:slew/shift/TT``             115.6 ps against 60 ps on the same 71 pins
+``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught
+``hmp_level_engine:clocks:run``              the timing audit did not finish within sign-off's 60 minutes
+``hmp_level_engine:sdc:run``                 not judged, as ``hmp_level_engine:clocks:run``
+``hmp_level_engine:constrained:run``         not judged, as ``hmp_level_engine:clocks:run``
+``hmp_level_engine:exceptions:run``          not judged, as ``hmp_level_engine:clocks:run``
+============================================ ===========================================================

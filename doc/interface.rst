@@ -113,7 +113,7 @@ first.
 ===== ============= ========================================================
 bits  field         meaning
 ===== ============= ========================================================
-4:0   ``rows_code`` rows per frame is ``8*(rows_code+1)``; reset value 31
+4:0   ``rows_code`` rows per frame is ``8*(rows_code+1)``
 7:5   reserved      kept in the ring, no effect
 23:8  ``frames``    frames completed (``pd_eof`` beats accepted), wraps
 27:24 ``sof_err``   framing error flag of lanes 3 to 0, sticky
@@ -123,21 +123,44 @@ bits  field         meaning
 An update is a four-phase request and acknowledge between the clocks. On a
 rising ``ring_clk`` edge with ``cfg_update`` high, ``cfg_shift`` low and the
 handshake idle, ring bits 4:0 are copied into the shadow register and the
-request rises. Bits 7:5 are not copied. The core copies the shadow into its configuration register and
-captures the status in the same cycle, then raises the acknowledge. When the
-ring sees the acknowledge it loads the captured status into ring bits 31:8
-and drops the request, and the core drops the acknowledge when it sees the
-request low. The handshake is idle when the request is low and the
-synchronized acknowledge is low. An update given while it is not idle, or
-with ``cfg_shift`` high, is ignored. The host waits 8 ``ring_clk`` cycles
-after ``cfg_update`` before it shifts or updates again. The status that it
-then shifts out was captured at that update.
+request rises. Bits 7:5 are not copied. The core copies the shadow into its
+configuration register and captures the status in the same cycle, then
+raises the acknowledge. When the ring sees the acknowledge it loads the
+captured status into ring bits 31:8 and drops the request, and the core
+drops the acknowledge when it sees the request low. Ring bits 7:0 keep their
+value at the load, and a shift on the edge of the load is lost. The
+handshake is idle when the request is low and the synchronized acknowledge
+is low. An update given while it is not idle, or with ``cfg_shift`` high, is
+ignored. The host waits 8 ``ring_clk`` cycles after ``cfg_update`` before it
+shifts or updates again. The status that it then shifts out was captured at
+that update.
 
 A new configuration takes effect at a frame start and is the same for all
 four quarters within a frame. It is chosen at the first beat of a frame on
 the first lane to start that frame, from the configuration register as it
 stands in that cycle. Each quarter switches at its own first beat of that
 frame.
+
+The registers of the ring and the configuration:
+
+=========================== ============ ===== ============== ===== ============================================
+register                    clock        bits  reset          value contents
+=========================== ============ ===== ============== ===== ============================================
+ring                        ``ring_clk`` 32    ``ring_rst_n`` 0     the shift register above
+shadow                      ``ring_clk`` 5     none                 ring bits 4:0 of the last update
+request                     ``ring_clk`` 1     ``ring_rst_n`` 0     update waiting for the core
+configuration register      ``clk``      5     ``rst_n``      31    rows code for the next frame start
+acknowledge                 ``clk``      1     ``rst_n``      0     the configuration register holds the shadow
+frame configuration         ``clk``      2x5   ``rst_n``      31    rows code of the frames of each parity
+``ctl_rows`` of each slice  ``clk``      4x5   ``rst_n``      31    the entry of the slice's ``stat_frame``
+frames completed            ``clk``      16    ``rst_n``      0     ``pd_eof`` beats accepted at the top's port
+framing flags               ``clk``      4     ``rst_n``      0     set by the slice's ``stat_sof_err``, held
+captured status             ``clk``      20    none                 frames completed and framing flags at the
+                                                                    copy
+=========================== ============ ===== ============== ===== ============================================
+
+The status is captured once for each request. A copy that repeats a
+request after ``rst_n`` leaves the captured status as it was.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -152,8 +175,9 @@ port           dir   meaning
 ``rst_n`` is synchronized in the top by a two-stage synchronizer with
 asynchronous clear. Its output passes one distribution register in the top
 and one local register in each partition and in the top's own logic, so every
-core register sees the reset at the same depth, four cycles after assertion.
-The reset is synchronous inside the partitions.
+core register sees the reset at the same depth and is cleared at the third
+rising ``clk`` edge after assertion. The reset is synchronous inside the
+partitions.
 
 ``feN_ready`` and ``pd_valid`` are forced low by an AND with the
 synchronizer output from the moment ``rst_n`` falls. The gate opens only
@@ -222,9 +246,11 @@ every lane accepts one beat per cycle, so a row takes 512 cycles, and no
 ``hold`` is raised. The output order is then: during the odd rows the 2x2
 histograms leave in strict quarter turn, quarter 0, 1, 2, 3 for each column
 pair. The formatter waits for the quarter whose turn it is while that
-quarter's histogram is filling, unless the quarter is held or has sent no
-word for 16 cycles, and then serves the other quarters round robin. The 4x4 and
-8x8 histograms of a row band leave after the band's last add has returned.
+quarter's 2x2 histogram is filling, unless the quarter is held or has sent
+no word for 16 cycles, and only read-back histograms of the other quarters
+may pass it meanwhile. Otherwise it serves the quarters round robin from
+the one served last. The 4x4 and 8x8 histograms of a row band leave after
+the band's last add has returned.
 With lanes not in step the order within a quarter stays as given below, and
 the order between quarters is free.
 
@@ -290,10 +316,10 @@ port                 dir   width meaning
 
 Every output is driven by a register, except ``scan_out`` after stitching.
 
-``stat_frame`` is 0 after reset and toggles two cycles after the slice
-accepts the first beat of each frame. ``ctl_rows`` must be the configuration
-of the frame given by ``stat_frame``. The slice reads it only at the end of
-a row, which is never within 8 cycles of a toggle.
+``stat_frame`` is 0 after reset and toggles at the rising edge after the one
+at which the slice accepts the first beat of a frame. ``ctl_rows`` must be
+the configuration of the frame given by ``stat_frame``. The slice reads it
+only at the end of a row, which is never within 8 cycles of a toggle.
 
 The slice splits its beats into column pair ``p`` (0 to 31), word ``k`` (0 to
 7) and row ``r``. It shifts each pixel by its offset: output bin ``j`` of the
@@ -398,6 +424,19 @@ holds back the other port's requests to its slice. Two requests of one
 quarter are then taken at least two cycles apart, so the quarter still
 receives at most one return per cycle.
 
+The tag of a request comes back unchanged on the return:
+
+=============================== ===========================================================
+request                         tag bits
+=============================== ===========================================================
+``WR`` or ``ADD`` of a 4x4 slot 8 frame parity, 7 last region row of the frame, 6 zero,
+                                5:0 the 4x4 region row
+``WR`` or ``ADD`` of an 8x8     8 frame parity, 7 last region row of the frame, 6:5 zero,
+slot                            4:0 the 8x8 region row
+``RD``                          8:5 zero, 4:3 block of the quarter's output share, 2:0 the
+                                word ``k``
+=============================== ===========================================================
+
 Coarse slots. 4x4 region ``x`` (``x = 16q + i``, ``i`` from 0 to 15) keeps
 word ``k`` at address ``128 + x`` of bank ``(x + k + 2*floor(x/16)) mod 8``.
 8x8 region ``x`` (``x = 8q + l``) keeps word ``k`` at address ``192 + x`` of
@@ -481,3 +520,56 @@ The top keeps two frame configurations, indexed by frame parity. When a
 slice's ``stat_frame`` changes to a parity that no slice has yet started, the
 top copies the configuration register into that parity's entry. Each slice's
 ``ctl_rows`` is the entry of its own ``stat_frame``.
+
+Where requests meet
+-------------------
+
+The table lists every place where two requests can meet on one address or
+resource, with the outcome. Where a rule is given above, the row names its
+section.
+
+=============================== =========================================== ==========================================
+place                           requests                                    outcome
+=============================== =========================================== ==========================================
+frame configuration             first beats of a frame on several lanes,    one choice for the frame, at the first of
+                                in one cycle or apart                       them ("Configuration ring")
+configuration register          an update copied at the edge that accepts   the frame takes the register as it stood
+                                the first beat of a frame                   before the copy, and the update applies
+                                                                            from the next frame
+configuration register          an update while a frame runs                no effect on the running frame
+lanes at the output             histograms of several quarters ready at     "Throughput and latency"; the order
+                                once                                        between quarters is otherwise free
+lanes across frames             a quarter's histogram of frame ``N+1``      waits for the ``pd_eof`` beat of frame
+                                and frame ``N`` unfinished                  ``N``, and the quarter is held
+bank address                    a local and a crossbar operation            never: local operations use words 0 to
+                                                                            127, crossbar operations words 128 to 223
+bank read slot                  crossbar inlet and local queue head         "Banks and their operations"
+bank returns                    returns of the two banks of a slice         never in one cycle ("Banks and their
+                                                                            operations")
+engine request port             the two quarters of one port                alternate cycles by phase ("Request
+                                                                            slots")
+engine request ports            requests of both ports for one slice        never taken in one cycle; port 1's
+                                                                            choice keeps off port 0's slice, and a
+                                                                            waiting choice of port 0 moves first
+engine request ports            two requests for one bank                   never within four cycles, by the bank
+                                                                            mirror
+engine candidates               a quarter's 4x4 and 8x8 operations and      4x4, then 8x8, then read-back, the
+                                read-backs in one slot                      oldest block first when one of its banks
+                                                                            is free; within a kind the lowest entry
+                                                                            or bank that is free
+4x4 or 8x8 slot                 a merge ``WR`` and an unread slot           the write waits ("Slot flags")
+output share write port         a local 2x2 word and a read-back word in    the local word is written, and the
+                                one cycle                                   read-back word is dropped and its ``RD``
+                                                                            sent again
+top request queues              heads of both queues for one slice          the older head first, and port 0 when
+                                                                            both arrived in one cycle
+top request queues              a head whose bank had a request in the      waits for the bank
+                                last three cycles
+ring                            a shift on the edge of a status load        the load is taken and the shift is lost
+ring                            an update while the handshake is busy, or   ignored
+                                with ``cfg_shift`` high
+resets                          an update near ``rst_n`` or                 "Clocks and resets"
+                                ``ring_rst_n``
+passing bus                     none                                        ``depth_out`` follows ``depth_in`` two
+                                                                            cycles later whatever else happens
+=============================== =========================================== ==========================================

@@ -37,15 +37,14 @@ file                            contents                                     wri
 =============================== ============================================ ==================
 
 The flow extracts one parasitic corner with the kit's rules and times both
-corners with it. The Liberty views are written from the
-routed database, its parasitics and the ``func`` constraints, one session
-for each corner, with the port drivers left out (``constraints.rst``,
-"Partition views at the top"). The mode files read
-``constraints/LEVEL_ports.sdc`` and ``constraints/hmp_environment.sdc`` by
-a path relative to the level's folder, so they are read from there. The
-environment file sources the sign-off installation's ``sdc.tcl``, which
-gives the port budgets their reference at the mean clock arrival once the
-clock trees are built.
+corners with it. The Liberty views are written from the routed database,
+its parasitics and the ``func`` constraints, one session for each corner,
+with the port drivers left out (``constraints.rst``, "Partition views at
+the top"). The mode files read ``constraints/LEVEL_ports.sdc`` and
+``constraints/hmp_environment.sdc`` by a path relative to the level's
+folder, so they are read from there. The environment file sources the
+sign-off installation's ``sdc.tcl``, which gives the port budgets their
+reference at the mean clock arrival once the clock trees are built.
 
 The top's LEF and Liberty views are written the same way as the
 partitions', with the partitions' views loaded (``abstract-hmp_top``).
@@ -175,7 +174,7 @@ and acts as a synchronous reset there. The lane ready and output valid
 ports are gated by the synchronizer output from the moment ``rst_n`` falls.
 
 ============== ================ ================================= ===================================
-reset          least length     alone, it                         first accepted transfer after
+reset          minimum length   alone, it                         first accepted transfer after
                                                                   release
 ============== ================ ================================= ===================================
 ``rst_n``      16 ``clk``       returns the configuration to 256  a lane beat at rising ``clk``
@@ -193,7 +192,7 @@ both           both lengths     both of the above                 both of the ab
 ============== ================ ================================= ===================================
 
 The reset bench (``tests/hmp_reset_tb.sv``) shows the following, with each
-reset held for exactly its least length at a random phase:
+reset held for exactly its minimum length at a random phase:
 
 - ``feN_ready`` and ``pd_valid`` are low 1 ps after ``rst_n`` falls and
   while it is low, and no transfer happens before edge 5 after release. A
@@ -210,13 +209,13 @@ reset held for exactly its least length at a random phase:
   across every reset.
 
 The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
-unknown state, holds both resets for their least lengths and finds no
+unknown state, holds both resets for their minimum lengths and finds no
 unknown value on any control output afterward.
 
 What rests on reading of the RTL (``rtl/hmp_reset.sv``,
 ``rtl/hmp_ring.sv``, ``rtl/hmp_config.sv``):
 
-- That the least lengths suffice at any phase. The bench holds each reset
+- That the minimum lengths suffice at any phase. The bench holds each reset
   for exactly that length and does not try shorter ones.
 - Which of the two outcomes an update in flight gets when ``rst_n`` comes
   while the ring has seen the core's acknowledge. The request synchronizer

@@ -134,11 +134,14 @@ def run_timer(folder, name, script, settings):
         path.write_text(body)
         result = subprocess.run(timer + [str(path)], cwd=folder, capture_output=True, text=True)
     output = result.stdout + result.stderr
-    log = folder / f"check_{name}.log"
+    logs = folder.parent / "logs"
+    logs.mkdir(exist_ok=True)
+    log = logs / f"{folder.name}_{name}.log"
     log.write_text(output)
     findings = [line[len("handoff error: "):] for line in output.splitlines() if line.startswith("handoff error: ")]
     if result.returncode or f"handoff session {name} done" not in output:
-        return findings or [f"session {name} stopped (exit {result.returncode}), see {log}"]
+        errors = [line for line in output.splitlines() if "error" in line.lower()][:1]
+        return findings or [f"session {name} stopped (exit {result.returncode}) {' '.join(errors)}, see {log}"]
     for line in output.splitlines():
         if line.startswith("handoff: "):
             print(f"  {line[len('handoff: '):]}")
@@ -149,7 +152,10 @@ def check_gds(folder, level):
     import klayout.db as db
 
     layout = db.Layout()
-    layout.read(str(folder / f"{level}.gds"))
+    try:
+        layout.read(str(folder / f"{level}.gds"))
+    except RuntimeError as error:
+        return [f"{level}.gds cannot be read: {error}"]
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [level]:
         return [f"{level}.gds has top cells {' '.join(tops) or 'none'}, not {level} alone"]

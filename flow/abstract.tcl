@@ -15,6 +15,20 @@ read_spef $::env(SPEF)
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : $corner}]
 write_timing_model -library_name ${level}_$view -cell_name $level $out/${level}_$view.lib
 
+# mean clock arrival at the registers, midway between early and late, which the top's tree
+# balances against its own registers; the timing view gives only the extremes
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} continue
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { lappend arrivals [expr {($early + $late) / 2}] }
+}
+if {![llength $arrivals]} { stage_fail "no register clock arrivals" }
+set file [open $out/${level}_$view.clock w]
+puts $file [format "mean_clock_arrival_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $file "registers [llength $arrivals]"
+close $file
+
 # the layout view once, from the slow session
 if {$view eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef

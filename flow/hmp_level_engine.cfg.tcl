@@ -1,9 +1,8 @@
 # floorplan
 set utilization 0.58
-set aspect_ratio 0.55
-
-# the engine stands between the south slices, as tall as they are
-set fixed_core_height 104.22
+# the engine takes the middle column of the top, between the slice columns, from the south
+# band up to the top's own region: 159.3 um wide (2,950 sites), as tall as its area needs
+set aspect_ratio 0.873
 set core_margin 0.54
 set macro_halo 2.0
 set macro_channel 0.0
@@ -42,3 +41,9 @@ set synchronizer_patterns {}
 
 # repair after the tree and at global route
 set hold_margin 10
+
+# repair of the routed layout, by its extracted wires: the gated word stores of the shares
+# miss hold at the fast corner by up to 9 ps once extracted, and flat timing costs a few more
+set eco_hold_margin 8
+set eco_rounds 3
+set eco_leaf_distance 1000

@@ -49,6 +49,17 @@ proc chain_flops {block chain visited_name} {
     }
 }
 
+# a fixed buffer between a port and its chain
+proc port_buffer_on {net side} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {$side eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return ""
+}
+
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -107,8 +118,11 @@ proc order_chains_by_leaf {block chains} {
             set here [[lindex $part end] getLocation]
         }
 
-        # restitch, then drop the repeaters that the old links leave without loads
+        # restitch, then drop the repeaters that the old links leave without loads; fixed port
+        # buffers stay at the two ends of the chain
         set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        set in_buffer [port_buffer_on $previous input]
+        if {$in_buffer ne ""} { set previous [[$in_buffer findITerm Y] getNet] }
         set last_leaf ""
         foreach inst $order {
             set si [$inst findITerm SI]
@@ -122,9 +136,18 @@ proc order_chains_by_leaf {block chains} {
             incr links
         }
         set bterm [$block findBTerm scan_out\[$chain\]]
-        $bterm disconnect
-        $bterm connect $previous
+        set out_buffer [port_buffer_on [$bterm getNet] output]
+        if {$out_buffer ne ""} {
+            $out_buffer setDoNotTouch 0
+            [$out_buffer findITerm A] disconnect
+            [$out_buffer findITerm A] connect $previous
+            $out_buffer setDoNotTouch 1
+        } else {
+            $bterm disconnect
+            $bterm connect $previous
+        }
         foreach inst [lreverse $visited] {
+            if {$inst eq $in_buffer || $inst eq $out_buffer} continue
             set output ""
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} { set output [$iterm getNet] }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -31,15 +32,35 @@ FIGURES = [
 ]
 
 
+# machine paths and the names of the programs behind each check stay out of the excerpt
+TOOL_WORDS = [
+    (r"\bopenroad\b|\bOpenROAD\b|\bOpenSTA\b|\bsta\b", "the timer"),
+    (r"\bklayout\b|\bKLayout\b", "the layout checker"),
+    (r"\bnetgen\b", "the LVS checker"),
+    (r"\bYosys's\b|\byosys's\b", "synthesis's"),
+    (r"\bYosys\b|\byosys\b", "synthesis"),
+    (r"\bverilator\b|\bVerilator\b|\biverilog\b|\bIcarus\b", "the simulator"),
+]
+
+
+def clean(text):
+    text = re.sub(r";?\s*see /\S+", "", text)
+    text = re.sub(r"/\S*/chaldene-build/", "build/", text)
+    text = re.sub(r"/(?:opt|var|work|tmp|usr)/\S+", "(machine path)", text)
+    for pattern, word in TOOL_WORDS:
+        text = re.sub(pattern, word, text)
+    return text
+
+
 def main(report_path, out_path):
     report = json.loads(Path(report_path).read_text())
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     lines = [f"Sign-off of {report['name']}", "=" * (12 + len(report["name"])), ""]
-    lines += [f"Written by ``scripts/signoff_excerpt.py`` from ``{report_path}``, with commit "
+    lines += [f"Written by ``scripts/signoff_excerpt.py`` from ``{clean(str(report_path))}``, with commit "
               f"``{commit}`` checked out. Verdict: **{report['verdict']}**.", ""]
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - check", "     - status", "     - failed items"]
     for name, check in report["checks"].items():
-        failed = [f"{item['name']}: {item['text']}" for item in check.get("items", []) if item["status"] not in ("pass",)]
+        failed = [f"{item['name']}: {clean(item['text'])}" for item in check.get("items", []) if item["status"] not in ("pass",)]
         lines += [f"   * - {name}", f"     - {check['status']}", f"     - {'; '.join(failed)[:600] if failed else ''}"]
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - figure", "     - value"]
     for key, label, unit in FIGURES:

@@ -1,5 +1,5 @@
 include = "signoff/hmp_level_engine.limits.toml"
-patience = 6
+patience = 8
 design = "designs/hmp_level_engine.json"
 
 [files]

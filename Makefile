@@ -59,7 +59,8 @@ PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(l
 LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
-LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl
+LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_scan.tcl
+SCAN_SCRIPT_hmp_top = top_scan
 
 .PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
@@ -85,7 +86,7 @@ $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 		$(call stage_hash,$*,floorplan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/pdn.tcl flow/$*.cfg.tcl)
 
 $(foreach level,$(LEVELS),scan-$(level)): scan-%: pdn-%
-	$(call run_stage,$*,scan,$(call layout_stage,$*,scan,INPUT=$(call stage_dir,$*,pdn)/pdn.odb SDC=constraints/$*_func.sdc),\
+	$(call run_stage,$*,scan,$(call layout_stage,$*,scan,INPUT=$(call stage_dir,$*,pdn)/pdn.odb SDC=constraints/$*_func.sdc,$(SCAN_SCRIPT_$*)),\
 		$(call stage_hash,$*,pdn) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),place-$(level)): place-%: scan-%
@@ -101,7 +102,7 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 		$(call stage_hash,$*,cts) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/route.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 # levels whose hold is repaired again on the extracted routed layout
-ECO_LEVELS = hmp_slice hmp_top
+ECO_LEVELS = hmp_slice hmp_level_engine hmp_top
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%: route-%
@@ -129,7 +130,7 @@ gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
-		$(FLOW_COMMON) flow/top_floorplan.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+		$(FLOW_COMMON) flow/top_floorplan.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
 groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
@@ -248,3 +249,4 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 -include ci.mk
+-include handoff.mk

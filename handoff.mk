@@ -2,15 +2,10 @@
 
 # views of the top itself, made like the partitions' with their views loaded
 partition_libs = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_$(1).lib)
-TOP_ABSTRACT_CFG = $(call abstract_dir,hmp_top)/hmp_top.cfg.tcl
-TOP_ABSTRACT_ENV = $(LEVEL_ENV_hmp_top) CFG=$(TOP_ABSTRACT_CFG)
+TOP_ABSTRACT_ENV = $(LEVEL_ENV_hmp_top)
 
-# The top's settings set no pin access band, which flow/abstract.tcl needs, so its sessions
-# read a copy that adds the partitions' band unless the top's settings set one.
 abstract-hmp_top: final-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
-	$(call run_stage,abstract,hmp_top,printf '%s\n' 'source flow/hmp_top.cfg.tcl' \
-		'if {![info exists pin_access_depth]} { set pin_access_depth 0.6 }' \
-		'if {![info exists pin_access_margin]} { set pin_access_margin 0.5 }' > $(TOP_ABSTRACT_CFG) && \
+	$(call run_stage,abstract,hmp_top,\
 		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV)) && \
 		$(call abstract_session,hmp_top,fast,$(TOP_ABSTRACT_ENV)) && \
 		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV) VIEW=typical SLOW_LIBS='$(TYPICAL_LIBS)' \

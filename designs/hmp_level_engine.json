@@ -54,15 +54,15 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=stalls +part=0",
-      "+test=stalls +part=1",
+      "+test=stalls",
       "+test=staggered",
       "+test=idle",
       "+test=boundary",
       "+test=saturate",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=leader"
+      "+test=leader",
+      "+test=r2"
     ]
   },
   "spec": "doc/specification.rst",

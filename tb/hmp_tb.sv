@@ -102,7 +102,7 @@ module hmp_tb;
   // test settings
   string test_name = "workload";
   int seed = 1;
-  int part = 0;
+  int part = -1;
   int frames_to_send = 1;
   int data_mode = DATA_RANDOM;
   bit valid_random = 1'b0;
@@ -214,11 +214,27 @@ module hmp_tb;
   int next_fine [LANES] = '{default: 0};
   int next_coarse [LANES] = '{default: 0};
   int next_in_step = 0;
+  bit late_lane_check = 1'b0;
+  int next_late_turn = 0;
   int output_wait = 0;
   longint last_progress_cycle = 0;
 
   // passing bus history
   logic [287:0] depth_history [3];
+
+  // monitors bound into the design, and their bounds
+  int engine_monitors = 0;
+  int picker_monitors = 0;
+  int xbar_monitors = 0;
+  string negative = "";
+  longint quiet_bound = 480 + 16;
+  longint quiet_gap_min = -1;
+  int wait_bound = 2;
+  int port1_wait_max = 0;
+  longint port1_requests = 0;
+  int r2_count [4][2] = '{default: '{default: 0}};
+  bit r2_check = 1'b0;
+  int r2_need = 1;
 
   // reports
 
@@ -233,6 +249,7 @@ module hmp_tb;
     if (finished)
       return;
     finished = 1'b1;
+    monitor_summary();
     $display("histograms checked %0d, frames %0d, cycles %0d", checked_histograms, out_frame, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -240,6 +257,23 @@ module hmp_tb;
       $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
+  endtask
+
+  task automatic monitor_summary();
+    if (engine_monitors > 0)
+      $display("quiet window: shortest gap %0d cycles from a closed row to the next row's words, bound %0d", quiet_gap_min, quiet_bound);
+    if (picker_monitors > 0)
+      $display("picker port 1: longest wait %0d cycles from choice to take over %0d requests, bound %0d", port1_wait_max, port1_requests, wait_bound);
+    if (r2_check && xbar_monitors == 0)
+      $display("R2: the crossbar is not simulated from its source here, so its reads are not counted");
+    if (r2_check && xbar_monitors > 0)
+      for (int s = 0; s < 4; s++)
+        for (int parity = 0; parity < 2; parity++) begin
+          $display("R2: slice %0d, bank 0 read in a cycle of parity %0d and bank 1 read next, %0d times", s, parity, r2_count[s][parity]);
+          if (r2_count[s][parity] < r2_need)
+            report_error($sformatf("R2: slice %0d saw a bank 0 read in a cycle of parity %0d followed by a bank 1 read %0d times, expected at least %0d",
+                                   s, parity, r2_count[s][parity], r2_need));
+        end
   endtask
 
   function automatic int unsigned hist_key(int frame, int level, int x, int y);
@@ -543,6 +577,16 @@ module hmp_tb;
         report_error($sformatf("order: quarter %0d sent 2x2 x %0d y %0d, expected 2x2 x %0d y %0d next",
                                q, x, y, 32 * q + next_fine[q] % 32, next_fine[q] / 32));
       next_fine[q]++;
+      // lanes 1 to 3 start in step and lane 0 late, so the first pair of their first row
+      // completes in the same cycle and leaves in round robin, from quarter 1
+      if (late_lane_check && (q == 0 || next_late_turn == 3))
+        late_lane_check = 1'b0;
+      if (late_lane_check) begin
+        if (q != 1 + next_late_turn % 3 || y * 32 + x % 32 != next_late_turn / 3 + (negative == "turn" ? 1 : 0))
+          report_error($sformatf("turn order: 2x2 x %0d y %0d came where quarter %0d pair %0d row %0d was expected",
+                                 x, y, 1 + next_late_turn % 3, (next_late_turn / 3) % 32, next_late_turn / 96));
+        next_late_turn++;
+      end
       if (in_step) begin
         if ((y * 32 + x % 32) * 4 + q != next_in_step)
           report_error($sformatf("in-step order: 2x2 x %0d y %0d came where quarter %0d pair %0d row %0d was expected",
@@ -881,6 +925,7 @@ module hmp_tb;
     bit offer_at_release;
     real row_cycles;
     int gap;
+    int later;
 
     for (int q = 0; q < LANES; q++) begin
       fe_data[q] = '0;
@@ -893,6 +938,11 @@ module hmp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("negative=%s", negative));
+    void'($value$plusargs("quiet_bound=%d", quiet_bound));
+    void'($value$plusargs("wait_bound=%d", wait_bound));
+    void'($value$plusargs("r2_need=%d", r2_need));
+    void'($value$plusargs("r2_check=%d", r2_check));
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
@@ -925,10 +975,11 @@ module hmp_tb;
         end
       end
       "stalls": begin
-        // each lane meets every length and every row kind once, and no two stalls overlap
+        // each lane meets every length and every row kind once, and no two stalls overlap;
+        // without +part the second set follows the first three frames later
         first_rows = 16;
-        frames_to_send = 3;
-        if (part == 0) begin
+        frames_to_send = (part < 0) ? 6 : 3;
+        if (part != 1) begin
           add_stall(0, 0, 2, 7, 1);
           add_stall(2, 0, 3, 200, 1);
           add_stall(0, 0, 5, 0, 100);
@@ -937,15 +988,17 @@ module hmp_tb;
           add_stall(2, 1, 6, 64, 1000);
           add_stall(0, 1, 11, 333, 1000);
           add_stall(0, 1, 15, 100, 10000);
-        end else begin
-          add_stall(1, 0, 1, 17, 1);
-          add_stall(3, 0, 4, 0, 100);
-          add_stall(1, 0, 7, 300, 100);
-          add_stall(3, 0, 11, 15, 10000);
-          add_stall(3, 0, 15, 0, 1);
-          add_stall(1, 1, 2, 130, 10000);
-          add_stall(1, 1, 15, 511, 1000);
-          add_stall(3, 2, 5, 480, 1000);
+        end
+        if (part != 0) begin
+          later = (part < 0) ? 3 : 0;
+          add_stall(1, later, 1, 17, 1);
+          add_stall(3, later, 4, 0, 100);
+          add_stall(1, later, 7, 300, 100);
+          add_stall(3, later, 11, 15, 10000);
+          add_stall(3, later, 15, 0, 1);
+          add_stall(1, later + 1, 2, 130, 10000);
+          add_stall(1, later + 1, 15, 511, 1000);
+          add_stall(3, later + 2, 5, 480, 1000);
         end
       end
       "staggered": begin
@@ -979,6 +1032,15 @@ module hmp_tb;
         first_rows = 16;
         frames_to_send = 2;
         data_mode = DATA_SATURATE;
+      end
+      "r2": begin
+        // read-back reads bank 0 and then bank 1 of each slice in the next cycle; lane 0
+        // starts late, so that quarter 0's reads fall between the others'
+        first_rows = 8;
+        frames_to_send = 2;
+        r2_check = 1'b1;
+        add_stall(0, 0, 0, 0, 600);
+        late_lane_check = 1'b1;
       end
       "random": begin
         first_rows = 8 * (1 + random_below(3));

@@ -181,6 +181,27 @@ words in the 512 cycles after an 8x8 band), against the slot's 0.5. A
 write that waits for an unread slot is passed over and never holds back a
 read-back.
 
+The second entry of each of the top's two-entry request queues is never
+used, so ``lreq0_ready`` and ``lreq1_ready`` stay high. The proof is by
+induction over the cycles after reset, when the queues, the scheduler's
+bank history and the engine's bank mirror are all empty. Suppose that up
+to cycle ``t`` every request has been granted in the first cycle it stood
+at the head of its queue. Then the engine's ports were always ready, and
+every choice of the picker became a request in the next cycle and reached
+the head one cycle later, so a head in cycle ``t`` was chosen in cycle
+``t-3``. The bank mirror keeps a chosen bank out of the next three cycles'
+choices, so the same bank was chosen in cycle ``t-7`` or earlier and granted
+in cycle ``t-4`` or earlier, outside the scheduler's three-cycle window. A
+head of the other port in cycle ``t`` was chosen in the same cycle, and port
+1 chooses around the slice of port 0's choice, so the two heads are in
+different slices. The head is therefore granted in cycle ``t``. A request
+enters the second entry only when it arrives while the head is not granted,
+which never happens. The picker's rules for a port that is not ready (the
+clash with a waiting request, the repeated quarter and the busy banks of
+waiting and just-taken requests) therefore act only in the level engine's
+own testbench, which drives ``lreqN_ready`` itself, and no traffic at the
+top's ports can reach them or the update of the second entry.
+
 The formatter keeps an output share of four histogram blocks for each
 quarter, which holds both the quarter's 2x2 histograms and its read-back
 histograms, so the order within a quarter comes from the share. It raises

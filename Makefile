@@ -59,10 +59,11 @@ PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(l
 LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
-LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_scan.tcl
+LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_pdn.tcl flow/top_scan.tcl
+PDN_SCRIPT_hmp_top = top_pdn
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -82,7 +83,7 @@ $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
-	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb),\
+	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb,$(PDN_SCRIPT_$*)),\
 		$(call stage_hash,$*,floorplan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/pdn.tcl flow/$*.cfg.tcl)
 
 $(foreach level,$(LEVELS),scan-$(level)): scan-%: pdn-%
@@ -189,6 +190,16 @@ check-floorplan: place-hmp_slice
 
 check-floorplan-top: place-hmp_top
 	$(call check_floorplan,hmp_top)
+
+# the check must fail on a top whose east channel is 13.2 um wide
+check-floorplan-negative: place-hmp_top
+	@mkdir -p $(BUILD)/hmp_top/negative
+	PLACED=$(call stage_dir,hmp_top,place)/place.odb BAD=$(BUILD)/hmp_top/negative/wide_channel.odb \
+		$(PNR_RUN) tests/negative/wide_channel.tcl > $(BUILD)/hmp_top/negative/wide_channel.log 2>&1
+	@if LEVEL=hmp_top STAGE=place CFG=flow/hmp_top.cfg.tcl PLACED=$(BUILD)/hmp_top/negative/wide_channel.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_top/negative/check.log 2>&1; then \
+	    echo "check_floorplan passed a 13.2 um channel"; exit 1; \
+	fi; grep -E "^FAIL|faults" $(BUILD)/hmp_top/negative/check.log
 
 # the same checks on the routed layout of each level
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%

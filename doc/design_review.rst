@@ -182,3 +182,108 @@ test or run that covers it.
      - ``tests/hmp_reset_tb.sv`` run ``+test=core`` and the main bench's
        reset checks, with lane valid held high across the
        release of ``rst_n``.
+
+Review of the revised floorplan
+-------------------------------
+
+The first full pass placed the level engine in the south gap at the slice
+height, which made it 280 um wide and the outline 1.99:1. The revised plan
+gives it the middle column below the top's region (``floorplan.rst``). The
+plan's own review of that layout (F1 to F3) and a second reading by a
+reviewer given only ``specification.rst`` and ``floorplan.rst`` (N1 to N9)
+worked the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At 346 um wide the vertical channels and bands share 24 um, so each
+       channel is about 7.8 um and a south slice's 310 bank-port wires with
+       lane 1 beside them take 88% of its tracks. The top region's west side
+       takes about 908 wires.
+     - serious
+     - Vertical channels of 11.34 um (728 tracks, 43% used), lanes 1 and 2
+       only on M7 over the north slices, and a top region 37.8 um tall.
+     - Global route of the top (run r11): no edge short of tracks, and the
+       floorplan check on the channel widths.
+   * - F2
+     - The level engine's insertion delay charged against the 500 ps
+       ``pd_*`` budget from the clock port, and the ``pd_valid`` reset gate
+       190 um from its synchronizer.
+     - moderate
+     - Port budgets count from the mean register clock arrival, and the
+       top's chains balance each partition by the mean arrival at its
+       registers. The gate stays out of the fences and stands beside the
+       level engine's pin.
+     - Routed top timing at SS and sign-off's ``slack`` of ``hmp_top``
+       (run r11), and flat timing.
+   * - F3
+     - The bus stages were placed beside the pins in one document and at
+       the ends of the top's region in the other. A 4.2 x 30 um band cannot
+       hold 288 scan flops.
+     - minor
+     - The stages stand in the west and east ends of the top's region, each
+       10.8 um wide.
+     - Placed and routed timing of the three bus segments, and flat timing.
+   * - N1
+     - The floorplan gives no port budgets, so the three bus segments and
+       the lanes cannot be judged from it alone.
+     - minor
+     - The budgets stand in ``interface.rst`` and ``constraints.rst``, and
+       the clock chains bring the top's registers to the partitions' mean.
+     - Sign-off's ``slack`` and flat timing at SS and FF.
+   * - N2
+     - The slices route clock wires on M6, so M6 over a slice is not wholly
+       free for the 288 bus bits.
+     - moderate
+     - The slice's view keeps its M6 straps and clock wires as exact
+       shapes (``open_layers``), and the bus crosses where they leave room.
+     - Global and detailed route of the top (run r11).
+   * - N3
+     - A ``BUFx4`` in the north band drives lanes 1 and 2 over 108 um of a
+       north slice, past its reach.
+     - moderate
+     - Lanes 1 and 2 get a ``BUFx6f`` (``strong_ports``).
+     - Sign-off's ``electrical`` and ``slack`` of ``hmp_top``.
+   * - N4
+     - The ``pd_valid`` reset net can run 190 um straight over the level
+       engine, where no repeater can stand.
+     - moderate
+     - Repair buffers the net, and its buffers stand in the channels.
+     - Routed timing and sign-off's ``electrical`` of ``hmp_top``, and the
+       reset bench.
+   * - N5
+     - The lanes' ready gates would be drawn into the centre fence, which
+       doubles their paths.
+     - moderate
+     - ``free_ports`` keeps the drivers of ``fe*_ready`` out of the fences
+       as well.
+     - Routed timing of the ``fe*_ready`` outputs.
+   * - N6
+     - ``specification.rst`` still gave the first pass's outline and named
+       the two gaps.
+     - minor
+     - Its outline section and latency table follow the revised plan.
+     - Reading of both documents.
+   * - N7
+     - The level engine's north edge has 48.6 tracks per um on M3 and M5,
+       not 56.
+     - minor
+     - Figure corrected. The 910 pins take 12% of the tracks.
+     - Reading.
+   * - N8
+     - The span of the ``fe1_*`` and ``fe2_*`` pins was not defined.
+     - minor
+     - Each takes 30 um beside its neighbour lane, ending 2 um from it.
+     - The floorplan check of pin sides, and the placed pins.
+   * - N9
+     - Chain 23 (``u_ring``, west end) had its pins in the middle third.
+     - minor
+     - Its pins moved to the west third.
+     - The floorplan check and the scan shift simulation.

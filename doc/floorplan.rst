@@ -1,12 +1,16 @@
 Floorplan
 =========
 
-The block is a 2x2 array of slices with the level engine in the south gap,
-the top's request and return logic in the north gap and a horizontal
-channel between the rows. The slice is placed R0 at the north-west and
-south-west and MY at the east, so in its own frame the inner edge is east.
-Both partitions route on M2 to M6. The top routes its signals on M2 to M7,
-and only M7 crosses a partition. M8 and M9 carry the top's supply mesh.
+The block is placed as four slices at the corners of the die, with the level
+engine and the top's own logic in the middle column between the two slice
+columns. The level engine takes the column from the south band up to the
+top's region, and the top's crossbar, return registers, configuration, reset,
+ring controller and both passing-bus stages take the north end of the column,
+beside the bank ports of the north slices. The slice is placed R0 at the
+north-west and south-west and MY at the east, so in its own frame the inner
+edge is east. Both partitions route on M2 to M6. The top routes its signals
+on M2 to M7, M6 over the slices where they leave it open and M7 over every
+partition. M8 and M9 carry the top's supply mesh.
 
 Slice
 -----
@@ -51,105 +55,143 @@ clock, reset, scan        macros
 Level engine
 ------------
 
-The level engine stands in the south gap between the south slices and has
-their core height. Its width follows from its synthesized area at 58%. The
-``pd_*`` pins are on the south edge, the request, return and hold pins and
-the clock on the north edge. The north edge carries about 910 pins, so they
-use M3 and M5.
+The level engine fills the middle column. Its width is set by the column and
+its height by its area: the synthesized cells (16,859 um2) at 58% need a core
+of 29,066 um2, which at 159.3 um (2,950 sites) is 182.5 um (676 rows) tall.
+With 0.54 um margins the die is 160.38 x 183.6 um, 29,446 um2, under the
+30,500 um2 goal. The request, return and hold pins, the clock, reset and
+scan pins are on the north edge, facing the top's region, and the ``pd_*``
+pins on the south edge, facing the south band. The north edge carries about
+910 pins over 98% of its 160 um, on M3 and M5 (48.6 tracks per um
+together), so they take about 12% of the tracks. Placement then runs the data from
+the request and return pins at the north edge through the merge stages to
+the formatter and the ``pd_*`` pins at the south edge. The engine has no
+macros, so nothing else constrains its placement.
 
 Top
 ---
 
-The top places the partitions from their abstracts and fills the space
-between them with its own logic. Every position is computed from the
+The top places the partitions from their abstracts and its own logic in the
+region above the level engine. Every position is computed from the
 abstracts' sizes and the top netlist by ``flow/top_floorplan.tcl``, so the
 outline follows the partitions when they change.
 
 ============ =================== ============ ==============================
 instance     place               orientation  pins toward the top's logic
 ============ =================== ============ ==============================
-``u_slice0`` north row, west     R0           east edge, north end
-``u_slice1`` south row, west     R0           east edge, north end
-``u_slice2`` south row, east     MY           west edge, north end
-``u_slice3`` north row, east     MY           west edge, north end
-``u_level``  south row, middle   R0           north edge
+``u_slice0`` north-west corner   R0           east edge, north end
+``u_slice1`` south-west corner   R0           east edge, north end
+``u_slice2`` south-east corner   MY           west edge, north end
+``u_slice3`` north-east corner   MY           west edge, north end
+``u_level``  middle column,      R0           north edge
+             south end
 ============ =================== ============ ==============================
 
 Every slice then has its lane pins at the inner end of its north edge and
-its bank ports at the north end of its inner edge. The south row is a slice,
-a channel, the level engine, a channel and a slice. The north row has the
-same width and holds a strip, a slice, the north gap, a slice and a strip.
-A horizontal channel separates the rows, and a band of rows along the south
-edge takes the gates and buffers of the ``pd_*`` pins.
+its bank ports at the north end of its inner edge. The bank ports of the
+north slices face the top's region across the vertical channel. Those of the
+south slices run north in the vertical channels, beside the level engine, to
+the region's west and east sides.
+
+The sizes follow from the partitions' measured outlines and the wires that
+each channel carries. A plain channel, band included, is at most 12 um.
+
+=============================== ============================================
+quantity                        value and reason
+=============================== ============================================
+slice                           84.456 x 105.3 um, measured
+level engine                    160.38 x 183.6 um, measured
+vertical channels               11.34 um: 315 M3, 236 M5 and 177 M7 tracks,
+                                of which a south slice's 310 bank, status
+                                and scan wires take 43%
+middle channel (between rows)   11.34 um: lanes 1 and 2 drop into it to the
+                                south slices' lane pins
+bands along the die edges       4.32 um from the die edge: 1.08 um margin,
+                                2.16 um of rows for the port buffers and the
+                                1.08 um halo of the partitions
+top's region                    160.38 x 37.8 um: the column above the level
+                                engine and its halo, up to the north band
+die                             2 x (4.32 + 84.456 + 11.34) + 160.38 + 0.108
+                                = 360.72 um wide, 2 x (4.32 + 105.3) + 11.34
+                                + 0.54 = 231.12 um tall
+outline                         83,370 um2 (goal 86,000), 1.561:1 (goal 1.4
+                                to 1.6)
+=============================== ============================================
+
+The extra two sites and two rows are room for ``place_macro``, which moves
+the partitions onto the routing tracks. The region's height is set by the
+wires that enter its west and east sides: on each side the 288 bus bits and
+two slices' 310 bank-port wires, 908 in all. M4 and M6 give 36 horizontal
+tracks per um, so 37.8 um holds them at two thirds of the tracks, the rest
+being left to the region's own wiring and the M6 straps. Its logic (about
+870 um2) would fit in a fifth of it.
 
 The top's own logic is fenced by region. Registers are assigned by their
 instance name and the logic between them by the region that most of its
 neighbours on signal nets have. Cells that repair adds join the fence they
-stand in, and the others stay in the channels.
+stand in, and the others stay in the channels and bands.
 
 =============== ====================================================== ==========
-region          contents                                               limit
+region          contents                                               size
 =============== ====================================================== ==========
-north gap       ``u_request_xbar``, ``u_return_regs``, ``u_config``,   none
+west end        ``u_depth_west``, ``u_ring``                           10.8 um
+centre          ``u_request_xbar``, ``u_return_regs``, ``u_config``,   138.8 um
                 ``u_reset``
-west strip      ``u_depth_west``, ``u_ring``                           12 um
-east strip      ``u_depth_east``                                       12 um
-south channels  repair buffers                                         12 um
-middle channel  passing bus, lanes 1 and 2, repair buffers             12 um,
-                                                                       23.2 um
-                                                                       built
+east end        ``u_depth_east``                                       10.8 um
 =============== ====================================================== ==========
 
-The strip and channel widths count from the die edge or between partition
-edges. The north gap is the south row's middle (level engine and both south
-channels) less the two strips. The strips are narrower than their limit, so
-that the north gap reaches 4.32 um over each south channel
-(``channel_overlap``). The bank ports of the south slices then run straight
-north into the gap and do not turn along the middle channel, where the
-passing bus and the lanes already take most of the horizontal tracks. Partitions are placed with ``place_macro``,
-which moves them onto the routing tracks, so the outline keeps two rows and
-two sites of room for that move.
+The ends are 10.8 um wide (``end_least_width``), about twice what their
+logic needs at 45%, so that each bus stage has rows beside the side where
+its wires enter. The cells that drive a ``pd_*`` or ``fe*_ready`` port
+buffer stay out of the fences (``free_ports``), so the ``pd_valid`` reset gate is placed at the
+south edge beside the level engine's pin, and the reset value reaches it
+over about 190 um from the region with a whole cycle.
 
 =============================== ============== ===============================
 pins                            edge           place
 =============================== ============== ===============================
 ``fe0_*``                       north          over the lane pins of u_slice0
 ``fe3_*``                       north          over the lane pins of u_slice3
-``fe1_*``, ``fe2_*``            north          over the north gap, west and
-                                               east of the middle
-``clk``, ``rst_n``,             north          middle of the north gap
+``fe1_*``                       north          a 30 um span ending 2 um west
+                                               of the lane 0 pins, over
+                                               u_slice0
+``fe2_*``                       north          a 30 um span starting 2 um east
+                                               of the lane 3 pins, over
+                                               u_slice3
+chains 0 to 7, 20 and 23        north          west third of the region
+``clk``, ``rst_n``,             north          middle third of the region
 ``scan_en``, ``test_mode``,
-chains 21 and 23
-chains 0 to 7 and 20,           north          ends of the north gap, beside
-8 to 15 and 22                                 the slices and strips that
-                                               hold them
-chains 16 to 19                 north          over the scan pins of
-                                               u_level, 5 um either side
+chains 16 to 19 and 21
+chains 8 to 15 and 22           north          east third of the region
 ``pd_*``                        south          under the pins of u_level
-``depth_in``                    west           north row
-``ring_clk``, ``ring_rst_n``,   west           lowest 6 um of the north row
+``ring_clk``, ``ring_rst_n``,   west           lowest 6 um of the region
 ``cfg_*``
-``depth_out``                   east           north row
+``depth_in``                    west           the rest of the region's height
+``depth_out``                   east           the region's height
 =============================== ============== ===============================
 
 Pins on the north and south edges use M5 and M7, those on the west and east
-edges M4 and M6.
+edges M4 and M6. Lanes 1 and 2 run south on M7 over the north slices and
+drop into the middle channel at the south slices' lane pins, so they stay
+out of the vertical channels. The passing bus crosses the north slices on
+M6, which the slices leave to the top but for their supply straps and clock
+wires (288 of about 470 free tracks over the region's height).
 
-The middle channel is built 23.2 um tall, twice the plain channel limit.
-At 11.6 um the routed top was left with 84,776 violations, most of them
-shorts on M6 along the channel: 288 bus bits and the lane 1 and 2 jogs run
-there side by side, and M6 has 181 tracks in 11.6 um while only M7 crosses
-the level engine. At 23.2 um the top routes clean. The channel is an open
-item against the 12 um limit.
+Every port but ``clk`` and ``ring_clk`` has a ``BUFx4`` in the band along
+its edge, lanes 1 and 2 a ``BUFx6f`` because they cross 108 um of a north
+slice where no repeater can stand (``flow/port_buffers.tcl``). The floorplan puts each one on the free
+sites of the band rows nearest its pin, fixed and kept from resizing, so
+that no later step moves it over a partition or onto its neighbours. The
+scan ports and ``scan_en`` get theirs once the chains are stitched
+(``flow/top_scan.tcl``), and chain reordering after the tree keeps them at
+the chain ends. The clock ports feed the clock chains' first buffers.
 
-The long nets of the middle channel have their layers assigned
-(``net_layers``) before placement, and again before global routing, so that
-the buffers added by repair keep them. The passing bus and lanes 1 and 2
-take M4 to M7. After the clock tree the bus loses the repeaters of the
-placement, which stood out of order along the channel so that one bit ran
-about twice its length, and repair buffers it again (``rebuffered_nets``). The nets are found
-from the registers or ports at either end through the buffers and inverters
-between them.
+The long nets have their layers assigned (``net_layers``) before placement,
+and again before global routing, so that the buffers added by repair keep
+them: the bus from its pins to the west stage, between the stages and to
+its pins, and lanes 1 and 2, on M4 to M7. After the clock tree the bus
+between the stages loses the repeaters of the placement and repair buffers
+it again (``rebuffered_nets``).
 
 Abstracts
 ---------
@@ -186,17 +228,21 @@ buffer of their own, fed from the net up their branch that brings them
 nearest the mean, because the free branch of the tree is deeper than the
 gated ones.
 
-At the top the partitions' trees are part of the clock path: the level
-engine's view states 432 ps of insertion at SS and the slice's 358 ps. A
-tree builder that balances the top's registers against them makes up the
-time with long wires, which scale far less than cells between corners, and
-the first top tree left hold misses of up to 200 ps at FF. The top's clock
+At the top the partitions' trees are part of the clock path. A tree
+builder that balances the top's registers against them makes up the time
+with long wires, which scale far less than cells between corners, and the
+first top tree left hold misses of up to 200 ps at FF. The top's clock
 therefore runs through buffer chains (``flow/clock_balance.tcl``): one from
 the ``clk`` pin to each partition's clock pin, its cells spread along the
-north gap and the channels, and one to the middle of each fence, below
-which the tree builder makes a small tree. The chains are trimmed by whole
-buffers until each partition's registers and each fence's registers arrive
-with the level engine's, counting the fast corner's miss at half weight.
+north band and down the channel beside the partition, and one to the middle
+of each fence, below which the tree builder makes a small tree. A slice's
+clock pin loads 35 fF, so each partition chain ends in a ``BUFx12f``. Each
+partition counts with the mean clock arrival at its registers, which its
+abstract writes beside its timing views (``LEVEL_CORNER.clock``), because
+the views give only the earliest and latest registers and the level
+engine's spread 276 ps. The chains are trimmed by whole buffers until each
+partition's registers and each fence's registers arrive together, counting
+the fast corner's miss at half weight.
 
 Power grid
 ----------
@@ -224,8 +270,8 @@ and every chain stage inverts. After a first global placement the flops of
 each clock are split by position into strips of equal count from west to
 east, one for each of that clock's chains, and each strip is stitched as a
 snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. At the top,
-chains 20, 21 and 22 take the flops of the west strip, the north gap and
-the east strip (``chain_regions``), so no chain crosses a slice. They are
+chains 20, 21 and 22 take the flops of the west end, the centre and the east
+end of the top's region (``chain_regions``). They are
 not balanced (288, 1,327 and 288 flops). No chain
 mixes clocks, so none needs a lockup latch. Repair builds the buffer tree of
 ``scan_en``.
@@ -245,100 +291,6 @@ engine 16 to 19).
 Measured sizes
 --------------
 
-These figures are sign-off's, from the routed layouts of commit
-``520ca85`` (``runs/signoff/``).
+These figures are sign-off's, from the routed layouts named in the README's
+status table.
 
-==================== ================ ================ =========== ============ ===========
-level                die              core             die area    utilization  cells
-==================== ================ ================ =========== ============ ===========
-``hmp_slice``        84.5 x 105.3 um  83.4 x 104.2 um  8,893 um2   61.7%        15,500
-``hmp_level_engine`` 280.0 x 105.3 um 278.9 x 104.2 um 29,483 um2  77.1%        114,305
-``hmp_top``          474.6 x 238.7 um 472.4 x 236.5 um 113,270 um2 60.3%        18,870
-==================== ================ ================ =========== ============ ===========
-
-Utilization counts standard cells and macros over the core. The top's cells
-are its own, the partitions counted as macros.
-
-The figures below are from the placed layouts before the clock trees, and
-record how the channels were set.
-
-Before the channel rework the top missed by 46.4 ps (total -201.9 ps over
-13 endpoints). Ten were east stages of the passing bus, whose 430 um path
-was estimated at the default wire values and took 22 buffers. The others
-were chains at their ports (``scan_out[19]`` -40.8 ps,
-``u_level/scan_in[2]`` -29.9 ps, ``scan_out[22]`` -5.2 ps). With the bus on
-M6 the estimate uses that layer's resistance and repair needs far fewer
-buffers, and with the chain ports moved the top meets timing.
-
-=================== ======================== ========================
-top figure          before                   after
-=================== ======================== ========================
-south channels      8.0 and 8.2 um           11.6 and 11.8 um
-middle channel      10.8 um                  11.6 um
-west, east strip    11.9 um                  7.4 and 7.5 um
-north gap           262.8 um                 291.4 um
-die                 455.5 x 226.3 um         475.2 x 227.1 um
-outline             2.01:1                   2.09:1
-placed WNS, TNS     -46.4 ps, -201.9 ps      +44.1 ps, 0
-gcell edges short   2,954                    269
-worst crossing      361%                     under 200%
-=================== ======================== ========================
-
-Part of the die growth comes from the level engine, which was 12 um wider
-in the later run. The north gap logic stays at 654 um2, 13.8 um wide at
-45%.
-
-The global route overflowed at the channel crossings for three reasons. The
-bank ports of each south slice left their channel into the middle channel
-and turned along it to reach the north gap, across the passing bus and the
-lane jog. A top chain snaked between a strip and the north gap, so each
-of its rows crossed a north slice. And the lanes and the bus shared the
-same layers. The gap now reaches over the south channels, the chains keep
-to their region and the layers are assigned. Cutting the abstracts'
-obstruction back in front of the pins removed a few percent more.
-
-The remaining 269 edges are mostly on M6 at the west end of the middle
-channel and in the west strip, where the 288 bus bits turn from the strip
-into the channel. The strip is 6.3 um wide, so M7 alone cannot take the
-bus down it. The crossings themselves no longer show up. The count moves
-a lot with small changes: runs with other versions of the level engine and
-with the settings tried on the way gave from 49 to about 1,400 edges, and
-two global routes of one placement gave 97 and 269. The
-pictures ``congestion.png`` and ``congestion_west.png`` in
-``build/hmp_top/pictures/`` show the markers.
-
-Outline
--------
-
-The height of the top is fixed by the partitions. Both rows are as tall as
-the slice (105.3 um), which holds two SRAMs stacked with their halo and the
-room for the east pins. With the middle channel, the south band and the
-margins the die is 226.3 um tall.
-
-The width is the south row: two slices, the level engine and two channels
-of 11.7 um. The north gap is then the level engine plus 23.4 um less the two
-strips, which are set by the overlap of the gap over the channels.
-
-=============================== ============ ============ ============
-level engine                    width        die          aspect
-=============================== ============ ============ ============
-77,882 cells (first RTL)        252.6 um     440.0 um     1.94:1
-80,752 cells                    268.1 um     455.5 um     2.01:1
-87,044 cells (measured)         280.6 um     475.2 um     2.09:1
-about 30,000 cells (expected)   about 98 um  about 285 um 1.26:1
-=============================== ============ ============ ============
-
-The expected width scales the measured cell area (15,203 um2 for 77,882
-cells) to 30,000 cells at 58% in the fixed core height of 104.2 um.
-
-Neither reaches 1.5:1. With the smaller level engine a width of 340 um is
-needed at this height, so each slice would be about 111 um wide, a core
-utilization of about 40% instead of 52%. A slice with its four SRAMs in one
-row (at least 62 um tall) is about 140 um wide at 52%, which gives about
-2.8:1 and overshoots. The slice outline is kept until the level engine has
-settled, and the ratio is open.
-
-The north gap holds 646 um2 of logic, 13.7 um of width at 45%, and is far
-wider than that in every case (263 um now, about 85 um with the smaller
-level engine). The strip limit, not the logic, sets its width, so most of
-it is empty rows. Wider strips would narrow it but break the 12 um limit.

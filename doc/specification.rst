@@ -148,14 +148,14 @@ gets an extra station.
 ================================ ====== ========================== ================================
 register                         cycle  place                      floorplan
 ================================ ====== ========================== ================================
-request out                      0      level engine               north edge of the south gap
-request queue and scheduler      1      top                        north gap
+request out                      0      level engine               north edge, middle column
+request queue and scheduler      1      top                        top's region
 bank inlet                       2      slice                      inner edge, north end
 SRAM address captured            3, 4   bank                       along the inner edge
 read data with sum               4, 5   bank                       along the inner edge
 slice return out                 5, 6   slice                      inner edge, north end
-return register                  6, 7   top                        north gap
-return in                        7, 8   level engine               north edge of the south gap
+return register                  6, 7   top                        top's region
+return in                        7, 8   level engine               north edge, middle column
 ================================ ====== ========================== ================================
 
 The extra cycle comes when cycle 3 is the bank's write slot. The worst case
@@ -245,7 +245,7 @@ acknowledge of the ring update, each through ``hmp_sync``, and the shadow
 and captured status, which are held stable by the handshake while the other
 side copies them. Nothing else crosses.
 
-The core clock tree is rooted in the north gap and feeds the partitions'
+The core clock tree is rooted in the top's region and feeds the partitions'
 clock pins, which sit near their bank ports. Clock gates with a test enable,
 SRAMs and synchronizers stand behind the wrappers ``hmp_clock_gate``,
 ``hmp_sram_256x64`` and ``hmp_sync``.
@@ -299,9 +299,9 @@ estimate of 18,000 cells for the whole engine.
 The outline follows from the partitions. A slice is 84.5 x 105.3 um: two
 SRAMs stacked (84 um) with their halo and 18 um of room for the 320 pins of
 its inner edge set its height, and its width follows from the area at 52%.
-The level engine, at the slice height and 58% starting utilization, is
-280.6 um wide, so the south row is 475.2 um wide and the outline is
-475.2 x 227.1 um (2.09:1) instead of 1.5:1. The north gap, which must span
-the level engine less the two strips of at most 12 um, is then far wider
-than its logic needs. Both follow from the level engine's size and are open
-items of the layout (``floorplan.rst``).
+The slices stand at the corners of the die and the level engine in the
+middle column between them, 160.4 um wide and as tall as its area at 58%
+needs (183.6 um), with the top's region above it. Channels and bands of at
+most 12 um then give a die of 360.7 x 231.1 um, 83,370 um2 and 1.56:1,
+within the goals of at most 86,000 um2 and an aspect of 1.4 to 1.6
+(``floorplan.rst``).

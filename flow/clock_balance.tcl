@@ -14,14 +14,15 @@ proc iterm_pin {iterm} {
     get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# insertion delay of a partition, from its timing view
+# insertion delay of a partition: the mean clock arrival at its registers, which the abstract
+# writes beside its timing view, since the view gives only the earliest and latest
 proc partition_insertion {master {corner slow}} {
     foreach lib $::env(PARTITION_LIBS_$corner) {
-        set file [open $lib]
+        if {[file tail $lib] ne "${master}_$corner.lib"} continue
+        set file [open [file rootname $lib].clock]
         set text [read $file]
         close $file
-        if {![regexp "cell \\(\"?$master\"?\\)" $text]} continue
-        if {[regexp {timing_type : max_clock_tree_path;.*?values\("([-0-9.]+),} $text -> value]} { return $value }
+        if {[regexp {mean_clock_arrival_ps ([-0-9.]+)} $text -> value]} { return $value }
     }
     stage_fail "no insertion delay for $master"
 }
@@ -50,12 +51,13 @@ proc path_points {path count} {
     return $points
 }
 
-proc build_chain {block name source sinks path count} {
+proc build_chain {block name source sinks path count {last_buffer ""}} {
     set master [[ord::get_db] findMaster $::clock_chain_buffer]
     set net $source
     set cells {}
     set index 0
     foreach point [path_points $path $count] {
+        if {$index == $count - 1 && $last_buffer ne ""} { set master [[ord::get_db] findMaster $last_buffer] }
         set cell [odb::dbInst_create $block $master ${name}_$index]
         $cell setLocation {*}$point
         $cell setPlacementStatus PLACED
@@ -133,8 +135,8 @@ proc balance_partition_clocks {block clock_port tree_options} {
     set start_x [$anchor xMin]
     set start_y [expr {[$anchor yMin] - 2 * $dbu}]
 
-    # every partition gets a chain from the port down through the north gap and along the
-    # channel to its clock pin, and the top's registers one into the middle of the gap
+    # every partition gets a chain from the port along the north band and down its channel
+    # to its clock pin, and the top's registers one into the middle of each fence
     set insertion {}
     set registers {}
     set partitions {}
@@ -155,14 +157,19 @@ proc balance_partition_clocks {block clock_port tree_options} {
     foreach iterm $partitions {
         set name [[$iterm getInst] getName]
         lassign [$iterm getAvgXY] found x y
-        set x [expr {$x < $centre ? $x + 2 * $dbu : $x - 2 * $dbu}]
-        set path [list $start_x $start_y $start_x $y $x $y]
+        set box [[$iterm getInst] getBBox]
+        if {$y >= [$box yMax] - $dbu} {
+            set y [expr {$y + 2 * $dbu}]
+        } else {
+            set x [expr {$x < $centre ? $x + 2 * $dbu : $x - 2 * $dbu}]
+        }
+        set path [list $start_x $start_y $x $start_y $x $y]
         set length [expr {(abs($start_y - $y) + abs($start_x - $x)) / double($dbu)}]
         set spaced [expr {int(ceil($length / $::clock_chain_spacing))}]
         dict set paths $name $path
         dict set least_counts $name $spaced
         dict set counts $name [expr {$spaced + int(round(($latest - [dict get $insertion $name]) / $::clock_chain_step))}]
-        build_chain $block clock_chain_$name $source [list $iterm] $path [dict get $counts $name]
+        build_chain $block clock_chain_$name $source [list $iterm] $path [dict get $counts $name] $::clock_pin_buffer
     }
     # registers by fence, each fence with a chain to its centre and a tree of its own there,
     # so that no tree of the top spans the die with wires that do not scale between corners
@@ -243,7 +250,7 @@ proc balance_partition_clocks {block clock_port tree_options} {
         if {$deficit} {
             set sinks [remove_chain $block clock_chain_$reference $source]
             dict incr counts $reference $deficit
-            build_chain $block clock_chain_$reference $source $sinks [dict get $paths $reference] [dict get $counts $reference]
+            build_chain $block clock_chain_$reference $source $sinks [dict get $paths $reference] [dict get $counts $reference] $::clock_pin_buffer
             incr moved
             continue
         }
@@ -255,7 +262,7 @@ proc balance_partition_clocks {block clock_port tree_options} {
             } else {
                 set sinks [remove_chain $block clock_chain_$name $source]
                 dict incr counts $name $step
-                build_chain $block clock_chain_$name $source $sinks [dict get $paths $name] [dict get $counts $name]
+                build_chain $block clock_chain_$name $source $sinks [dict get $paths $name] [dict get $counts $name] $::clock_pin_buffer
             }
             incr moved
         }

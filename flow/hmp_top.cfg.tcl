@@ -13,42 +13,50 @@ set partition_places {
     u_level {south middle R0}
 }
 
-# channels and strips
-# the middle channel takes the passing bus and the lanes to the south slices side by side on
-# M4 and M6, which needs twice the plain channel width
-set channel_height 23.22
-set south_band 2.16
-set channel_width 11.7
-set channel_overlap 4.32
+# channels and bands
+# the vertical channels take a south slice's 310 bank-port wires north to the top's region,
+# 40% of the M3, M5 and M7 tracks of 11.34 um; the bands hold the port buffers
+set band_depth 3.24
+set channel_width 11.34
+set channel_height 11.34
 set strip_limit 12.0
-set gap_utilization 0.45
 
-# own logic by region: the north gap, the strips at the ends of the north row
+# own logic by region: the bus stages at the two ends of the top's region, the rest between
 set regions {
-    west_strip {u_depth_west.* u_ring.*}
-    north_gap {u_request_xbar.* u_return_regs.* u_config.* u_reset.*}
-    east_strip {u_depth_east.*}
+    west_end {u_depth_west.* u_ring.*}
+    centre {u_request_xbar.* u_return_regs.* u_config.* u_reset.*}
+    east_end {u_depth_east.*}
 }
+set region_utilization 0.45
+set end_least_width 10.8
 
 # pins
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical {M5 M7}
 set ring_pins {ring_clk ring_rst_n cfg_in cfg_shift cfg_update cfg_out}
 set control_pins {clk rst_n scan_en test_mode}
+set ring_pin_height 6.0
+set lane_pin_gap 2.0
+set lane_pin_width 30.0
 
-# chains by the side of the north gap nearest their flops
-# the top's chains 20 and 22 end in the strips, so their ports go to the ends of the gap
+# chains by the third of the top's region nearest their flops
 set scan_sides {
-    west {0 1 2 3 4 5 6 7 20}
-    middle {21 23}
+    west {0 1 2 3 4 5 6 7 20 23}
+    middle {16 17 18 19 21}
     east {8 9 10 11 12 13 14 15 22}
 }
 
-# the level engine's chains stand over its scan pins
-set engine_chains {16 17 18 19}
-set engine_scan_reach 5.0
+# every port but the clocks gets a buffer in its band
+set port_buffer BUFx4_ASAP7_75t_L
+# lanes 1 and 2 cross 108 um of a north slice, where no repeater can stand
+set strong_port_buffer BUFx6f_ASAP7_75t_L
+set strong_ports {fe1_* fe2_*}
+set unbuffered_ports {clk ring_clk}
+set late_buffered_ports {scan_in* scan_out* scan_en}
 
-set free_ports {pd_*}
+# the gates in front of the peak detector's and the lanes' ready ports stand beside their
+# port buffers, not in the fences
+set free_ports {pd_* fe*_ready}
 
 # pin sides for the check: edge, first and last share of the edge, ports
 set pin_groups {
@@ -62,9 +70,11 @@ set pin_groups {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# the passing bus and the lane jogs in the middle channel: from, to, layers
+# the passing bus crosses the north slices on M6, lanes 1 and 2 run south over them on M7
 set net_layers {
+    depth_in* u_depth_west.* M4-M7
     u_depth_west.data_out* u_depth_east.data_out* M4-M7
+    u_depth_east.* depth_out* M4-M7
     fe1_* u_slice1 M4-M7
     fe2_* u_slice2 M4-M7
 }
@@ -79,9 +89,9 @@ set chains {
 
 # chains of clk by region, and flops outside the fences join the first
 set chain_regions {
-    21 north_gap
-    20 west_strip
-    22 east_strip
+    21 centre
+    20 west_end
+    22 east_end
 }
 
 # placement
@@ -92,30 +102,36 @@ set repair_setup 1
 set strap_pitch 5.4
 set upper_strap_pitch 10.8
 set mesh_pitch 21.6
+# cuts between M6 and M7: 0.078 um along the M6 strap and 0.34 um across it, so that the arrays
+# of the core grid and of the partitions' grid never stand closer than the deck's 45 nm
+set upper_cut_pitch {0.078 0.34}
 set synchronizer_patterns {*_sync.meta* *_sync.q*}
 
 # clock tree: the builder spends skew on timing unless bounded, and the strips lie far apart
 set clock_tree_options {-max_skew 40}
 set clock_chain_buffer BUFx4_ASAP7_75t_L
+# a slice's clock pin takes 35 fF, so the chain ends in a strong buffer
+set clock_pin_buffer BUFx12f_ASAP7_75t_L
 set clock_chain_step 25
 set clock_chain_tolerance 10
 set clock_chain_spacing 30
 set clock_register_drop 30
 
-# most top ports meet a partition pin, and their buffers would stand over the partitions
+# the port buffers stand in the bands from the floorplan on
 set buffer_ports 0
 
 # repair at global route fills the channels with hold buffers until they overflow, so the top
 # keeps the repair of the tree stage
 set repair_at_global_route 0
 
-# repair keeps the passing bus's repeaters where they stand in the channel
-set setup_repair_options {}
-set repair_config {-area_per_period 20}
+# the request paths run from the top's region down the channels to the south slices, and the
+# top's own logic is small, so repair may rebuild it and close every reachable end
+set setup_repair_options {-remap}
+set repair_config {-area_per_period 20 -close_reachable 1}
 
 # global route: a small reserve, so that global routing does not promise tracks that pin access takes
 set layer_adjustments {M2 0.2 M3 0.1 M4 0.15 M5 0.1 M6 0.15 M7 0.1}
-set clock_default_fence north_gap
+set clock_default_fence centre
 
 # nets whose placement repeaters are removed and laid again after the tree: from, to
 set rebuffered_nets {
@@ -127,3 +143,7 @@ set rebuffered_nets {
 set eco_hold_margin 3
 set eco_rounds 0
 set eco_leaf_distance 1000
+
+# abstract: the chip reaches the pins through a band in front of them
+set pin_access_depth 0.6
+set pin_access_margin 0.5

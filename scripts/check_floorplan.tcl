@@ -234,19 +234,73 @@ if {[info exists partition_places]} {
     }
     foreach name [dict keys $partition_places] { set place($name) [microns_box $name] }
     set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}]
+    proc left {name} { lindex $::place($name) 0 }
+    proc bottom {name} { lindex $::place($name) 1 }
+    proc right {name} { lindex $::place($name) 2 }
+    proc top {name} { lindex $::place($name) 3 }
+    lassign $die_box die_x0 die_y0 die_x1 die_y1
     set widths [list \
-        "west south channel" [expr {[lindex $place(u_level) 0] - [lindex $place(u_slice1) 2]}] \
-        "east south channel" [expr {[lindex $place(u_slice2) 0] - [lindex $place(u_level) 2]}] \
-        "middle channel" [expr {[lindex $place(u_slice0) 1] - max([lindex $place(u_slice1) 3], [lindex $place(u_level) 3], [lindex $place(u_slice2) 3])}] \
-        "west strip" [expr {[lindex $place(u_slice0) 0] - [lindex $die_box 0]}] \
-        "east strip" [expr {[lindex $die_box 2] - [lindex $place(u_slice3) 2]}]]
+        "west channel, north" [expr {[left u_level] - [right u_slice0]}] \
+        "west channel, south" [expr {[left u_level] - [right u_slice1]}] \
+        "east channel, north" [expr {[left u_slice3] - [right u_level]}] \
+        "east channel, south" [expr {[left u_slice2] - [right u_level]}] \
+        "west middle channel" [expr {[bottom u_slice0] - [top u_slice1]}] \
+        "east middle channel" [expr {[bottom u_slice3] - [top u_slice2]}] \
+        "west band" [expr {min([left u_slice0], [left u_slice1]) - $die_x0}] \
+        "east band" [expr {$die_x1 - max([right u_slice2], [right u_slice3])}] \
+        "south band" [expr {min([bottom u_slice1], [bottom u_level], [bottom u_slice2]) - $die_y0}] \
+        "north band" [expr {$die_y1 - max([top u_slice0], [top u_slice3])}]]
     foreach {name width} $widths {
         puts [format "%s %.2f um" $name $width]
         if {$width > $strip_limit} { fault [format "%s is %.2f um, over %.1f" $name $width $strip_limit] }
         if {$width <= 0} { fault "$name is closed" }
     }
-    puts [format "north gap %.2f um" [expr {[lindex $place(u_slice3) 0] - [lindex $place(u_slice0) 2]}]]
-    puts [format "die %.2f x %.2f um" [lindex $die_box 2] [lindex $die_box 3]]
+    puts [format "top region above the level engine %.2f um" [expr {$die_y1 - [top u_level]}]]
+
+    # outline against the goals of the locked limits
+    set die_width [expr {$die_x1 - $die_x0}]
+    set die_height [expr {$die_y1 - $die_y0}]
+    set aspect [expr {$die_width / $die_height}]
+    puts [format "die %.2f x %.2f um, %.1f um2, aspect %.3f" $die_width $die_height [expr {$die_width * $die_height}] $aspect]
+    set goals {}
+    foreach goal [lrange [split $limits "\["] 1 end] {
+        if {[regexp {figure = "(\w+)"} $goal -> figure]} {
+            foreach bound {min max} {
+                if {[regexp "\n$bound = (\[0-9.\]+)" $goal -> value]} { dict set goals $figure $bound $value }
+            }
+        }
+    }
+    foreach {figure value} [list die_area_um2 [expr {$die_width * $die_height}] outline_aspect $aspect] {
+        if {![dict exists $goals $figure]} {
+            fault "no goal for $figure in signoff/$level.limits.toml"
+            continue
+        }
+        if {[dict exists $goals $figure min] && $value < [dict get $goals $figure min]} { fault [format "%s %.3f under %s" $figure $value [dict get $goals $figure min]] }
+        if {[dict exists $goals $figure max] && $value > [dict get $goals $figure max]} { fault [format "%s %.3f over %s" $figure $value [dict get $goals $figure max]] }
+    }
+
+    # every port but the clocks meets one buffer, in the band along its edge
+    set band [expr {$core_margin + $band_depth}]
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports} continue
+        set net [$bterm getNet]
+        set cells [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {$iterm getInst}]}]
+        if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+            fault "port $name meets [llength $cells] cells, not one buffer"
+            continue
+        }
+        set cell [[lindex $cells 0] getBBox]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set depth [expr {$pin_y >= $die_y1 - 1 ? $die_y1 - [um [$cell yMin]] : $pin_y <= $die_y0 + 1 ? [um [$cell yMax]] - $die_y0 \
+            : $pin_x <= $die_x0 + 1 ? [um [$cell xMax]] - $die_x0 : $die_x1 - [um [$cell xMin]]}]
+        if {$depth > $band} { fault [format "buffer of port %s stands %.2f um from its edge, outside the band" $name $depth] }
+        incr buffered
+    }
+    puts "$buffered ports with their buffers in the bands"
 
     foreach {name patterns} $regions {
         set region [$block findRegion $name]

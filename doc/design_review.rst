@@ -36,9 +36,11 @@ test or run that covers it.
        replaced.
      - serious
      - An inlet register per bank.
-     - The slice's inlet assertion in every simulation. Read-back issues
-       back-to-back reads to both banks of every slice in every bench run
-       with 4x4 output.
+     - The slice's inlet assertion in every simulation, and bench run
+       ``+test=r2``, in which read-back reads bank 0 and then bank 1 of
+       every slice in the next cycle on both cycle parities (30 to 76 times
+       each, counted by ``tests/hmp_tb_monitors.sv``), checked by the
+       scoreboard.
    * - R3
      - Lane 0 stalls in an odd row. One hold for all slices stops slice 0
        too, and its words never come.

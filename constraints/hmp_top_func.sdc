@@ -6,4 +6,7 @@ set_case_analysis 0 [get_ports scan_en]
 # clock gates follow their enables in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
+# the chains of clk keep 40% outside in this mode: the partitions take 45% inside, and the
+# top's wires to the south slices about 100 ps
+set scan_share 0.40
 source constraints/hmp_top_ports.sdc

@@ -23,8 +23,8 @@ for {set chain 0} {$chain < 23} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-port_budget input clk 0.50 [get_ports $core_scan_in]
-port_budget output clk 0.50 [get_ports $core_scan_out]
+port_budget input clk $scan_share [get_ports $core_scan_in]
+port_budget output clk $scan_share [get_ports $core_scan_out]
 port_budget input ring_clk 0.50 [get_ports {scan_in[23]}]
 port_budget output ring_clk 0.50 [get_ports {scan_out[23]}]
 

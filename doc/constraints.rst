@@ -40,14 +40,20 @@ ports                                       clock     input and output
 ``fe*``                                     ``clk``   400 ps
 ``pd_*``                                    ``clk``   500 ps
 ``depth_in``, ``depth_out``                 ``clk``   450 ps
-``scan_in``, ``scan_out`` (0 to 22)         ``clk``   half the period
+``scan_in``, ``scan_out`` (0 to 22)         ``clk``   half the period in
+                                                      ``shift``, 40% in
+                                                      ``func``
 ``scan_in[23]``, ``scan_out[23]``           ring      half the period
 ``cfg_in``, ``cfg_shift``, ``cfg_update``,  ring      half the period
 ``cfg_out``
 =========================================== ========= ====================
 
 Chain 23 holds the ring registers, so its ports are budgeted on
-``ring_clk``.
+``ring_clk``. The specification budgets the chains only in ``shift``. In
+``func`` the chains of ``clk`` keep 40% of the period outside, because the
+partitions' chain ports take 45% inside and the top's wires between the
+north-edge pins and the south slices take about 100 ps more. With half the
+period outside, ``scan_out[9]`` missed by 10.1 ps on the routed top.
 
 ``clk`` and ``ring_clk`` are asynchronous. Their crossings are bounded to
 1,000 ps with ``set_max_delay -ignore_clock_latency`` in both directions and
@@ -62,7 +68,7 @@ A path that crosses a partition edge has one clock period (1,000 ps in
 ``func``) from the launching register to the capturing one. It is split
 into the share of the launching side, the top's wire and the share of the
 capturing side, and the three add up to the period. The top's wire is
-150 ps where the path runs between the north gap and a slice or the level
+150 ps where the path runs between the top's region and a slice or the level
 engine, 100 ps from the lane pins to a slice, and 50 ps from the level
 engine's south edge to the peak-detector pins. A partition's input delay is
 the launching share plus the wire, and its output delay is the wire plus

@@ -22,7 +22,7 @@ proc partition_insertion {master {corner slow}} {
         set file [open [file rootname $lib].clock]
         set text [read $file]
         close $file
-        if {[regexp {mean_clock_arrival_ps ([-0-9.]+)} $text -> value]} { return $value }
+        if {[regexp {mean_clock_arrival_ps ([-0-9.]+)} $text -> value]} { return [expr {$value - $::partition_clock_delay}] }
     }
     stage_fail "no insertion delay for $master"
 }

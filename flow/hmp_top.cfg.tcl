@@ -110,6 +110,9 @@ set synchronizer_patterns {*_sync.meta* *_sync.q*}
 # clock tree: the builder spends skew on timing unless bounded, and the strips lie far apart
 set clock_tree_options {-max_skew 40}
 set clock_chain_buffer BUFx4_ASAP7_75t_L
+# the partitions' registers are clocked 20 ps after the top's: the paths into them from the top's
+# registers and inputs missed setup by up to 24 ps, and those out of them had 70 ps to spare
+set partition_clock_delay 20
 # a slice's clock pin takes 35 fF, so the chain ends in a strong buffer
 set clock_pin_buffer BUFx12f_ASAP7_75t_L
 set clock_chain_step 25
@@ -123,6 +126,9 @@ set buffer_ports 0
 # repair at global route fills the channels with hold buffers until they overflow, so the top
 # keeps the repair of the tree stage
 set repair_at_global_route 0
+
+# hold repair after the tree keeps 12 ps, since the extracted layout loses up to 7 ps of it
+set hold_margin 12
 
 # the request paths run from the top's region down the channels to the south slices, and the
 # top's own logic is small, so repair may rebuild it and close every reachable end
@@ -138,9 +144,10 @@ set rebuffered_nets {
     u_depth_west.data_out* u_depth_east.data_out*
 }
 
-# repair of the routed layout, by its extracted wires: at the top each round's hold buffers
-# rerouted thousands of nets and cost more setup than they gained hold, so none is run
-set eco_hold_margin 3
+# repair of the routed layout, by its extracted wires: a round at the top found 198 slew and load
+# faults, rerouted 8,289 nets for them and took setup from -25.7 to -189.9 ps, so none is run,
+# and the tree stage repairs hold with more margin instead
+set eco_hold_margin 4
 set eco_rounds 0
 set eco_leaf_distance 1000
 

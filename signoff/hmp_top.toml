@@ -53,16 +53,17 @@ scheme = "qualified"
 from = ["u_ring.shadow*", "u_config.status_frames*", "u_config.status_sof_err*"]
 reason = "shadow and captured status are held stable by the handshake while the other side copies them"
 
-# budgets of the modes that the specification leaves open, the same shares as in the other mode
+# budgets of the modes that the specification leaves open; the chains keep 40% outside in func,
+# since the partitions take 45% inside and the top's wires to the south slices about 100 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 40]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_pct = [0, 50]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = "fe*"

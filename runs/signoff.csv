@@ -2,15 +2,18 @@ name,figure,value
 hmp_level_engine,bench_merge_lanes,8
 hmp_level_engine,bench_row_cycles,512
 hmp_level_engine,bench_row_cycles_staggered,512
-hmp_level_engine,cell_area_um2,22325.8
-hmp_level_engine,core_area_um2,29068
-hmp_level_engine,die_area_um2,29482.9
-hmp_level_engine,hold_slack_ns,0.004569
+hmp_level_engine,cell_area_um2,22774.6
+hmp_level_engine,core_area_um2,29075.4
+hmp_level_engine,die_area_um2,29445.8
+hmp_level_engine,excepted_endpoints,0
+hmp_level_engine,exceptions,4
+hmp_level_engine,hold_slack_ns,0.007967
 hmp_level_engine,period_ns,1
-hmp_level_engine,power_mw,23.5236
-hmp_level_engine,setup_slack_ns,0.020561
+hmp_level_engine,power_mw,24.4148
+hmp_level_engine,setup_slack_ns,0.024904
 hmp_level_engine,synth_cells,86578
-hmp_level_engine,wire_length_um,1.18956e+06
+hmp_level_engine,timed_endpoints,155524
+hmp_level_engine,wire_length_um,1.2619e+06
 hmp_slice,bench_merge_lanes,8
 hmp_slice,bench_row_cycles,512
 hmp_slice,bench_row_cycles_staggered,512

@@ -52,9 +52,10 @@ def clean(text):
     return text
 
 
-def main(report_path, out_path):
+def main(report_path, out_path, commit=None):
     report = json.loads(Path(report_path).read_text())
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    if commit is None:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     lines = [f"Sign-off of {report['name']}", "=" * (12 + len(report["name"])), ""]
     lines += [f"Written by ``scripts/signoff_excerpt.py`` from ``{clean(str(report_path))}``, with commit "
               f"``{commit}`` checked out. Verdict: **{report['verdict']}**.", ""]
@@ -74,4 +75,4 @@ def main(report_path, out_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

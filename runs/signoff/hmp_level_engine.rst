@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, with commit ``bce5386`` checked out. Verdict: **FAIL**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, with commit ``0146848`` checked out. Verdict: **PASS**.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/
      - pass
      - 
    * - size
-     - open
-     - cells: 86279 cells (at most 54000), buffers and ties aside; 36000 planned
+     - pass
+     - 
    * - equiv
      - pass
      - 
@@ -82,20 +82,20 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/
      - pass
      - 
    * - clocks
-     - error
-     - run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/chaldene-build/signoff/hmp_level_engine/timing/func/SS/audit.log
+     - pass
+     - 
    * - electrical
      - pass
      - 
    * - sdc
-     - error
-     - run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/chaldene-build/signoff/hmp_level_engine/timing/func/SS/audit.log
+     - pass
+     - 
    * - constrained
-     - error
-     - run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/chaldene-build/signoff/hmp_level_engine/timing/func/SS/audit.log
+     - pass
+     - 
    * - exceptions
-     - error
-     - run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/chaldene-build/signoff/hmp_level_engine/timing/func/SS/audit.log
+     - pass
+     - 
    * - rebuilt
      - n/a
      - 
@@ -103,7 +103,7 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/
      - n/a
      - 
    * - goals
-     - n/a
+     - pass
      - 
    * - faults
      - n/a
@@ -118,35 +118,41 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.02056 ns
+     - 0.0249 ns
    * - setup slack, shift, SS
-     - 3.758 ns
+     - 3.701 ns
    * - hold slack, func, FF
-     - 0.004569 ns
+     - 0.007967 ns
    * - hold slack, shift, FF
-     - 0.004569 ns
+     - 0.007967 ns
    * - die width
-     - 280 um
+     - 160.4 um
    * - die height
-     - 105.3 um
+     - 183.6 um
    * - die area
-     - 2.948e+04 um2
+     - 2.945e+04 um2
    * - core width
-     - 278.9 um
+     - 159.3 um
    * - core height
-     - 104.2 um
+     - 182.5 um
    * - utilization
-     - 77.1 %
+     - 78.67 %
    * - cells after synthesis
      - 86578
    * - placed cells
-     - 114305
+     - 118900
    * - cells of all levels
      - 86279
+   * - clock latency
+     - 0.3771 ns
+   * - clock skew
+     - 0.09091 ns
+   * - port register skew
+     - 0.03781 ns
    * - power
-     - 23.52 mW
+     - 24.41 mW
    * - worst static drop
-     - 0.2856 %
+     - 0.4304 %
    * - router violations
      - 0
    * - DRC violations

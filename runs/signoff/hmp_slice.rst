@@ -1,7 +1,7 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, with commit ``7e646c8`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, with commit ``6dffe4b`` checked out. Verdict: **PASS**.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.
      - n/a
      - 
    * - goals
-     - n/a
+     - pass
      - 
    * - faults
      - n/a

@@ -17,6 +17,9 @@ sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1
 
 FLOW_COMMON = flow/setup.tcl flow/defaults.tcl
 
+# constraints of the repair on the routed layout: the level's own, or a tighter copy of them
+flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1)_func.sdc)
+
 stage_dir = $(BUILD)/$(1)/$(2)
 stage_hash = $(BUILD)/$(1)/$(2)/inputs.sha256
 
@@ -50,7 +53,7 @@ layout_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl 
 
 # from the clock tree on, both corners are loaded and the router gets more threads
 route_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) \
-	CORNERS='slow fast' RCX_RULES=$(RCX_RULES) $(3) $(PNR_RUN_WIDE) flow/$(2).tcl
+	CORNERS='slow fast' RCX_RULES=$(RCX_RULES) $(3) $(PNR_RUN_WIDE) flow/$(or $(4),$(2)).tcl
 
 # the top sees the partitions through their abstracts
 abstract_dir = $(BUILD)/abstract/$(1)
@@ -59,8 +62,11 @@ PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(l
 LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
-LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_pdn.tcl flow/top_scan.tcl
+LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_pdn.tcl flow/top_scan.tcl \
+	constraints/hmp_top_flow.sdc flow/top_eco.tcl
 PDN_SCRIPT_hmp_top = top_pdn
+FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
+ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
 .PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative groute-hmp_top picture-congestion versions clean-flow \
@@ -107,7 +113,7 @@ ECO_LEVELS = hmp_slice hmp_level_engine hmp_top
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%: route-%
-	$(call run_stage,$*,eco,$(call route_stage,$*,eco,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc),\
+	$(call run_stage,$*,eco,$(call route_stage,$*,eco,INPUT=$(call stage_dir,$*,route)/route.odb SDC=$(call flow_sdc,$*),$(ECO_SCRIPT_$*)),\
 		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/eco.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(ECO_LEVELS),final-$(level)): final-%: eco-%

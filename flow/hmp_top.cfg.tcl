@@ -48,10 +48,17 @@ set scan_sides {
 
 # every port but the clocks gets a buffer in its band
 set port_buffer BUFx4_ASAP7_75t_L
-# lanes 1 and 2 cross 108 um of a north slice, where no repeater can stand
+# lanes 1 and 2 cross 108 um of a north slice, where no repeater can stand, and the enables
+# feed a tree across the top's region
 set strong_port_buffer BUFx6f_ASAP7_75t_L
-set strong_ports {fe1_* fe2_*}
+set strong_ports {fe1_* fe2_* scan_en test_mode}
 set unbuffered_ports {clk ring_clk}
+
+# the enables' trees in the fences
+set tree_enables {scan_en test_mode}
+set enable_branch_buffer BUFx12f_ASAP7_75t_L
+set enable_leaf_buffer BUFx4_ASAP7_75t_L
+set enable_leaf_loads 24
 set late_buffered_ports {scan_in* scan_out* scan_en}
 
 # the gates in front of the peak detector's and the lanes' ready ports stand beside their
@@ -123,11 +130,13 @@ set clock_register_drop 30
 # the port buffers stand in the bands from the floorplan on
 set buffer_ports 0
 
-# repair at global route fills the channels with hold buffers until they overflow, so the top
-# keeps the repair of the tree stage
+# repair at global route fills the channels with buffers until they overflow (106 gcell edges
+# short and 1,164 router faults in the middle-column floorplan), so the top keeps the repair of
+# the tree stage
 set repair_at_global_route 0
 
-# hold repair after the tree keeps 12 ps, since the extracted layout loses up to 7 ps of it
+# hold repair after the tree keeps 12 ps, since the extracted layout loses up to 7 ps of it; the
+# inputs keep more through the repair stages' own constraints (constraints/hmp_top_flow.sdc)
 set hold_margin 12
 
 # the request paths run from the top's region down the channels to the south slices, and the
@@ -144,12 +153,11 @@ set rebuffered_nets {
     u_depth_west.data_out* u_depth_east.data_out*
 }
 
-# repair of the routed layout, by its extracted wires: a round at the top found 198 slew and load
-# faults, rerouted 8,289 nets for them and took setup from -25.7 to -189.9 ps, so none is run,
-# and the tree stage repairs hold with more margin instead
-set eco_hold_margin 4
-set eco_rounds 0
-set eco_leaf_distance 1000
+# repair of the routed layout, by its extracted wires (flow/top_eco.tcl): hold buffers against
+# the tighter input edges of constraints/hmp_top_flow.sdc, and larger drivers for slews; a round of the partitions'
+# repair found 198 slew and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
+set eco_hold_margin 3
+set eco_rounds 3
 
 # abstract: the chip reaches the pins through a band in front of them
 set pin_access_depth 0.6

@@ -11,8 +11,8 @@ WIDE_THREADS = 8
 PNR_RUN_WIDE = $(PNR) -exit -no_init -no_splash -threads $(WIDE_THREADS)
 
 EQCHECK = eqcheck
-EQCHECK_JOB = tools/eqcheck.sh
-EQCHECK_WALL = 1800
+EQUIVALENCE_JOB = tools/eqcheck.sh
+EQUIVALENCE_WALL = 1800
 
 SIM = poppy
 SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1

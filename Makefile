@@ -215,9 +215,9 @@ ci-place: place-hmp_slice check-floorplan
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice
-	$(call run_stage,hmp_slice,equivalence,sh $(EQCHECK_JOB) $(EQ_DIR)/run hmp_slice $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v \
-		$(call stage_dir,hmp_slice,synth)/stages $(THREADS) $(EQCHECK_WALL) '$(SLOW_LIBS) $(MACRO_LIBS)' -- $(RTL),\
-		$(call stage_hash,hmp_slice,place) $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v $(RTL) $(EQCHECK_JOB))
+	$(call run_stage,hmp_slice,equivalence,sh $(EQUIVALENCE_JOB) $(EQ_DIR)/run hmp_slice $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v \
+		$(call stage_dir,hmp_slice,synth)/stages $(THREADS) $(EQUIVALENCE_WALL) '$(SLOW_LIBS) $(MACRO_LIBS)' -- $(RTL),\
+		$(call stage_hash,hmp_slice,place) $(call stage_dir,hmp_slice,place)/hmp_slice.eq.v $(RTL) $(EQUIVALENCE_JOB))
 
 # scan shift through every chain of the routed netlists
 scan_shift_netlist = $(call stage_dir,$(1),final)/$(1).v

@@ -80,18 +80,6 @@ if {$view eq "slow"} {
     set file [open $out/$level.lef]
     set lef [read $file]
     close $file
-
-    # a second view whose shapes are only merged, not spread over the die
-    write_abstract_lef -bloat_factor 1 $out/$level.shapes.lef
-    set file [open $out/$level.shapes.lef]
-    set shapes [read $file]
-    close $file
-    set obstruction [string range $shapes [string first "  OBS" $shapes] end]
-    proc own_rects {obstruction layer} {
-        set pattern [string map [list LAYER_NAME $layer] {LAYER LAYER_NAME ;\n((?:\s+RECT[^\n]*\n)*)}]
-        if {![regexp $pattern $obstruction -> text]} { return {} }
-        return [lmap line [split [string trim $text] \n] {lrange [string map {; ""} [string trim $line]] 1 4}]
-    }
     array set rects {}
     foreach key [lsort [array names span]] {
         lassign [split $key ,] layer edge
@@ -106,30 +94,7 @@ if {$view eq "slow"} {
             bottom [list $low 0 $high $depth]] $edge]
         if {![info exists rects($layer)]} { set rects($layer) [list [list 0 0 $width $height]] }
         set rects($layer) [subtract $rects($layer) $band]
-
-        # the level's own wires in the band stay obstructions, but for the 0.1 um at the edge
-        # that holds the pins (0.084 um deep): the top's wires that wandered into the band
-        # touched the wires behind the pins
-        set pin_depth 0.1
-        lassign $band bx0 by0 bx1 by1
-        switch $edge {
-            right { set bx1 [expr {$bx1 - $pin_depth}] }
-            left { set bx0 [expr {$bx0 + $pin_depth}] }
-            top { set by1 [expr {$by1 - $pin_depth}] }
-            bottom { set by0 [expr {$by0 + $pin_depth}] }
-        }
-        set kept 0
-        foreach rect [own_rects $obstruction $layer] {
-            lassign $rect x0 y0 x1 y1
-            set x0 [expr {max($x0, $bx0)}]
-            set y0 [expr {max($y0, $by0)}]
-            set x1 [expr {min($x1, $bx1)}]
-            set y1 [expr {min($y1, $by1)}]
-            if {$x0 >= $x1 || $y0 >= $y1} continue
-            lappend rects($layer) [list $x0 $y0 $x1 $y1]
-            incr kept
-        }
-        puts [format "%s obstruction cut back %.2f um along the %s edge, %.2f to %.2f um, %d wires kept" $layer $depth $edge $low $high $kept]
+        puts [format "%s obstruction cut back %.2f um along the %s edge, %.2f to %.2f um" $layer $depth $edge $low $high]
     }
     foreach layer [array names rects] {
         set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $layer [format %g $width] [format %g $height]]
@@ -138,8 +103,15 @@ if {$view eq "slow"} {
         foreach rect $rects($layer) { append cut "     RECT  [join [lmap value $rect {format %.3f $value}]] ;\n" }
         set lef [string map [list $whole $cut] $lef]
     }
-    # layers left to the top keep their own shapes as obstructions; signals must not use them
+    # layers left to the top keep their own shapes as obstructions, taken from a second view
+    # whose shapes are only merged, not spread over the die; signals must not use them
     set open [expr {[info exists open_layers] ? $open_layers : {}}]
+    if {[llength $open]} {
+        write_abstract_lef -bloat_factor 1 $out/$level.shapes.lef
+        set file [open $out/$level.shapes.lef]
+        set shapes [read $file]
+        close $file
+    }
     foreach layer $open {
         lassign [split $signal_layers -] low high
         set levels [lmap name [list $low $high $layer] {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
@@ -149,6 +121,7 @@ if {$view eq "slow"} {
         set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $layer [format %g $width] [format %g $height]]
         if {[string first $whole $lef] < 0} { stage_fail "no whole obstruction on $layer to open" }
         set own ""
+        set obstruction [string range $shapes [string first "  OBS" $shapes] end]
         set pattern [string map [list LAYER_NAME $layer] {LAYER LAYER_NAME ;\n((?:\s+RECT[^\n]*\n)*)}]
         if {[regexp $pattern $obstruction -> own_rects]} {
             set own "    LAYER $layer ;\n$own_rects"

@@ -13,6 +13,10 @@ set partition_places {
     u_level {south middle R0}
 }
 
+# north slices whose pin bands on the north edge are blocked behind the pins
+set guarded_partitions {u_slice0 u_slice3}
+set guarded_layers {M5}
+
 # channels and bands
 # the vertical channels take a south slice's 310 bank-port wires north to the top's region,
 # 40% of the M3, M5 and M7 tracks of 11.34 um; the bands hold the port buffers
@@ -157,6 +161,7 @@ set rebuffered_nets {
 # the tighter input edges of constraints/hmp_top_flow.sdc, and larger drivers for slews; a round of the partitions'
 # repair found 198 slew and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
 set eco_hold_margin 3
+set eco_setup_margin 5
 set eco_rounds 3
 
 # abstract: the chip reaches the pins through a band in front of them

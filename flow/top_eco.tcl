@@ -77,15 +77,16 @@ proc reroute {block before} {
     return [dict size $touched]
 }
 
-# Hold of the inputs by the extracted wires, against the tighter input edges of this stage's
-# constraints, which only the paths from the ports miss, then the slews that the routed wires
-# leave over their limits, in rounds.
+# Setup of the few ends that the routed wires leave short, hold of the inputs against the tighter
+# input edges of this stage's constraints, which only the paths from the ports miss, and the
+# slews that the routed wires leave over their limits, in rounds, by the extracted wires.
 extract
 puts [format "eco before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
     global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 }
     set resized [larger_drivers]
     assign_by_location $block

@@ -74,6 +74,36 @@ dict for {name inst} $partitions {
 }
 check_macros $block
 
+# The partitions' views open their pin layers 0.6 um deep in front of the pins, where their own
+# wires behind the pins are hidden. Routes of the bus and the lanes that ran into those bands over
+# the north slices touched them (four shorts in the top's LVS), so there the bands are blocked
+# but for the pins' own 0.1 um at the edge.
+foreach name $guarded_partitions {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        set pin [$iterm getBBox]
+        if {[$pin yMax] < [$box yMax]} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [[$geometry getTechLayer] getName]
+                if {$layer ni $guarded_layers} continue
+                if {![dict exists $spans $layer]} { dict set spans $layer [list [$pin xMin] [$pin xMax]] }
+                lassign [dict get $spans $layer] low high
+                dict set spans $layer [list [expr {min($low, [$pin xMin])}] [expr {max($high, [$pin xMax])}]]
+            }
+        }
+    }
+    set margin [expr {round($pin_access_margin * $dbu)}]
+    dict for {layer span} $spans {
+        lassign $span low high
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$low - $margin}] \
+            [expr {[$box yMax] - round($pin_access_depth * $dbu)}] [expr {$high + $margin}] [expr {[$box yMax] - round(0.1 * $dbu)}]
+        puts [format "%s: %s band behind the north-edge pins blocked" $name $layer]
+    }
+}
+
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $partition_halo -halo_width_y $partition_halo
 

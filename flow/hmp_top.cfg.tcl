@@ -13,9 +13,12 @@ set partition_places {
     u_level {south middle R0}
 }
 
-# north slices whose pin bands on the north edge are blocked behind the pins
-set guarded_partitions {u_slice0 u_slice3}
+# slices whose pin bands on the north edge are blocked behind the pins
+set guarded_partitions {u_slice0 u_slice1 u_slice2 u_slice3}
 set guarded_layers {M5}
+# the pins are 0.084 um deep; with 0.1 um kept free the vias of lanes 1 and 2 onto the south
+# slices' pins left 1,384 router faults
+set guard_keep 0.2
 
 # channels and bands
 # the vertical channels take a south slice's 310 bank-port wires north to the top's region,
@@ -63,6 +66,7 @@ set tree_enables {scan_en test_mode}
 set enable_branch_buffer BUFx12f_ASAP7_75t_L
 set enable_leaf_buffer BUFx4_ASAP7_75t_L
 set enable_leaf_loads 24
+set enable_branch_leaves 12
 set late_buffered_ports {scan_in* scan_out* scan_en}
 
 # the gates in front of the peak detector's and the lanes' ready ports stand beside their

@@ -75,9 +75,9 @@ dict for {name inst} $partitions {
 check_macros $block
 
 # The partitions' views open their pin layers 0.6 um deep in front of the pins, where their own
-# wires behind the pins are hidden. Routes of the bus and the lanes that ran into those bands over
-# the north slices touched them (four shorts in the top's LVS), so there the bands are blocked
-# but for the pins' own 0.1 um at the edge.
+# wires behind the pins are hidden. Routes of the bus and the lanes that ran into the slices'
+# north-edge bands touched them (four shorts in the top's LVS, one more at u_slice1 with the north
+# slices guarded), so those bands are blocked but for the pins' own 0.1 um at the edge.
 foreach name $guarded_partitions {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -99,7 +99,7 @@ foreach name $guarded_partitions {
     dict for {layer span} $spans {
         lassign $span low high
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$low - $margin}] \
-            [expr {[$box yMax] - round($pin_access_depth * $dbu)}] [expr {$high + $margin}] [expr {[$box yMax] - round(0.1 * $dbu)}]
+            [expr {[$box yMax] - round($pin_access_depth * $dbu)}] [expr {$high + $margin}] [expr {[$box yMax] - round($guard_keep * $dbu)}]
         puts [format "%s: %s band behind the north-edge pins blocked" $name $layer]
     }
 }

@@ -29,8 +29,8 @@ buffer_ports_in_bands $block $unbuffered_ports $late_buffered_ports
 # they drive (438 ps of slew against 320 ps), so they get a fixed tree: from the port buffer a
 # buffer for each side in its vertical channel, which feeds that side's end fence and slices,
 # and one at the south edge of the centre fence for that fence and the level engine; each fence
-# then has leaf buffers over runs of its loads.
-proc enable_tree {block port branch_master leaf_master leaf_loads} {
+# then has branch buffers over groups of leaf buffers, and those over runs of its loads.
+proc enable_tree {block port branch_master leaf_master leaf_loads branch_leaves} {
     set port_net [[$block findBTerm $port] getNet]
     set net ""
     foreach iterm [$port_net getITerms] {
@@ -84,11 +84,17 @@ proc enable_tree {block port branch_master leaf_master leaf_loads} {
             continue
         }
         set group [lindex [$region getGroups] 0]
-        set box [lindex [$region getBoundaries] 0]
-        set branch [enable_buffer $block $branch_master ${port}_$key [dict get $feeds $side] \
-            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group]
         set members [lsort -integer -index 0 $members]
+        set branch_loads [expr {$leaf_loads * $branch_leaves}]
         for {set first 0} {$first < [llength $members]} {incr first $leaf_loads} {
+            if {$first % $branch_loads == 0} {
+                # a branch buffer over the next runs, at their middle
+                set span [lrange $members $first [expr {$first + $branch_loads - 1}]]
+                set x [expr {[tcl::mathop::+ {*}[lmap load $span {lindex $load 0}]] / [llength $span]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $span {lindex $load 1}]] / [llength $span]}]
+                set branch [enable_buffer $block $branch_master ${port}_${key}_branch_[expr {$first / $branch_loads}] \
+                    [dict get $feeds $side] $x $y $group]
+            }
             set run [lrange $members $first [expr {$first + $leaf_loads - 1}]]
             set x [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 0}]] / [llength $run]}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / [llength $run]}]
@@ -118,7 +124,7 @@ proc enable_buffer {block master name input x y group} {
 
 set enable_nets {}
 foreach port $tree_enables {
-    enable_tree $block $port $enable_branch_buffer $enable_leaf_buffer $enable_leaf_loads
+    enable_tree $block $port $enable_branch_buffer $enable_leaf_buffer $enable_leaf_loads $enable_branch_leaves
 }
 foreach net $enable_nets { $net setDoNotTouch 1 }
 

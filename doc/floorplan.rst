@@ -186,6 +186,24 @@ scan ports and ``scan_en`` get theirs once the chains are stitched
 (``flow/top_scan.tcl``), and chain reordering after the tree keeps them at
 the chain ends. The clock ports feed the clock chains' first buffers.
 
+The partitions' views open each pin layer 0.6 um deep in front of the
+pins, so that the top's router reaches them, and their own wires behind the
+pins are hidden there. Routes of the bus and the lanes that ran into the
+slices' north-edge bands touched those wires, which the top's LVS found as
+shorts between top nets. The top therefore blocks M5 in each slice's
+north-edge band behind the pins (``guarded_partitions``), keeping 0.2 um at
+the edge for the pins (0.084 um deep) and the vias onto them. With 0.1 um
+kept, the lanes' vias onto the south slices' pins left 1,384 router faults.
+
+The scan and test enables reach every scan flop and clock gate of the
+fences and a pin of each partition. Repair's own tree for them placed its
+buffers in the channels, up to 100 um from the flops they drove, so the
+scan stage builds a fixed tree (``flow/top_scan.tcl``): from the port
+buffer a buffer in each vertical channel for that side's end fence and
+slices, one at the centre fence for it and the level engine, branch buffers
+over groups of 12 leaf buffers in each fence, and leaf buffers over runs of
+24 flops.
+
 The long nets have their layers assigned (``net_layers``) before placement,
 and again before global routing, so that the buffers added by repair keep
 them: the bus from its pins to the west stage, between the stages and to
@@ -291,6 +309,20 @@ engine 16 to 19).
 Measured sizes
 --------------
 
-These figures are sign-off's, from the routed layouts named in the README's
-status table.
+These figures are sign-off's, from the routed layouts of the runs recorded
+in ``runs/signoff.csv`` (the top at commit ``932498c``).
+
+==================== ================= ================= =========== ============ ===========
+level                die               core              die area    utilization  placed cells
+==================== ================= ================= =========== ============ ===========
+``hmp_slice``        84.46 x 105.3 um  83.38 x 104.22 um 8,893 um2   61.7%        15,500
+``hmp_level_engine`` 160.38 x 183.6 um 159.3 x 182.52 um 29,446 um2  78.7%        118,900
+``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.5%       13,427
+==================== ================= ================= =========== ============ ===========
+
+Utilization counts standard cells and macros over the core. The top's cells
+are its own, with the partitions counted as macros. The channels and bands
+of the routed top measure 11.30 and 11.51 um (vertical channels), 11.34 um
+(between the slice rows) and 4.30 to 4.86 um (bands), and its outline is
+1.561:1 (``make check-layout-hmp_top``).
 

@@ -138,12 +138,15 @@ peak detector       engine ``pd_valid``               out   500, the top's ``pd_
                                                             (through the reset gate)
 peak detector       engine ``pd_ready``               in    500, the top's ``pd_*`` budget     50    550
 reset               engine ``rst_n``                  in    200, distribution register         150   350
-scan                ``scan_in``, ``scan_out``         both  500, half the period               50    550
+scan                ``scan_in``, ``scan_out``         both  400 in ``func``, half the period   150   550
+                                                            in ``shift``
 =================== ================================= ===== ================================== ===== ==========
 
 The partition files write each budget as a share of the ``clk`` period, so
 in ``shift`` every port keeps the same share of 10 ns. The scan ports are
-the exception, with 500 ps of wire in ``shift``. ``scan_en`` and
+the exception: the top's chains of ``clk`` keep 40% outside in ``func``,
+which the specification leaves open, and half the period in ``shift``
+(``constraints.rst``, "Top budgets"). ``scan_en`` and
 ``test_mode`` are held constant in both modes and have no budget.
 
 Clocks and modes
@@ -303,11 +306,15 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), r09
-``hmp_level_engine``        1.0%   0.28%         ``signoff run`` (ir), r09
-``hmp_top``                 2.0%   1.94%         ``signoff run`` (ir), r10
-summed, top and partition   3%     2.4%          ``scripts/ir_sum.py``, r10
+``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), r11
+``hmp_level_engine``        1.0%   0.43%         ``signoff run`` (ir), r11
+``hmp_top``                 2.0%   1.97%         ``signoff run`` (ir), r11
+summed, top and partition   3%     2.42%         ``scripts/ir_sum.py``, r11
 =========================== ====== ============= ======================================
+
+The figures are from the sign-off runs of commit ``932498c`` (top),
+``6dffe4b`` (slice) and ``0146848`` (level engine). The summed figure is at
+``u_slice3`` on ``VDD``.
 
 Estimates
 ---------
@@ -328,9 +335,9 @@ view or on an abstract.
 - The top is routed against the partitions' LEF, which blocks every layer
   they use but for the bands in front of their pins and the layers left
   open to the top.
-- The top's drop analysis counts the level engine's power only as its
-  Liberty view states it, which is nothing, so the drop at the engine's
-  pins is too low. Each slice counts with the power of its own run.
+- The top's drop analysis counts each partition with the power of its own
+  run (30.64 mW for a slice, 24.41 mW for the level engine), spread over
+  its supply pins, not with its own current map.
 - The flat timing (``make flat-timing``) uses the routed netlists and
   parasitics of every level and does not rest on the views, but it shares
   the SRAM estimate.
@@ -338,31 +345,17 @@ view or on an abstract.
 Open items
 ----------
 
-The items of ``signoff/pending`` as they stand at commit ``1e28928``:
+The items of ``signoff/pending`` at commit ``932498c``:
 
 ============================================ ===========================================================
 item                                         state
 ============================================ ===========================================================
-``hmp_level_engine:size:cells``              86,279 cells against at most 54,000 (36,000 planned); the
-                                             engine is storage-bound by its output shares and pairing
-                                             entries
-``hmp_top:slack:setup/func/SS``              -209.3 ps on 187 endpoints at SS, on the passing bus (about
-                                             20 two-drive repeaters over 470 um, strips 144 ps apart in
-                                             clock arrival) and the request queue into the slices' inlet
-                                             gates
-``hmp_top:electrical:port_buffers``          361 top ports meet a partition pin or logic with no buffer;
-                                             port buffers stood over the partitions and legalization
-                                             moved cells by up to 466 um
-``outline_aspect``                           1.99:1 (474.6 x 238.7 um) against about 1.5:1
-``north_gap_width``                          291 um wide for its logic
-``middle_channel_width``                     23.2 um against plain channels of at most 12 um
-``flat_timing``                              ``func``: -234.7 ps setup at SS, -13.1 ps hold at FF on 129
-                                             ``depth_out`` ports; ``shift``: -13.1 ps hold at FF
-``hmp_top:clocks:slew/func/TT``              115.6 ps against 60 ps on 71 register pins of the east strip
-``hmp_top:clocks:slew/shift/TT``             115.6 ps against 60 ps on the same 71 pins
-``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught
-``hmp_level_engine:clocks:run``              the timing audit did not finish within sign-off's 60 minutes
-``hmp_level_engine:sdc:run``                 not judged, as ``hmp_level_engine:clocks:run``
-``hmp_level_engine:constrained:run``         not judged, as ``hmp_level_engine:clocks:run``
-``hmp_level_engine:exceptions:run``          not judged, as ``hmp_level_engine:clocks:run``
+``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught; the five survivors act
+                                             only on traffic that the top cannot produce
+``flat_timing``                              ``func`` at SS: -0.4 ps on one end (the crossbar's request
+                                             into the bank 0 inlet gate of ``u_slice2``); FF hold
+                                             +6.2 ps; ``shift`` +731.6 ps and +6.2 ps
 ============================================ ===========================================================
+
+The release bar on mutants, which counts the top's bench alone, is not met
+at the level engine (76.7%) or the top (83.3%).

@@ -84,10 +84,47 @@ Causes and fixes, in the order they were met:
   about 100 ps. The chains of ``clk`` keep 40% outside in ``func``
   (``doc/constraints.rst``); the specification budgets them in ``shift``
   only.
-- Hold at FF missed by 0.7 ps on a crossbar request into ``u_slice2``. A
-  repair round on the extracted layout found 198 slew and load faults,
-  rerouted 8,289 nets and left setup at -189.9 ps, so the top runs none,
-  and its tree stage repairs hold to 12 ps instead of 6.
+- Hold at FF missed by 0.7 ps on a crossbar request into ``u_slice2``. The
+  partitions' repair round on the extracted layout found 198 slew and load
+  faults, rerouted 8,289 nets and left setup at -189.9 ps, so the top does
+  not use it, and its tree stage repairs hold to 12 ps instead of 6.
+- Setup then missed by 24.2 ps from the crossbar into ``u_slice3`` and from
+  ``pd_ready`` into the level engine, while the paths out of the partitions
+  had 70 ps to spare. The partitions are now clocked 20 ps after the top's
+  registers (``partition_clock_delay``).
+- Flat timing (``make flat-timing``) then met setup but missed hold at FF by
+  22.0 ps on 14 inputs into the top's registers. It counts the budgets from
+  the mean of every level's registers, which at FF arrive up to 70 ps
+  before the top's own. A hold margin of 30 ps left -4.4 ps, and one of
+  45 ps rebuilt the scan-enable tree with its buffers in the channels
+  (438 ps of slew at the flops). Tighter input edges for the tree stage's
+  repair cost setup on ``depth_in`` (-5.9 ps) and ``pd_ready``, and repair
+  at global route overflowed 106 gcell edges and left 1,164 router faults.
+- The fix is a repair stage of the top's own on the routed layout
+  (``flow/top_eco.tcl``): against ``constraints/hmp_top_flow.sdc``, which
+  moves the input edges of the chains 70 ps, of the bus 30 ps and of the
+  lanes 20 ps earlier and asks 30 ps of output hold of the bus and the
+  chain ends, it adds hold buffers, moves only them, and reroutes their
+  nets; then it takes each slew fault's driver one size up, in rounds. The
+  scan and test enables get a fixed tree (``flow/top_scan.tcl``): a buffer
+  for each side in its channel and one at the centre fence, a branch buffer
+  in each fence and leaf buffers over runs of 24 flops, because repair's
+  own tree had put its buffers up to 100 um from their flops.
+
+- The top's first whole sign-off on that layout found four shorts in LVS,
+  between lane and bus nets, which the router had not seen: the
+  partitions' views open the pin layers 0.6 um deep in front of the pins,
+  where the wires behind the pins are hidden, and top routes over the north
+  slices had run into those bands. Keeping those wires in the views made
+  the south slices' lane pins unreachable (1,379 router faults), so the top
+  now blocks M5 in each slice's north-edge band behind the pins, keeping
+  0.2 um at the edge (with 0.1 um, 1,384 faults). The next LVS found one
+  short at ``u_slice1`` with only the north slices guarded, and none with
+  all four.
+- That route missed setup by 36.5 ps on the crossbar's requests into
+  ``u_slice3``, so the routed-layout repair also mends setup ends, and the
+  enable trees' fence branches were split, because one branch buffer over
+  a whole fence left 485 ps of slew at its far leaves.
 
 ======================== ============== ============== =============== ==============
 top run                  setup, SS      hold, FF       router faults   note
@@ -99,7 +136,23 @@ route 1                  not extracted  not extracted  55              short
 route 2 (pitch swapped)  not extracted  not extracted  2,717
 route 3                  -10.1 ps       -0.7 ps        0               extracted
 route 4 with repair      -190.2 ps      +8.2 ps        0               repair round
+partitions 20 ps later   +4.4 ps        +8.3 ps        0               sign-off; flat
+                                                                       hold -22.0 ps
+top repair stage         +12.0 ps       +9.3 ps        0               sign-off; flat
+                                                                       hold +1.9 ps;
+                                                                       four LVS shorts
+bands guarded, final     +9.2 ps        +12.3 ps       0               sign-off; flat
+                                                                       -0.4 ps, hold
+                                                                       +6.2 ps
 ======================== ============== ============== =============== ==============
 
-Not checked here: the top's sign-off and flat timing, which
-``runs/signoff/`` and the README's table give.
+The figures of the last three rows are sign-off's; the others are the
+flow's own reports. Flat timing of the final layout (commit ``932498c``):
+``func`` -0.4 ps at SS on one end, the crossbar's request into the bank 0
+inlet gate of ``u_slice2``, and +6.2 ps of hold at FF; ``shift`` +731.6 ps
+and +6.2 ps. The layout before the bands were guarded met flat timing
+(+2.5 ps and +5.7 ps), and the one before that too (+6.3 ps and +1.9 ps),
+so the last miss is a matter of the route, and stays open.
+
+The whole sign-off of each level is in ``runs/signoff/`` and the README's
+table.

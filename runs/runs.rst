@@ -155,6 +155,51 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 520ca85
 
-Records: ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+   * - r11
+     - ``hmp_level_engine``
+     - routed, signed off
+     - +24.9
+     - 0
+     - +8.0 ps (FF)
+     - 0
+     - 0 (65 of 323 windows)
+     - PASS
+     - 29,446 die
+     - 0146848
+   * - r11
+     - ``hmp_slice``
+     - routed, signed off
+     - +43.2
+     - 0
+     - +19.1 ps (FF)
+     - 0
+     - 0
+     - PASS
+     - 8,893 die
+     - 6dffe4b
+   * - r11
+     - ``hmp_top``
+     - routed, signed off
+     - +9.2
+     - 0
+     - +12.3 ps (FF)
+     - 0
+     - 0
+     - OPEN (mutants)
+     - 83,370 die
+     - 932498c
+   * - r11
+     - all levels
+     - flat timing, func
+     - -0.4
+     - -0.4
+     - +6.2 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 932498c
+
+Records: ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

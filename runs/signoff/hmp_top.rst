@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, with commit ``cd82237`` checked out. Verdict: **FAIL**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, with commit ``932498c`` checked out. Verdict: **OPEN**.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
      - pass
      - 
    * - mutants
-     - fail
-     - all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent); see /var/cache/chaldene-build/signoff/hmp_top/mutants/mutants.csv
+     - open
+     - all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    * - gatesim
      - pass
      - 
@@ -79,14 +79,14 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
      - pass
      - 
    * - slack
-     - fail
-     - setup/func/SS: -0.20929 ns (at least 0), u_depth_west.data_out[196]$_DFF_P_/QN to u_depth_east.data_out[196]$_DFF_P_/D; 187 of 5668 endpoints miss, by 10.3 ns in all
+     - pass
+     - 
    * - clocks
-     - fail
-     - slew/func/TT: 115.6 ps (at most 60), u_depth_east.data_out[217]$_DFF_P_/CLK; 71 of 1949 pins over; slew/shift/TT: 115.6 ps (at most 60), u_depth_east.data_out[217]$_DFF_P_/CLK; 71 of 1949 pins over
+     - pass
+     - 
    * - electrical
-     - fail
-     - port_buffers: 361 ports meet logic with no buffer or pad between: cfg_in, cfg_shift, cfg_update, fe0_data[0], fe0_data[100] and 356 more
+     - pass
+     - 
    * - sdc
      - pass
      - 
@@ -100,8 +100,8 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
      - n/a
      - 
    * - levels
-     - fail
-     - hmp_level_engine: no run of its own has judged this GDS; see 'signoff help levels'
+     - pass
+     - 
    * - goals
      - pass
      - 
@@ -109,8 +109,8 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
      - n/a
      - 
    * - record
-     - error
-     - run: runs/signoff.csv has no row for hmp_top: run once with --record, and commit it
+     - n/a
+     - 
 
 .. list-table::
    :header-rows: 1
@@ -118,39 +118,41 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
    * - figure
      - value
    * - setup slack, func, SS
-     - -0.2093 ns
+     - 0.009157 ns
    * - setup slack, shift, SS
-     - 0.5744 ns
+     - 0.7365 ns
    * - hold slack, func, FF
-     - 0.008247 ns
+     - 0.01234 ns
    * - hold slack, shift, FF
-     - 0.008247 ns
+     - 0.01234 ns
    * - die width
-     - 474.6 um
+     - 360.7 um
    * - die height
-     - 238.7 um
+     - 231.1 um
    * - die area
-     - 1.133e+05 um2
+     - 8.337e+04 um2
    * - core width
-     - 472.4 um
+     - 358.6 um
    * - core height
-     - 236.5 um
+     - 229 um
    * - utilization
-     - 60.33 %
+     - 81.54 %
    * - cells after synthesis
      - 5915
    * - placed cells
-     - 18870
+     - 13427
+   * - cells of all levels
+     - 130904
    * - clock latency
-     - 0.8261 ns
+     - 0.5445 ns
    * - clock skew
-     - 0.04662 ns
+     - 0.01844 ns
    * - port register skew
-     - 0.03503 ns
+     - 0.01154 ns
    * - power
-     - 138.9 mW
+     - 159 mW
    * - worst static drop
-     - 1.936 %
+     - 1.971 %
    * - router violations
      - 0
    * - DRC violations

@@ -58,3 +58,14 @@ fails. It was not run at the level engine and the top, because the mutant
 figure of the design's own bench, which binds at a release, is 76.7% at the
 level engine and 83.3% at the top, against 85%. The open items and their
 causes are in the README and ``signoff/pending``.
+
+Hand-off and trial
+------------------
+
+``make handoff`` gathered the views of all three levels from the layouts of
+commit ``932498c`` into ``build/handoff/`` and read each back: 11 views a
+level (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF and the
+constraints of both modes). A fresh clone with an empty build folder ran
+``.ci/run``, the README's test command, in 1,283 s at commit ``3409271``.
+The hand-off target was not run from a fresh clone, because it needs the
+whole flow of every level first (about an hour and a half).

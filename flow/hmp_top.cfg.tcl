@@ -165,8 +165,8 @@ set rebuffered_nets {
 # the tighter input edges of constraints/hmp_top_flow.sdc, and larger drivers for slews; a round of the partitions'
 # repair found 198 slew and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
 set eco_hold_margin 3
-set eco_setup_margin 5
-set eco_rounds 3
+set eco_setup_margin 10
+set eco_rounds 4
 
 # abstract: the chip reaches the pins through a band in front of them
 set pin_access_depth 0.6

@@ -310,14 +310,14 @@ Measured sizes
 --------------
 
 These figures are sign-off's, from the routed layouts of the runs recorded
-in ``runs/signoff.csv`` (the top at commit ``932498c``).
+in ``runs/signoff.csv`` (the top at commit ``839e2af``).
 
 ==================== ================= ================= =========== ============ ===========
 level                die               core              die area    utilization  placed cells
 ==================== ================= ================= =========== ============ ===========
 ``hmp_slice``        84.46 x 105.3 um  83.38 x 104.22 um 8,893 um2   61.7%        15,500
 ``hmp_level_engine`` 160.38 x 183.6 um 159.3 x 182.52 um 29,446 um2  78.7%        118,900
-``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.5%       13,427
+``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.6%       13,590
 ==================== ================= ================= =========== ============ ===========
 
 Utilization counts standard cells and macros over the core. The top's cells

@@ -312,7 +312,7 @@ drop, worst per rail        limit  measured      run
 summed, top and partition   3%     2.42%         ``scripts/ir_sum.py``, r11
 =========================== ====== ============= ======================================
 
-The figures are from the sign-off runs of commit ``932498c`` (top),
+The figures are from the sign-off runs of commit ``839e2af`` (top),
 ``6dffe4b`` (slice) and ``0146848`` (level engine). The summed figure is at
 ``u_slice3`` on ``VDD``.
 
@@ -345,16 +345,13 @@ view or on an abstract.
 Open items
 ----------
 
-The items of ``signoff/pending`` at commit ``932498c``:
+The items of ``signoff/pending`` at commit ``839e2af``:
 
 ============================================ ===========================================================
 item                                         state
 ============================================ ===========================================================
 ``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught; the five survivors act
                                              only on traffic that the top cannot produce
-``flat_timing``                              ``func`` at SS: -0.4 ps on one end (the crossbar's request
-                                             into the bank 0 inlet gate of ``u_slice2``); FF hold
-                                             +6.2 ps; ``shift`` +731.6 ps and +6.2 ps
 ============================================ ===========================================================
 
 The release bar on mutants, which counts the top's bench alone, is not met

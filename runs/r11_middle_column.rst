@@ -141,18 +141,22 @@ partitions 20 ps later   +4.4 ps        +8.3 ps        0               sign-off;
 top repair stage         +12.0 ps       +9.3 ps        0               sign-off; flat
                                                                        hold +1.9 ps;
                                                                        four LVS shorts
-bands guarded, final     +9.2 ps        +12.3 ps       0               sign-off; flat
+bands guarded            +9.2 ps        +12.3 ps       0               sign-off; flat
                                                                        -0.4 ps, hold
                                                                        +6.2 ps
+repair keeps 10 ps       +13.2 ps       +14.5 ps       0               sign-off; flat
+                                                                       +15.0 ps, hold
+                                                                       +7.2 ps
 ======================== ============== ============== =============== ==============
 
-The figures of the last three rows are sign-off's; the others are the
-flow's own reports. Flat timing of the final layout (commit ``932498c``):
-``func`` -0.4 ps at SS on one end, the crossbar's request into the bank 0
-inlet gate of ``u_slice2``, and +6.2 ps of hold at FF; ``shift`` +731.6 ps
-and +6.2 ps. The layout before the bands were guarded met flat timing
-(+2.5 ps and +5.7 ps), and the one before that too (+6.3 ps and +1.9 ps),
-so the last miss is a matter of the route, and stays open.
+The figures of the last four rows are sign-off's; the others are the
+flow's own reports. With the bands guarded, flat timing missed by 0.4 ps at
+SS on the crossbar's request into the bank 0 inlet gate of ``u_slice2``,
+which passes four hold buffers behind the slice's port. The routed-layout
+repair now keeps 10 ps of setup on the top's view instead of 5, in four
+rounds, and flat timing of the final layout (commit ``839e2af``) is
+``func`` +15.0 ps at SS and +7.2 ps of hold at FF, ``shift`` +731.6 ps and
++7.2 ps (``runs/flat_timing.rst``).
 
 The whole sign-off of each level is in ``runs/signoff/`` and the README's
 table.

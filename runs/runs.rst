@@ -180,25 +180,25 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
    * - r11
      - ``hmp_top``
      - routed, signed off
-     - +9.2
+     - +13.2
      - 0
-     - +12.3 ps (FF)
+     - +14.5 ps (FF)
      - 0
      - 0
      - OPEN (mutants)
      - 83,370 die
-     - 932498c
+     - 839e2af
    * - r11
      - all levels
      - flat timing, func
-     - -0.4
-     - -0.4
-     - +6.2 ps (FF)
+     - +15.0
+     - 0
+     - +7.2 ps (FF)
      - 
      - 
      - 
      - 
-     - 932498c
+     - 839e2af
 
 Records: ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and

@@ -32,18 +32,18 @@ hmp_slice,wire_length_um,108692
 hmp_top,bench_merge_lanes,8
 hmp_top,bench_row_cycles,512
 hmp_top,bench_row_cycles_staggered,512
-hmp_top,cell_area_um2,1715.37
+hmp_top,cell_area_um2,1737.75
 hmp_top,core_area_um2,82095.9
 hmp_top,die_area_um2,83369.6
 hmp_top,excepted_endpoints,124
 hmp_top,exceptions,10
-hmp_top,hold_slack_ns,0.012336
+hmp_top,hold_slack_ns,0.014487
 hmp_top,max_delays_ns,1
 hmp_top,outline_aspect,1.56075
 hmp_top,period_ns,1
-hmp_top,power_mw,159.045
+hmp_top,power_mw,159.117
 hmp_top,row_cycles_at_eight_lanes,512
-hmp_top,setup_slack_ns,0.009157
+hmp_top,setup_slack_ns,0.013174
 hmp_top,synth_cells,5915
 hmp_top,timed_endpoints,12528
-hmp_top,wire_length_um,432951
+hmp_top,wire_length_um,433518

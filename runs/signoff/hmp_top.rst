@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, with commit ``932498c`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, with commit ``839e2af`` checked out. Verdict: **OPEN**.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +118,13 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.009157 ns
+     - 0.01317 ns
    * - setup slack, shift, SS
      - 0.7365 ns
    * - hold slack, func, FF
-     - 0.01234 ns
+     - 0.01449 ns
    * - hold slack, shift, FF
-     - 0.01234 ns
+     - 0.01449 ns
    * - die width
      - 360.7 um
    * - die height
@@ -136,21 +136,21 @@ Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.js
    * - core height
      - 229 um
    * - utilization
-     - 81.54 %
+     - 81.56 %
    * - cells after synthesis
      - 5915
    * - placed cells
-     - 13427
+     - 13590
    * - cells of all levels
      - 130904
    * - clock latency
      - 0.5445 ns
    * - clock skew
-     - 0.01844 ns
+     - 0.0183 ns
    * - port register skew
-     - 0.01154 ns
+     - 0.01147 ns
    * - power
-     - 159 mW
+     - 159.1 mW
    * - worst static drop
      - 1.971 %
    * - router violations

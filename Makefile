@@ -247,6 +247,7 @@ flat-timing: $(foreach level,$(LEVELS),final-$(level))
 # every level to its GDS, the sign-off of each, then the project's own checks
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \

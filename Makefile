@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -243,6 +243,10 @@ flat-timing: $(foreach level,$(LEVELS),final-$(level))
 	$(call flat_session,func,slow); $(call flat_session,func,fast); \
 	$(call flat_session,shift,slow); $(call flat_session,shift,fast); \
 	cat $(FLAT_DIR)/*.summary; grep -h "^FLAT" $(FLAT_DIR)/*.log; exit $$status
+
+# the worst path of each flat timing session, into its section of runs/flat_timing.rst
+flat-paths:
+	$(SYSTEM_PYTHON) scripts/flat_paths.py $(FLAT_DIR) runs/flat_timing.rst $(FLAT_COMMIT)
 
 # every level to its GDS, the sign-off of each, then the project's own checks
 SIGNOFF_OUT = $(BUILD)/signoff

@@ -20,6 +20,18 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 
 report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $out/${name}_setup_ends.rpt
 report_checks -path_delay min -group_path_count 2000 -format end -digits 1 > $out/${name}_hold_ends.rpt
 
+# worst path in full, setup at the slow corner and hold at the fast one
+if {$::env(CORNER) eq "slow"} {
+    set check setup
+    set delay max
+} else {
+    set check hold
+    set delay min
+}
+set worst [sta::worst_slack -$delay]
+report_checks -path_delay $delay -slack_max [expr {$worst + 0.05}] -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew input_pins nets} -digits 1 > $out/${name}_worst_${check}.rpt
+
 # tree across the levels: every register, the partitions' included
 report_clock_latency -digits 1 > $out/${name}_latency.rpt
 report_clock_skew -digits 1 > $out/${name}_skew.rpt

@@ -1,116 +1,199 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, with commit ``0146848`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``0146848`` checked out. Verdict: **PASS**.
+
+Checks
+------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 8 78
 
    * - check
      - status
-     - failed items
+     - remark
    * - lock
      - pass
-     - 
+     -
    * - design
      - pass
-     - 
+     -
    * - bench
      - pass
-     - 
+     -
    * - coverage
      - pass
-     - 
+     -
    * - mutants
      - pass
-     - 
+     -
    * - gatesim
      - pass
-     - 
+     -
    * - size
      - pass
-     - 
+     -
    * - equiv
      - pass
-     - 
+     -
    * - rtl
      - pass
-     - 
+     -
    * - structure
      - pass
-     - 
+     -
    * - crossings
      - pass
-     - 
+     -
    * - frozen
      - n/a
-     - 
+     - the configuration freezes nothing
    * - placement
      - pass
-     - 
+     -
    * - macros
      - n/a
-     - 
+     - the layout holds no macro
    * - grid
      - pass
-     - 
+     -
    * - routing
      - pass
-     - 
+     -
    * - antenna
      - n/a
-     - 
+     - the kit has no antenna rules
    * - power
      - pass
-     - 
+     -
    * - ir
      - pass
-     - 
+     -
    * - drc
      - pass
-     - 
+     -
    * - lvs
      - pass
-     - 
+     -
    * - corners
      - pass
-     - 
+     -
    * - parasitics
      - pass
-     - 
+     -
    * - slack
      - pass
-     - 
+     -
    * - clocks
      - pass
-     - 
+     -
    * - electrical
      - pass
-     - 
+     -
    * - sdc
      - pass
-     - 
+     -
    * - constrained
      - pass
-     - 
+     -
    * - exceptions
      - pass
-     - 
+     -
    * - rebuilt
      - n/a
-     - 
+     - no [[rebuilt]] view is listed
    * - levels
      - n/a
-     - 
+     - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - 
+     -
    * - faults
      - n/a
-     - 
+     - no [[fault]] is listed for this run
    * - record
      - n/a
-     - 
+     - 15 figures were written to runs/signoff.csv, not compared
+
+Open and failed items
+---------------------
+
+No item of the checks in report.json is open or failed.
+
+Surviving mutants
+-----------------
+
+The benches below ran against every mutant. A survivor is a mutant that every run of every bench passed. The main bench's runs are those of the bench check in report.json, the other benches' runs are the run scripts in their folders under ``mutants/``, and the last run against each survivor is the one that ``mutants/runs/NUMBER.log.cmd`` repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 14 22 50
+
+   * - folder
+     - bench
+     - top
+     - files
+     - runs
+   * - bench0
+     - main
+     - ``hmp_tb``
+     - ``tb/hmp_tb.sv``
+     - ``test=workload``, ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=stalls,part=0``, ``test=stalls,part=1``, ``test=staggered``, ``test=idle``, ``test=boundary``, ``test=saturate``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=leader``
+   * - bench1
+     - extra
+     - ``hmp_level_engine_tb``
+     - ``tests/hmp_level_engine_tb.sv``
+     - ``frames=2``, ``late=0,late_cycles=300,resets=4``, ``port_ready=50,seed=7``, ``port_ready=70,seed=5``, ``port_ready=90,seed=3``, ``ready=60,stall=10,seed=2``, ``saturate=1,ready=85,seed=3,late=3,late_cycles=2100``
+
+Notes of the mutants check:
+
+- all: 76.7% by the design's own bench alone, which is what binds at a release
+- control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 16 5 42 25
+
+   * - mutant
+     - draw
+     - file or module
+     - line
+     - change
+     - runs against it
+   * - 1
+     - all
+     - ``rtl/hmp_share.sv``
+     - 394
+     - 'used[newest] && !readback[newest]' stuck at 1, in the logic of g_quarter[1].u_share.open_room
+     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+   * - 2
+     - all
+     - ``rtl/hmp_formatter.sv``
+     - 78
+     - '!(head_meta[q][15:14] == LEVEL_2X2 & head_meta[q][9] & !fine_free[q][0])' stuck at 1, in the logic of u_formatter.ready_quarter
+     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+   * - 6
+     - all
+     - ``rtl/hmp_clock_gate.sv``
+     - 8
+     - g_quarter[0].u_share.g_store[0].g_word[0].u_gate.clk inverted at pin CLK of g_quarter[1].u_share.g_store[2].g_word[5].u_gate.u_icg
+     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+   * - 11
+     - all
+     - ``rtl/hmp_share.sv``
+     - 245
+     - g_quarter[2].u_share.alloc_grant stuck at 1 in 'open_new \|\| alloc_grant', in the logic of g_quarter[2].u_share.older
+     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+   * - 110
+     - control
+     - ``rtl/hmp_fine_merge.sv``
+     - 123
+     - '~rst_n' stuck at 0 in 'written[e] \| ~rst_n', in the logic of u_fine.g_entry[1].u_gate.enable
+     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+
+Figures
+-------
 
 .. list-table::
    :header-rows: 1

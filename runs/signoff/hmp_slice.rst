@@ -1,116 +1,187 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, with commit ``6dffe4b`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``6dffe4b`` checked out. Verdict: **PASS**.
+
+Checks
+------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 8 78
 
    * - check
      - status
-     - failed items
+     - remark
    * - lock
      - pass
-     - 
+     -
    * - design
      - pass
-     - 
+     -
    * - bench
      - pass
-     - 
+     -
    * - coverage
      - pass
-     - 
+     -
    * - mutants
      - pass
-     - 
+     -
    * - gatesim
      - pass
-     - 
+     -
    * - size
      - pass
-     - 
+     -
    * - equiv
      - pass
-     - 
+     -
    * - rtl
      - pass
-     - 
+     -
    * - structure
      - pass
-     - 
+     -
    * - crossings
      - pass
-     - 
+     -
    * - frozen
      - n/a
-     - 
+     - the configuration freezes nothing
    * - placement
      - pass
-     - 
+     -
    * - macros
      - pass
-     - 
+     -
    * - grid
      - pass
-     - 
+     -
    * - routing
      - pass
-     - 
+     -
    * - antenna
      - n/a
-     - 
+     - the kit has no antenna rules
    * - power
      - pass
-     - 
+     -
    * - ir
      - pass
-     - 
+     -
    * - drc
      - pass
-     - 
+     -
    * - lvs
      - pass
-     - 
+     -
    * - corners
      - pass
-     - 
+     -
    * - parasitics
      - pass
-     - 
+     -
    * - slack
      - pass
-     - 
+     -
    * - clocks
      - pass
-     - 
+     -
    * - electrical
      - pass
-     - 
+     -
    * - sdc
      - pass
-     - 
+     -
    * - constrained
      - pass
-     - 
+     -
    * - exceptions
      - pass
-     - 
+     -
    * - rebuilt
      - n/a
-     - 
+     - no [[rebuilt]] view is listed
    * - levels
      - n/a
-     - 
+     - no macro is a hardened block with a gds and no netlist
    * - goals
      - pass
-     - 
+     -
    * - faults
      - n/a
-     - 
+     - no [[fault]] is listed for this run
    * - record
      - n/a
-     - 
+     - 15 figures were written to runs/signoff.csv, not compared
+
+Open and failed items
+---------------------
+
+No item of the checks in report.json is open or failed.
+
+Surviving mutants
+-----------------
+
+The benches below ran against every mutant. A survivor is a mutant that every run of every bench passed. The main bench's runs are those of the bench check in report.json, the other benches' runs are the run scripts in their folders under ``mutants/``, and the last run against each survivor is the one that ``mutants/runs/NUMBER.log.cmd`` repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 14 22 50
+
+   * - folder
+     - bench
+     - top
+     - files
+     - runs
+   * - bench0
+     - main
+     - ``hmp_tb``
+     - ``tb/hmp_tb.sv``
+     - ``test=workload``, ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=stalls,part=0``, ``test=stalls,part=1``, ``test=staggered``, ``test=idle``, ``test=boundary``, ``test=saturate``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=leader``
+   * - bench1
+     - extra
+     - ``hmp_slice_tb``
+     - ``tests/hmp_slice_tb.sv``
+     - ``test=forward``, ``test=traffic,seed=1``
+
+Notes of the mutants check:
+
+- all: 93.3% by the design's own bench alone, which is what binds at a release
+- control: 90.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 16 5 42 25
+
+   * - mutant
+     - draw
+     - file or module
+     - line
+     - change
+     - runs against it
+   * - 19
+     - all
+     - ``rtl/hmp_slice.sv``
+     - 205
+     - '~reset_n' stuck at 0, in the logic of u_return_gate.enable
+     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+   * - 29
+     - all
+     - ``rtl/hmp_align.sv``
+     - 113
+     - '~rst_n' inverted in 'in_valid \| ~rst_n', in the logic of u_align.u_coarse_gate.enable
+     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+   * - 107
+     - control
+     - ``rtl/hmp_slice.sv``
+     - 49
+     - g_bank[0].u_bank.u_queue.g_entry[0].u_gate.test_mode stuck at 0
+     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+
+Figures
+-------
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 # layout stages
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 	$(call run_stage,$*,floorplan,$(call layout_stage,$*,floorplan,NETLIST=$(call stage_dir,$*,synth)/$*.v SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_plan.tcl flow/$*.pins.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb,$(PDN_SCRIPT_$*)),\
@@ -137,7 +137,7 @@ gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
-		$(FLOW_COMMON) flow/top_floorplan.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+		$(FLOW_COMMON) flow/top_floorplan.tcl flow/pin_plan.tcl flow/hmp_top.pins.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
 groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
@@ -207,11 +207,21 @@ check-floorplan-negative: place-hmp_top
 	    echo "check_floorplan passed a 13.2 um channel"; exit 1; \
 	fi; grep -E "^FAIL|faults" $(BUILD)/hmp_top/negative/check.log
 
+# the plan check must fail on a slice with two bits of its lane swapped
+check-pins-negative: place-hmp_slice
+	@mkdir -p $(BUILD)/hmp_slice/negative
+	PLACED=$(call stage_dir,hmp_slice,place)/place.odb BAD=$(BUILD)/hmp_slice/negative/swapped_pins.odb \
+		$(PNR_RUN) tests/negative/swapped_pins.tcl > $(BUILD)/hmp_slice/negative/swapped_pins.log 2>&1
+	@if LEVEL=hmp_slice STAGE=place CFG=flow/hmp_slice.cfg.tcl PLACED=$(BUILD)/hmp_slice/negative/swapped_pins.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_slice/negative/check.log 2>&1; then \
+	    echo "check_floorplan passed two swapped lane bits"; exit 1; \
+	fi; grep -E "^FAIL pin|pin plan" $(BUILD)/hmp_slice/negative/check.log
+
 # the same checks on the routed layout of each level
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
 
-ci-place: place-hmp_slice check-floorplan
+ci-place: place-hmp_slice check-floorplan check-pins-negative
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice
@@ -250,11 +260,13 @@ flat-paths:
 
 # every level to its GDS, the sign-off of each, then the project's own checks
 SIGNOFF_OUT = $(BUILD)/signoff
+# --release for the release bars, --record to keep the figures in runs/signoff.csv
+SIGNOFF_FLAGS =
 signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -11,7 +11,7 @@ port_budget output clk 0.60 [get_ports {lhold[*]}]
 # peak detector, straight to the top ports
 port_budget output clk 0.55 [get_ports {pd_data[*] pd_level[*] pd_x[*] pd_y[*] pd_last pd_eof}]
 port_budget output clk 0.60 [get_ports pd_valid]
-port_budget input clk 0.55 [get_ports pd_ready]
+port_budget input clk 0.60 [get_ports pd_ready]
 
 # reset from the distribution register
 port_budget input clk 0.35 [get_ports rst_n]

@@ -106,13 +106,16 @@ ports                                        dir   launch    wire  capture      
 ``pd_data``, ``pd_level``, ``pd_x``,         out   450 LE    50    500 outside  550
 ``pd_y``, ``pd_last``, ``pd_eof``
 ``pd_valid`` (through the top's reset AND)   out   400 LE    100   500 outside  600
-``pd_ready``                                 in    500 out-  50    450 LE       550
+``pd_ready``                                 in    500 out-  100   400 LE       600
                                                    side
 ``rst_n`` (distribution register)            in    200 top   150   650 LE       350
 ``scan_in``, ``scan_out``                    both                               550
 ============================================ ===== ========= ===== ============ =========
 
-The delay column is the budget in ``func``. The partition files write it as
+The delay column is the budget in ``func``. The top's path from the
+``pd_ready`` pin to the level engine's pin holds the port buffer and a hold
+buffer, 75 ps at SS in flat timing, so that port's wire share is 100 ps and
+not the 50 ps of the other ``pd_*`` ports. The partition files write it as
 a share of the ``clk`` period, so in ``shift`` each port keeps the same
 share of 10 ns. The scan ports take the top's half period plus 50 ps of
 wire in ``func`` and 500 ps of wire in ``shift``. ``scan_en`` and

@@ -15,7 +15,7 @@ partition. M8 and M9 carry the top's supply mesh.
 Slice
 -----
 
-The data flow sets the layout. Lane beats enter at the east end of the north
+The data flow sets the layout. Lane beats enter at the west end of the north
 edge, pass the alignment crossbar and the pair adder in the west part, and
 reach the two banks, which stand along the east edge. The bank ports, the
 clock, reset and scan ports sit at the north end of the east edge, above the
@@ -44,13 +44,9 @@ The core height is the larger of the macro stack with its room and the
 height that an aspect of 1.3:1 gives for the area. The width then follows
 from the synthesized area at 52%.
 
-========================= ================== ===================
-pins                      edge               layer
-========================= ================== ===================
-``fe_*``                  north, east 45%    M5
-bank, status, control,    east, above the    M4
-clock, reset, scan        macros
-========================= ================== ===================
+The lane pins are on the north edge, and the bank, status, clock, reset and
+scan pins at the north end of the east edge, above the macros. Their order
+is given under `Pin plan`_.
 
 Level engine
 ------------
@@ -61,9 +57,9 @@ of 29,066 um2, which at 159.3 um (2,950 sites) is 182.5 um (676 rows) tall.
 With 0.54 um margins the die is 160.38 x 183.6 um, 29,446 um2, under the
 30,500 um2 goal. The request, return and hold pins, the clock, reset and
 scan pins are on the north edge, facing the top's region, and the ``pd_*``
-pins on the south edge, facing the south band. The north edge carries about
-910 pins over 98% of its 160 um, on M3 and M5 (48.6 tracks per um
-together), so they take about 12% of the tracks. Placement then runs the data from
+pins on the south edge, facing the south band. The north edge carries 920
+pins on M5 at three tracks (0.144 um), over 137 um of its 160 um, so they
+take a third of the M5 tracks at the edge. Placement then runs the data from
 the request and return pins at the north edge through the merge stages to
 the formatter and the ``pd_*`` pins at the south edge. The engine has no
 macros, so nothing else constrains its placement.
@@ -87,7 +83,7 @@ instance     place               orientation  pins toward the top's logic
              south end
 ============ =================== ============ ==============================
 
-Every slice then has its lane pins at the inner end of its north edge and
+Every slice then has its lane pins at the outer end of its north edge and
 its bank ports at the north end of its inner edge. The bank ports of the
 north slices face the top's region across the vertical channel. Those of the
 south slices run north in the vertical channels, beside the level engine, to
@@ -147,35 +143,11 @@ buffer stay out of the fences (``free_ports``), so the ``pd_valid`` reset gate i
 south edge beside the level engine's pin, and the reset value reaches it
 over about 190 um from the region with a whole cycle.
 
-=============================== ============== ===============================
-pins                            edge           place
-=============================== ============== ===============================
-``fe0_*``                       north          over the lane pins of u_slice0
-``fe3_*``                       north          over the lane pins of u_slice3
-``fe1_*``                       north          a 30 um span ending 2 um west
-                                               of the lane 0 pins, over
-                                               u_slice0
-``fe2_*``                       north          a 30 um span starting 2 um east
-                                               of the lane 3 pins, over
-                                               u_slice3
-chains 0 to 7, 20 and 23        north          west third of the region
-``clk``, ``rst_n``,             north          middle third of the region
-``scan_en``, ``test_mode``,
-chains 16 to 19 and 21
-chains 8 to 15 and 22           north          east third of the region
-``pd_*``                        south          under the pins of u_level
-``ring_clk``, ``ring_rst_n``,   west           lowest 6 um of the region
-``cfg_*``
-``depth_in``                    west           the rest of the region's height
-``depth_out``                   east           the region's height
-=============================== ============== ===============================
-
-Pins on the north and south edges use M5 and M7, those on the west and east
-edges M4 and M6. Lanes 1 and 2 run south on M7 over the north slices and
-drop into the middle channel at the south slices' lane pins, so they stay
-out of the vertical channels. The passing bus crosses the north slices on
-M6, which the slices leave to the top but for their supply straps and clock
-wires (288 of about 470 free tracks over the region's height).
+The top's pins are given under `Pin plan`_. Lanes 1 and 2 run south on M7
+over the north slices and turn to the south slices' lane pins in the
+horizontal channels, so they stay out of the vertical channels. The passing
+bus crosses the north slices on M6, which the slices leave to the top but for
+their supply straps and clock wires.
 
 Every port but ``clk`` and ``ring_clk`` has a ``BUFx4`` in the band along
 its edge, lanes 1 and 2 a ``BUFx6f`` because they cross 108 um of a north
@@ -210,6 +182,141 @@ them: the bus from its pins to the west stage, between the stages and to
 its pins, and lanes 1 and 2, on M4 to M7. After the clock tree the bus
 between the stages loses the repeaters of the placement and repair buffers
 it again (``rebuffered_nets``).
+
+Pin plan
+--------
+
+Every pin of every level has a fixed place, which the level's plan gives
+and the floorplan stage sets (``flow/pin_plan.tcl``): ``flow/hmp_slice.pins.tcl``,
+``flow/hmp_level_engine.pins.tcl`` and ``flow/hmp_top.pins.tcl``. A row of
+a plan names an edge, a layer, the centre of its first pin and a pitch, and
+its ports in order. The first centre is a distance along the edge or the
+centre of a partition pin, so the top's pins follow the partitions' plans.
+Each bus is in index order. The valid, ready and other control signals of
+an interface stand in front of its lowest data bit. Along the north and
+south edges the order runs from the west, along the east and west edges
+from the south, and a negative pitch turns a row round. Every pin sits on a
+track of its layer, and the check of the floorplan and of the routed layout
+compares every pin's edge, layer and centre with the plan. It fails on a
+slice with two lane bits swapped (``make check-pins-negative``).
+
+Slice
+~~~~~
+
+=================================== ====== ====== ======== ===============
+ports, in order                     edge   layer  pitch    from
+=================================== ====== ====== ======== ===============
+``fe_valid``, ``fe_ready``,         north  M5     0.192 um x 8.028 um
+``fe_sof``, ``fe_offset[0:3]``,
+``fe_data[0:127]``
+``sreq_valid``, ``sreq_bank``,      east   M4     0.048 um y 87.132 um
+``sreq_op``, ``sreq_addr``,
+``sreq_tag``, ``sreq_data``
+``sret_valid``, ``sret_xbar``,      east   M4     0.048 um y 94.476 um
+``sret_bank``, ``sret_op``,
+``sret_addr``, ``sret_tag``,
+``sret_data``
+``clk``, ``rst_n``, ``hold``,       east   M4     0.048 um y 101.820 um
+``ctl_rows[0:4]``, ``stat_frame``,
+``stat_sof_err``, ``scan_en``,
+``test_mode``, ``scan_in[0:3]``,
+``scan_out[0:3]``
+=================================== ====== ====== ======== ===============
+
+The east edge above the macros has 356 M4 tracks for its 319 pins, so those
+pins take every track. The lane takes four M5 tracks a pin at the west end of
+the north edge. The top's lanes drop straight onto these pins, and the top
+puts a port buffer and hold buffers for each bit in the north band above
+them: at two tracks a pin, with lanes 0 and 1 side by side over 40 um, the
+band overflowed and the routed-layout repair left 649 router faults.
+
+Level engine
+~~~~~~~~~~~~
+
+=================================== ====== ====== ======== ===============
+ports, in order                     edge   layer  pitch    from
+=================================== ====== ====== ======== ===============
+``lret0_*`` (valid, xbar, bank,     north  M5     0.144 um x 11.412 um
+op, addr, tag, data)
+``lret1_*``                         north  M5     0.144 um x 34.020 um
+``clk``, ``rst_n``, ``scan_en``,    north  M5     0.144 um x 56.628 um
+``test_mode``, ``scan_in[0:3]``,
+``scan_out[0:3]``, ``lhold[0:3]``
+``lreq0_*`` and ``lreq1_*``, bit    north  M5     0.144 um x 59.940 um
+by bit (valid, ready, bank, op,
+addr, tag, data)
+``lret2_*``                         north  M5     0.144 um x 104.724 um
+``lret3_*``                         north  M5     0.144 um x 127.332 um
+``pd_valid``, ``pd_ready``,         south  M5     0.144 um x 60.396 um
+``pd_last``, ``pd_eof``,
+``pd_level[0:1]``, ``pd_x[0:6]``,
+``pd_y[0:6]``, ``pd_data[0:255]``
+=================================== ====== ====== ======== ===============
+
+The two request ports alternate bit by bit (``lreq0_data[i]`` beside
+``lreq1_data[i]``), because the top's crossbar takes both into bit i of
+every slice's request. Each return port is a whole bus, since it feeds its
+own input register in the engine and its own return registers at the top.
+The returns of the west slices (ports 0 and 1) are at the west end, where
+their wires enter the top's region from the west channel, and those of the
+east slices at the east end.
+
+Top
+~~~
+
+=================================== ====== ====== ========= ========================
+ports, in order                     edge   layer  pitch     from
+=================================== ====== ====== ========= ========================
+``fe0_*`` (valid, ready, sof,       north  M5     0.192 um  above ``u_slice0``'s
+offset, data)                                               ``fe_valid``
+``fe1_*``                           north  M7     0.192 um  2 um east of
+                                                            ``u_slice0``'s
+                                                            ``fe_data[127]``
+``fe2_*``                           north  M7     -0.192 um 2 um west of
+                                                            ``u_slice3``'s
+                                                            ``fe_data[127]``
+``fe3_*``                           north  M5     -0.192 um above ``u_slice3``'s
+                                                            ``fe_valid``
+chains 0 to 7, 20, 23               north  M5     0.192 um  x 102.0 um
+(``scan_in[c]`` beside
+``scan_out[c]``)
+``clk``, ``rst_n``, ``scan_en``,    north  M5     0.192 um  x 178.0 um
+``test_mode``, chains 16 to 19, 21
+chains 8 to 15, 22                  north  M5     0.192 um  x 255.0 um
+``pd_*``, as the level engine       south  M5     0.144 um  below ``u_level``'s
+                                                            ``pd_valid``
+``ring_clk``, ``ring_rst_n``,       west   M6     0.128 um  y 188.0 um
+``cfg_in``, ``cfg_shift``,
+``cfg_update``, ``cfg_out``
+``depth_in[0:287]``                 west   M6     0.128 um  y 189.584 um
+``depth_out[0:287]``                east   M6     0.128 um  y 189.584 um
+=================================== ====== ====== ========= ========================
+
+The lanes follow from west to east, lane 0 first. Lanes 0 and 3 stand
+straight above their slices' pins, at the same pitch, so their wires cross
+the north band without a turn. Lanes 1 and 2 stand 2 um beside them, over the
+same north slices, on M7, which the slices leave free, and turn to the
+south slices' pins in the horizontal channels between the slices. They take
+three M7 tracks a pin. At two tracks, the vias between their pins, their
+``BUFx6f`` port buffers in the north band and their wires south filled
+112% of the band at global route and left 1,807 router faults. The
+``pd_*`` pins stand straight below the level engine's, in the same order,
+so the wires in the south band run straight. ``depth_in[i]`` and
+``depth_out[i]`` are at the same height, ``y = 189.584 + 0.128 i`` um, so
+the chip's bus crosses the block in straight lines, and the whole bus
+crosses the north slices on M6 between their supply straps. The scan pins
+are paired by chain over the third of the top's region nearest the chain's
+flops.
+
+The east slices are mirrored, so their lane pins run from bit 127 at the
+west to ``fe_valid`` at the east. Lanes 2 and 3 of the top run in index
+order from the east for that reason. The other choice, the top's lane pins
+in index order from the west, would cross every wire of each of those lanes
+with every other: 135 horizontal tracks (8.6 um of M6 at one track each)
+over a north slice or in the north band, which is 4.86 um deep, and over
+the slice M6 carries the passing bus across the same heights. Lanes 2 and 3
+therefore reach the chip with bit 0 at their east end
+(``doc/integration.rst``).
 
 Abstracts
 ---------

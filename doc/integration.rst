@@ -54,53 +54,61 @@ back in front of the pins.
 Pins
 ----
 
-The order of the pins along every edge, with their layers and spans, is
-generated from the routed layouts in ``pins.rst`` (``make pin-order``).
-Pins are placed by interface. Each level's settings (``flow/LEVEL.cfg.tcl``)
-give every group of ports an edge and a span, and within that span the
-router places each pin near the logic that it connects to, at least one
-track from its neighbour and 1 um from the corners. The order of the bits
-within a bus is therefore not fixed and comes out of each run.
+Every pin of every level has a fixed place in its level's pin plan
+(``flow/LEVEL.pins.tcl``), set by the floorplan stage and held by the
+floorplan check. The rules and the plan of each level are in
+``floorplan.rst``, "Pin plan", and the placed pins of the routed layouts,
+with their layers and spans, in ``pins.rst`` (``make pin-order``). Each bus
+is in index order, from the west along the north and south edges and from
+the south along the east and west edges, with its valid, ready and other
+control signals in front of bit 0.
 
-==================== ===================================== ============ ========
-level                ports                                 edge         layers
-==================== ===================================== ============ ========
-``hmp_slice``        ``fe_*``                              north, east  M5
-                                                           part
-``hmp_slice``        bank ports, status, control, clock,   east, above  M4
-                     reset, scan                           the SRAMs
-``hmp_level_engine`` ``pd_*``                              south        M3, M5
-``hmp_level_engine`` requests, returns, hold, clock,       north        M3, M5
-                     reset, scan
-==================== ===================================== ============ ========
+====================================== ====== ====== ========= ===========================================
+top ports                              edge   layer  pitch     place
+====================================== ====== ====== ========= ===========================================
+``fe0_*``                              north  M5     0.192 um  above the lane pins of ``u_slice0``,
+                                                               index order from the west
+``fe1_*``                              north  M7     0.192 um  2 um east of lane 0, index order from
+                                                               the west
+``fe2_*``                              north  M7     0.192 um  2 um west of lane 3, index order from
+                                                               the east
+``fe3_*``                              north  M5     0.192 um  above the lane pins of ``u_slice3``,
+                                                               index order from the east
+``scan_in``, ``scan_out``, ``clk``,    north  M5     0.192 um  over the top's region: chains 0 to 7, 20
+``rst_n``, ``scan_en``, ``test_mode``                          and 23 from x 102 um, then the clock,
+                                                               reset and enables with chains 16 to 19
+                                                               and 21 from x 178 um, chains 8 to 15 and
+                                                               22 from x 255 um, each chain's input
+                                                               beside its output
+``pd_*``                               south  M5     0.144 um  below the ``pd_*`` pins of ``u_level``,
+                                                               from x 160.5 um
+``ring_clk``, ``ring_rst_n``,          west   M6     0.128 um  from y 188.0 um
+``cfg_in``, ``cfg_shift``,
+``cfg_update``, ``cfg_out``
+``depth_in[i]``                        west   M6     0.128 um  y = 189.584 + 0.128 i um
+``depth_out[i]``                       east   M6     0.128 um  y = 189.584 + 0.128 i um
+====================================== ====== ====== ========= ===========================================
 
-The partitions use the spans of ``pin_groups`` in their settings. The top
-(``flow/top_floorplan.tcl``) takes every span from the partitions' pins or
-from the region of its own logic that connects to the port, so the top's
-pins follow the partitions when these move. Its horizontal edges use M5
-and M7 and its vertical edges M4 and M6.
+The chip's passing bus crosses the block in straight lines, since
+``depth_in[i]`` and ``depth_out[i]`` are at the same height. The
+peak-detector stream leaves the south edge in index order from the west.
 
-====================================== ====== ==========================================
-top ports                              edge   place
-====================================== ====== ==========================================
-``fe0_*``, ``fe3_*``                   north  over the lane pins of ``u_slice0`` and
-                                              ``u_slice3``
-``fe1_*``, ``fe2_*``                   north  beside the spans of ``fe0_*`` and
-                                              ``fe3_*``
-``clk``, ``rst_n``, ``scan_en``,       north  middle of the top's own region
-``test_mode``
-``scan_in``, ``scan_out``              north  the part of the top's region nearest the
-                                              flops of the chain
-``pd_*``                               south  under the ``pd_*`` pins of ``u_level``
-``ring_clk``, ``ring_rst_n``,          west   lowest rows of the top's own region
-``cfg_*``
-``depth_in``                           west   rows of the top's region above the ring
-``depth_out``                          east   rows of the top's region
-====================================== ====== ==========================================
+The lanes reach the north edge with lane 0 at the west. Lanes 0 and 1 run
+in index order from the west. ``u_slice2`` and ``u_slice3`` are placed
+mirrored (MY), so their lane pins run from the east, and lanes 2 and 3 of
+the top follow them, with bit 0 at the east end of each. The other choice,
+index order from the west on every lane, would make the top cross each
+wire of lanes 2 and 3 over every other wire of its lane, 135 horizontal
+tracks over a north slice or in the 4.86 um north band, where the passing
+bus holds M6. The chip's front-end lanes 2 and 3 must therefore arrive
+with bit 0 at the east, which costs the chip the crossing only if its own
+source runs the other way.
 
-``u_slice2`` and ``u_slice3`` are placed mirrored (MY), so the east edge
-of the slice in ``pins.rst`` faces west at the top and the order along
-their north edges runs from the east.
+Within the partitions, ``u_slice2`` and ``u_slice3`` face west with the
+slice's east edge, so the slice's bank ports run from the south at every
+slice. The level engine's request ports alternate bit by bit, and its
+return ports are whole buses, ports 0 and 1 at the west end of its north
+edge and ports 2 and 3 at the east end.
 
 Port budgets
 ------------

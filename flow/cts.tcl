@@ -70,6 +70,14 @@ foreach {inst old_net} $detached {
     }
     if {$best eq ""} { stage_fail "no leaf under [$old_net getName] for [$inst getName]" }
     $pin connect $best
+    # the branch buffer above may stand far from the sram: a BUFx4 at the north end of the slice
+    # drove two srams 57 and 100 um south, which put its leaves 64 ps behind the mean
+    foreach iterm [$best getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![string match BUFx4_* [[$driver getMaster] getName]]} continue
+        $driver swapMaster [[ord::get_db] findMaster $sram_branch_buffer]
+        puts "[$driver getName] drives a sram clock, now $sram_branch_buffer"
+    }
     puts [format "%s clock from %s, %.1f um from the leaf" [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -84,92 +92,6 @@ estimate_parasitics -placement
 repair_clock_nets
 assign_by_location $block
 detailed_placement
-estimate_parasitics -placement
-
-# port registers keep within the window of the mean arrival: late ones get a light buffer of
-# their own beside them, fed from the net that drives their leaf buffer
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
-    return ""
-}
-set arrivals {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
-    set time [clock_arrival $pin]
-    if {$time ne ""} { dict set arrivals [get_full_name $inst] $time }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|test_mode)$}]
-set port_registers [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
-set late {}
-foreach inst [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
-    if {![dict exists $arrivals $inst] || [dict get $arrivals $inst] - $mean <= $port_window} continue
-    set clock_pin [[$block findInst $inst] findITerm CLK]
-    set leaf_driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
-    }
-    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
-    dict lappend late [$leaf_driver getName] $clock_pin
-}
-set port_buffer [[ord::get_db] findMaster $port_clock_buffer]
-set index 0
-# nets up the branch from the leaf buffer's input to the root
-proc branch_nets {block leaf} {
-    set nets {}
-    set net [[[$block findInst $leaf] findITerm A] getNet]
-    while 1 {
-        lappend nets $net
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $nets }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-# each buffer takes the feed up the branch that brings its registers nearest the mean
-dict for {leaf pins} $late {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        lassign [[$pin getInst] getLocation] px py
-        incr x $px
-        incr y $py
-    }
-    set buffer [odb::dbInst_create $block $port_buffer port_clock_buffer_$index]
-    set net [odb::dbNet_create $block port_clock_net_$index]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    set best ""
-    set best_gap 1e9
-    foreach feed [branch_nets $block $leaf] {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
-        estimate_parasitics -placement
-        set time [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"]]}]] / [llength $pins]}]
-        if {abs($time - $mean) < $best_gap} {
-            set best $feed
-            set best_gap [expr {abs($time - $mean)}]
-        }
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
-    incr index
-}
-global_connect
-puts [format "mean clock arrival %.1f ps, %d late port registers under %d leaves get their own buffer" \
-    $mean [llength [concat {*}[dict values $late]]] [dict size $late]]
 estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $out/skew.rpt
@@ -199,6 +121,109 @@ foreach {from to} [expr {[info exists rebuffered_nets] ? $rebuffered_nets : {}}]
 }
 repair_stage $block
 estimate_parasitics -placement
+
+# port registers keep within the window of the mean arrival: late ones get a light buffer of
+# their own beside them, fed from the net that drives their leaf buffer. This follows repair,
+# which moved the mean 28 ps in the slice, and hold is repaired again behind it.
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
+    set time [clock_arrival $pin]
+    if {$time ne ""} { dict set arrivals [get_full_name $inst] $time }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|test_mode)$}]
+set port_registers [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+set late {}
+foreach inst [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+    if {![dict exists $arrivals $inst] || [dict get $arrivals $inst] - $mean <= $port_window} continue
+    set clock_pin [[$block findInst $inst] findITerm CLK]
+    set leaf_driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+    dict lappend late [$leaf_driver getName] $clock_pin
+    puts [format "late port register %s: %+.1f ps under %s" $inst [expr {[dict get $arrivals $inst] - $mean}] [$leaf_driver getName]]
+}
+# nets up the branch from the leaf buffer's input to the root
+proc branch_nets {block leaf} {
+    set nets {}
+    set net [[[$block findInst $leaf] findITerm A] getNet]
+    while 1 {
+        lappend nets $net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $nets }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+
+set port_buffer [[ord::get_db] findMaster $port_clock_buffer]
+set index 0
+# each buffer takes the feed up the branch that brings its registers nearest the mean
+dict for {leaf pins} $late {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_clock_buffer_$index]
+    set net [odb::dbNet_create $block port_clock_net_$index]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    set best ""
+    set best_gap 1e9
+    foreach feed [branch_nets $block $leaf] {
+        # a net that clocks srams is slower once routed than its estimate shows (a port buffer
+        # on one in the slice came 52 ps late at sign-off), so none feeds a port buffer
+        set clocks_macro 0
+        foreach iterm [$feed getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set clocks_macro 1 }
+        }
+        if {$clocks_macro} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+        set time [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"]]}]] / [llength $pins]}]
+        if {abs($time - $mean) < $best_gap} {
+            set best $feed
+            set best_gap [expr {abs($time - $mean)}]
+        }
+    }
+    if {$best eq ""} { stage_fail "no feed for the port clock buffer of $leaf" }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    puts [format "port_clock_buffer_%d fed from %s, %+.1f ps" $index [$best getName] $best_gap]
+    incr index
+}
+global_connect
+puts [format "mean clock arrival %.1f ps, %d late port registers under %d leaves get their own buffer" \
+    $mean [llength [concat {*}[dict values $late]]] [dict size $late]]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+assign_by_location $block
+detailed_placement
+estimate_parasitics -placement
+
 
 with_output_to_variable placement { check_placement -verbose }
 if {[regexp -nocase {violat|error|fail} $placement]} {

@@ -6,6 +6,7 @@ set clock_cluster_diameter 40
 set clock_tree_options {}
 set port_window 30
 set port_clock_buffer BUFx4_ASAP7_75t_L
+set sram_branch_buffer BUFx12_ASAP7_75t_L
 
 # repair after the tree and at global route
 set buffer_ports 1

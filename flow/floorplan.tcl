@@ -94,30 +94,9 @@ check_macros $block
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by interface
-set edge_length(top) [expr {$core_ux - $core_lx + 2 * $core_margin}]
-set edge_length(bottom) $edge_length(top)
-set edge_length(left) [expr {$core_uy - $core_ly + 2 * $core_margin}]
-set edge_length(right) $edge_length(left)
-foreach group $pin_groups {
-    lassign $group edge first last patterns
-    set ports {}
-    foreach pattern $patterns {
-        lappend ports {*}[get_ports $pattern]
-    }
-    if {$first eq "macros"} {
-        set macro_top 0
-        foreach inst $placed_macros {
-            set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / double($dbu))}]
-        }
-        set begin [expr {$macro_top + $macro_halo}]
-    } else {
-        set begin [expr {$first * $edge_length($edge)}]
-    }
-    set end [expr {$last * $edge_length($edge)}]
-    set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1 \
-    -min_distance 1 -min_distance_in_tracks
+# pins by the level's plan
+source flow/pin_plan.tcl
+source flow/$level.pins.tcl
+if {[catch {place_plan $block $pin_plan} message]} { stage_fail $message }
 
 write_stage floorplan

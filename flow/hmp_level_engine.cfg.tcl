@@ -10,7 +10,8 @@ set macro_north_room 0.0
 set tap_distance 25
 set macro_columns {}
 
-# pins by interface: edge, first and last share of the edge, ports
+# pin sides for the check: edge, first and last share of the edge, ports; the places
+# themselves come from flow/hmp_level_engine.pins.tcl
 set pin_layer_horizontal M4
 set pin_layer_vertical {M3 M5}
 set pin_groups {

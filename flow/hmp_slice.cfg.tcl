@@ -17,7 +17,8 @@ set macro_columns {
     {east R0}
 }
 
-# pins by interface: edge, first and last share of the edge, ports
+# pin sides for the check: edge, first and last share of the edge, ports; the places
+# themselves come from flow/hmp_slice.pins.tcl
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_groups {

@@ -40,18 +40,6 @@ set end_least_width 10.8
 # pins
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical {M5 M7}
-set ring_pins {ring_clk ring_rst_n cfg_in cfg_shift cfg_update cfg_out}
-set control_pins {clk rst_n scan_en test_mode}
-set ring_pin_height 6.0
-set lane_pin_gap 2.0
-set lane_pin_width 30.0
-
-# chains by the third of the top's region nearest their flops
-set scan_sides {
-    west {0 1 2 3 4 5 6 7 20 23}
-    middle {16 17 18 19 21}
-    east {8 9 10 11 12 13 14 15 22}
-}
 
 # every port but the clocks gets a buffer in its band
 set port_buffer BUFx4_ASAP7_75t_L

@@ -87,7 +87,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 }
+    # lanes 0 and 3 drop straight into their slices, so most lane bits take a hold buffer: 929
+    # buffers reached the limit of 5% before the chains' first flops
+    if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
     set resized [larger_drivers]
     assign_by_location $block
     set nets [reroute $block $before]

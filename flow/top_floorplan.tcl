@@ -133,59 +133,10 @@ foreach {name patterns} $regions {
 assign_regions $block
 puts [format "logic outside the fences %.1f um2" $free_area]
 
-# pins: each bus beside the partition pins or the fence that takes it
-proc pin_span {inst pattern axis} {
-    set low ""
-    set high ""
-    foreach iterm [$inst getITerms] {
-        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        set begin [microns [$box ${axis}Min]]
-        set end [microns [$box ${axis}Max]]
-        if {$low eq "" || $begin < $low} { set low $begin }
-        if {$high eq "" || $end > $high} { set high $end }
-    }
-    return [list $low $high]
-}
-proc constrain_pins {patterns edge span} {
-    set ports {}
-    foreach pattern $patterns {
-        lappend ports {*}[get_ports $pattern]
-    }
-    lassign $span begin end
-    set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
-}
-
-# lanes 0 and 3 straight above their slices' ingress pins, lanes 1 and 2 beside them on the
-# outer side, from where they run south over the north slices to the south slices
-foreach {lane name} {0 u_slice0 3 u_slice3} {
-    constrain_pins fe${lane}_* top [pin_span [$block findInst $name] fe_* x]
-}
-lassign [pin_span [$block findInst u_slice0] fe_* x] lane_x0 lane_x1
-constrain_pins fe1_* top [list [expr {$lane_x0 - $lane_pin_gap - $lane_pin_width}] [expr {$lane_x0 - $lane_pin_gap}]]
-lassign [pin_span [$block findInst u_slice3] fe_* x] lane_x0 lane_x1
-constrain_pins fe2_* top [list [expr {$lane_x1 + $lane_pin_gap}] [expr {$lane_x1 + $lane_pin_gap + $lane_pin_width}]]
-
-# over the top's region from the west: chains of the west slices, control and the top's and
-# the engine's chains, chains of the east slices
-foreach {side chains} $scan_sides {
-    set scan_pins($side) [concat {*}[lmap chain $chains {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
-}
-set region_cuts {0.0 0.3 0.7 1.0}
-set region_x {}
-foreach cut $region_cuts { lappend region_x [expr {$region_x0 + $cut * ($region_x1 - $region_x0)}] }
-set top_groups [list $scan_pins(west) [concat $control_pins $scan_pins(middle)] $scan_pins(east)]
-foreach patterns $top_groups begin [lrange $region_x 0 end-1] end [lrange $region_x 1 end] {
-    constrain_pins $patterns top [list $begin $end]
-}
-
-constrain_pins pd_* bottom [pin_span [$block findInst u_level] pd_* x]
-set ring_top [expr {$region_y0 + $ring_pin_height}]
-constrain_pins $ring_pins left [list $region_y0 $ring_top]
-constrain_pins depth_in* left [list $ring_top $region_y1]
-constrain_pins depth_out* right [list $region_y0 $region_y1]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1 \
-    -min_distance 1 -min_distance_in_tracks
+# pins by the top's plan, beside or above the partition pins that take them
+source flow/pin_plan.tcl
+source flow/$level.pins.tcl
+if {[catch {place_plan $block $pin_plan} message]} { stage_fail $message }
 
 # port buffers; the scan ports get theirs once the chains are stitched
 source flow/port_buffers.tcl

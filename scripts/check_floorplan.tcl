@@ -127,6 +127,48 @@ foreach group $pin_groups {
     }
 }
 
+# pins by the plan: each at its place, edge and layer, in the plan's order
+source flow/pin_plan.tcl
+source flow/$level.pins.tcl
+if {[catch {plan_pins $block $pin_plan} planned]} {
+    fault $planned
+    set planned {}
+}
+array set planned_ports {}
+set misplaced 0
+foreach pin $planned {
+    lassign $pin port edge layer position
+    set planned_ports($port) 1
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        fault "planned port $port does not exist"
+        continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+    if {[llength $boxes] != 1} {
+        fault "port $port has [llength $boxes] pin shapes"
+        continue
+    }
+    set shape [lindex $boxes 0]
+    set axis [plan_axis $edge]
+    set centre [expr {([$shape ${axis}Min] + [$shape ${axis}Max]) / 2.0 / $dbu}]
+    set on_edge [dict get {top yMax bottom yMin left xMin right xMax} $edge]
+    set actual_layer [[$shape getTechLayer] getName]
+    if {abs($centre - $position) > 0.0005 || [$shape $on_edge] != [$die $on_edge] || $actual_layer ne $layer} {
+        incr misplaced
+        if {$misplaced <= 10} {
+            fault [format "pin %s on %s at %.3f um, planned on %s at %.3f um of the %s edge" $port $actual_layer $centre $layer $position $edge]
+        }
+    }
+}
+if {$misplaced > 10} { fault "[expr {$misplaced - 10}] more pins away from their planned places" }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![info exists planned_ports([$bterm getName])]} { fault "port [$bterm getName] is not in the pin plan" }
+}
+puts "pin plan: [llength $planned] pins checked, $misplaced away from their places"
+
 # routing layers and supply pins
 set highest 0
 # layer limits of the level's locked limits

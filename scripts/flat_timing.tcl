@@ -14,6 +14,15 @@ foreach {instance spef} $::env(PARTITION_SPEFS) {
     read_spef -path $instance $spef
 }
 
+# the port budgets count from a register at the mean clock arrival, which the constraints pick
+# by the timing they see, so they are read again with the parasitics and these again after them
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_SPEF)
+foreach {instance spef} $::env(PARTITION_SPEFS) {
+    read_spef -path $instance $spef
+}
+
 set name $::env(MODE)_$::env(CORNER)
 report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 > $out/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $out/${name}_hold.rpt

@@ -50,7 +50,7 @@ output_pct = [0, 60]
 
 [[timing.port]]
 name = "pd_ready"
-input_pct = [0, 55]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = "pd_valid"

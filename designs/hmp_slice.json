@@ -26,43 +26,17 @@
     "sync": true
   },
   "bench": {
-    "top": "hmp_tb",
+    "top": "hmp_slice_tb",
     "files": [
-      "rtl/hmp_pkg.sv",
-      "rtl/hmp_coarse_merge.sv",
-      "rtl/hmp_config.sv",
-      "rtl/hmp_depth_stage.sv",
-      "rtl/hmp_fine_merge.sv",
-      "rtl/hmp_formatter.sv",
-      "rtl/hmp_level_engine.sv",
-      "rtl/hmp_level_sequencer.sv",
-      "rtl/hmp_request_picker.sv",
-      "rtl/hmp_request_xbar.sv",
-      "rtl/hmp_reset.sv",
-      "rtl/hmp_return_regs.sv",
-      "rtl/hmp_ring.sv",
-      "rtl/hmp_share.sv",
-      "rtl/hmp_sync.sv",
-      "rtl/hmp_top.sv",
-      "tb/hmp_tb.sv"
+      "tests/hmp_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=stalls +part=0",
-      "+test=stalls +part=1",
-      "+test=staggered",
-      "+test=idle",
-      "+test=boundary",
-      "+test=saturate",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=leader"
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +ctl_rows=31,0",
+      "+test=forward"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,11 +72,11 @@ input_pct = [0, 55]
 name = "scan_out*"
 output_pct = [0, 55]
 
-# the engine alone, with stress, late quarters and resets in mid-traffic
+# the top's bench, with the engine in place
 [[extra_bench]]
-top = "hmp_level_engine_tb"
-files = ["tests/hmp_level_engine_tb.sv"]
-plusargs = ["+frames=2", "+late=0 +late_cycles=300 +resets=4", "+ready=60 +stall=10 +seed=2", "+saturate=1 +ready=85 +seed=3 +late=3 +late_cycles=2100", "+port_ready=70 +seed=5", "+port_ready=90 +seed=3", "+port_ready=50 +seed=7"]
+top = "hmp_tb"
+files = ["rtl/hmp_pkg.sv", "rtl/hmp_align.sv", "rtl/hmp_bank.sv", "rtl/hmp_config.sv", "rtl/hmp_depth_stage.sv", "rtl/hmp_ingress.sv", "rtl/hmp_local_queue.sv", "rtl/hmp_pair_adder.sv", "rtl/hmp_request_xbar.sv", "rtl/hmp_reset.sv", "rtl/hmp_return_regs.sv", "rtl/hmp_ring.sv", "rtl/hmp_slice.sv", "rtl/hmp_sram_256x64.sv", "rtl/hmp_sync.sv", "rtl/hmp_top.sv", "tb/hmp_tb.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=staggered", "+test=idle", "+test=boundary", "+test=saturate", "+test=random +seed=3", "+test=random +seed=4", "+test=leader", "+test=r2"]
 
 [[allow]]
 what = "unread_input"

@@ -67,8 +67,8 @@ input_pct = [0, 55]
 name = "scan_out*"
 output_pct = [0, 55]
 
-# the slice alone: forwarding between operations in consecutive read slots, which legal top-level traffic never makes
+# the top's bench, with the four slices in place
 [[extra_bench]]
-top = "hmp_slice_tb"
-files = ["tests/hmp_slice_tb.sv"]
-plusargs = ["+test=forward", "+test=traffic +seed=1"]
+top = "hmp_tb"
+files = ["rtl/hmp_pkg.sv", "rtl/hmp_coarse_merge.sv", "rtl/hmp_config.sv", "rtl/hmp_depth_stage.sv", "rtl/hmp_fine_merge.sv", "rtl/hmp_formatter.sv", "rtl/hmp_level_engine.sv", "rtl/hmp_level_sequencer.sv", "rtl/hmp_request_picker.sv", "rtl/hmp_request_xbar.sv", "rtl/hmp_reset.sv", "rtl/hmp_return_regs.sv", "rtl/hmp_ring.sv", "rtl/hmp_share.sv", "rtl/hmp_sync.sv", "rtl/hmp_top.sv", "tb/hmp_tb.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls +part=0", "+test=stalls +part=1", "+test=staggered", "+test=idle", "+test=boundary", "+test=saturate", "+test=random +seed=3", "+test=random +seed=4", "+test=leader"]

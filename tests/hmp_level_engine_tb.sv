@@ -8,6 +8,7 @@ module hmp_level_engine_tb;
   int ready_percent = 100;
   int port_ready_percent = 100;
   int stall_percent = 0;
+  int ready_burst = 0;
   int seed = 1;
   int saturate = 0;
   int late_quarter = -1;
@@ -24,6 +25,7 @@ module hmp_level_engine_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("port_ready=%d", port_ready_percent));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("ready_burst=%d", ready_burst));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("saturate=%d", saturate));
     void'($value$plusargs("late=%d", late_quarter));
@@ -60,6 +62,7 @@ module hmp_level_engine_tb;
   logic [6:0]        pd_y;
   logic              pd_last;
   logic              pd_eof;
+  logic [3:0]        scan_in = 4'd0;
   logic [3:0]        scan_out;
 
   initial begin
@@ -79,7 +82,7 @@ module hmp_level_engine_tb;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(4'd0),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .lreq0_valid(lreq_valid[0]),
     .lreq0_ready(lreq_ready[0]),
@@ -370,19 +373,21 @@ module hmp_level_engine_tb;
   // inputs change on the falling edge
   always @(negedge clk) begin
     pd_ready <= ready_next;
+    scan_in <= 4'($urandom_range(0, 15));
     if (port_ready_percent < 100) begin
       for (int p = 0; p < 2; p++) begin
         lreq_ready[p] <= $urandom_range(0, 99) < port_ready_percent;
       end
     end
+    // without valid, every return field carries noise
     for (int s = 0; s < 4; s++) begin
       lret_valid[s] <= drive_valid[s];
-      lret_xbar[s] <= drive_valid[s] ? drive[s].xbar : 1'b0;
-      lret_bank[s] <= drive_valid[s] ? drive[s].bank : 1'b0;
-      lret_op[s] <= drive_valid[s] ? drive[s].op : 2'd0;
-      lret_addr[s] <= drive_valid[s] ? drive[s].addr : 8'd0;
-      lret_tag[s] <= drive_valid[s] ? drive[s].tag : 9'd0;
-      lret_data[s] <= drive_valid[s] ? drive[s].data : '0;
+      lret_xbar[s] <= drive_valid[s] ? drive[s].xbar : 1'($urandom);
+      lret_bank[s] <= drive_valid[s] ? drive[s].bank : 1'($urandom);
+      lret_op[s] <= drive_valid[s] ? drive[s].op : 2'($urandom);
+      lret_addr[s] <= drive_valid[s] ? drive[s].addr : 8'($urandom);
+      lret_tag[s] <= drive_valid[s] ? drive[s].tag : 9'($urandom);
+      lret_data[s] <= drive_valid[s] ? drive[s].data : {$urandom, $urandom, $urandom, $urandom};
     end
   end
 
@@ -418,11 +423,64 @@ module hmp_level_engine_tb;
         if (lreq_addr[p][7] != 1'b1 || lreq_op[p] != op || lreq_tag[p] !== tag) begin
           fail($sformatf("port %0d merge request %0d of level %0d quarter %0d region %0d word %0d: addr %h op %0d tag %h, want op %0d tag %h",
             p, n, level, quarter, region, word, lreq_addr[p], lreq_op[p], lreq_tag[p], op, tag));
+        end else begin
+          logic [127:0] want;
+          int           below;
+          below = 2 * row + n % 2;
+          want = add_words(expected_word(frame, level - 1, quarter, 2 * region, below, word),
+                           expected_word(frame, level - 1, quarter, 2 * region + 1, below, word));
+          if (lreq_data[p] !== want) begin
+            fail($sformatf("port %0d merge request %0d of level %0d quarter %0d region %0d word %0d: data %h, want %h",
+              p, n, level, quarter, region, word, lreq_data[p], want));
+          end
         end
         merge_count[slot] = n + 1;
         merge_total++;
       end
     end
+  end
+
+  // read-back requests: a coarse slot, its word in tag bits 2:0
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst_n && lreq_valid[p] && lreq_ready[p] && lreq_op[p] == OP_RD) begin
+        int x;
+        int word;
+        if (lreq_addr[p] < 8'd128 || lreq_addr[p] >= 8'd224) begin
+          fail($sformatf("port %0d read-back of word %0d", p, lreq_addr[p]));
+        end else begin
+          x = (lreq_addr[p] < 8'd192) ? int'(lreq_addr[p]) - 128 : int'(lreq_addr[p]) - 192;
+          word = (lreq_addr[p] < 8'd192) ? (int'(lreq_bank[p]) - x - 2 * (x / 16)) & 7 : (int'(lreq_bank[p]) - x - 2 * (x / 8)) & 7;
+          if (lreq_tag[p][8:5] != 4'd0 || int'(lreq_tag[p][2:0]) != word) begin
+            fail($sformatf("port %0d read-back of bank %0d word %0d: tag %h, want word %0d", p, lreq_bank[p], lreq_addr[p], lreq_tag[p], word));
+          end
+        end
+      end
+    end
+  end
+
+  // a request that is not taken waits unchanged on its port
+  logic         offered [2] = '{1'b0, 1'b0};
+  logic [149:0] offer [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst_n && offered[p] && (!lreq_valid[p] || {lreq_bank[p], lreq_op[p], lreq_addr[p], lreq_tag[p], lreq_data[p]} !== offer[p])) begin
+        fail($sformatf("port %0d request withdrawn or changed before it was taken", p));
+      end
+      offered[p] <= rst_n && lreq_valid[p] && !lreq_ready[p];
+      offer[p] <= {lreq_bank[p], lreq_op[p], lreq_addr[p], lreq_tag[p], lreq_data[p]};
+    end
+  end
+
+  // outputs cleared two cycles into a reset
+  logic [1:0] reset_history = 2'b11;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_history == 2'b00 && {lreq_valid[0], lreq_valid[1], pd_valid, lhold} !== 7'd0) begin
+      fail($sformatf("outputs in reset: lreq valid %b%b, pd_valid %b, lhold %b", lreq_valid[1], lreq_valid[0], pd_valid, lhold));
+    end
+    reset_history <= {reset_history[0], rst_n};
   end
 
   // output checks
@@ -444,8 +502,21 @@ module hmp_level_engine_tb;
   logic [274:0] held_output;
   logic [15:0]  label;
 
+  // pd_ready by cycle, or held for up to ready_burst cycles at a time
+  int   burst_left = 0;
+  logic burst_ready = 1'b1;
+
   always @(posedge clk) begin
-    ready_next <= ($urandom_range(0, 99) < ready_percent);
+    if (ready_burst > 0) begin
+      if (burst_left == 0) begin
+        burst_ready = $urandom_range(0, 99) < ready_percent;
+        burst_left = $urandom_range(1, ready_burst);
+      end
+      burst_left--;
+      ready_next <= burst_ready;
+    end else begin
+      ready_next <= ($urandom_range(0, 99) < ready_percent);
+    end
 
     // output holds while stalled
     if (rst_n && held_valid && (!pd_valid || {pd_data, pd_level, pd_x, pd_y, pd_last, pd_eof} !== held_output)) begin
@@ -608,13 +679,13 @@ module hmp_level_engine_tb;
     int limit;
     int marker;
     @(posedge clk);
-    if (rows < 8 || rows % 8 != 0 || rows > 64) begin
-      $display("rows must be a multiple of 8 from 8 to 64");
+    if (rows < 8 || rows % 8 != 0 || rows > 256) begin
+      $display("rows must be a multiple of 8 from 8 to 256");
       $display("BENCH FAIL");
       $finish;
     end
-    $display("rows %0d frames %0d ready %0d%% port ready %0d%% stall %0d%% seed %0d saturate %0d late %0d by %0d resets %0d period %0.3f ns",
-      rows, frames, ready_percent, port_ready_percent, stall_percent, seed, saturate, late_quarter, late_cycles, resets, period_ns);
+    $display("rows %0d frames %0d ready %0d%% in bursts of up to %0d port ready %0d%% stall %0d%% seed %0d saturate %0d late %0d by %0d resets %0d period %0.3f ns",
+      rows, frames, ready_percent, ready_burst, port_ready_percent, stall_percent, seed, saturate, late_quarter, late_cycles, resets, period_ns);
 
     // Resets in mid-traffic, each a few cycles after an odd pair of quarter 1
     // or 3 has left, while its 4x4 sums are being requested.

@@ -3,10 +3,10 @@ module hmp_slice_tb;
   import hmp_pkg::*;
 
   localparam int SETTLE = 40;
-  localparam int WATCHDOG = 200000;
-  localparam int FRAMES = 3;
-  localparam int ROWS = 8;
+  localparam int WATCHDOG = 600000;
   localparam int ROW_BEATS = PAIRS * 2 * BEATS_PER_PIXEL;
+
+  typedef int queue_of_int [$];
 
   typedef struct packed {
     logic              xbar;
@@ -59,6 +59,7 @@ module hmp_slice_tb;
   logic [ADDR_W-1:0]      sret_addr;
   logic [TAG_W-1:0]       sret_tag;
   logic [WORD_W-1:0]      sret_data;
+  logic [3:0]             scan_in;
   logic [3:0]             scan_out;
 
   hmp_slice dut (
@@ -66,7 +67,7 @@ module hmp_slice_tb;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(4'd0),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .fe_valid(fe_valid),
     .fe_ready(fe_ready),
@@ -182,6 +183,16 @@ module hmp_slice_tb;
   // crossbar requests
   int last_request [2];
 
+  // without valid, the request fields carry noise
+  task automatic no_request();
+    sreq_valid <= 1'b0;
+    sreq_bank <= 1'($urandom);
+    sreq_op <= 2'($urandom);
+    sreq_addr <= ADDR_W'($urandom);
+    sreq_tag <= TAG_W'($urandom);
+    sreq_data <= {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
   task automatic request(logic bank, logic [1:0] op, logic [ADDR_W-1:0] addr, bit model);
     logic [TAG_W-1:0]  tag;
     logic [WORD_W-1:0] data;
@@ -202,7 +213,7 @@ module hmp_slice_tb;
   task automatic send(logic bank, logic [1:0] op, logic [ADDR_W-1:0] addr, bit model);
     request(bank, op, addr, model);
     @(negedge clk);
-    sreq_valid <= 1'b0;
+    no_request();
   endtask
 
   // lane beats and words
@@ -220,7 +231,7 @@ module hmp_slice_tb;
   int pairs;
   int pixel_bins;
 
-  task automatic make_row(int frame, int row, bit model, bit sof_errors);
+  task automatic make_row(int frame, int row, int rows, bit model, bit sof_errors);
     logic [BIN_W-1:0]  pixel [2][HIST_BINS];
     logic [3:0]        offset [2];
     logic [WORD_W-1:0] data;
@@ -250,7 +261,7 @@ module hmp_slice_tb;
         word.bank = 1'((k + pair) % 2);
         word.op = (row % 2 == 0) ? OP_WR : OP_ADD;
         word.addr = ADDR_W'(4*pair + k/2);
-        word.tag = TAG_W'({(frame % 2 == 0), (row == ROWS - 1), 7'(row / 2)});
+        word.tag = TAG_W'({(frame % 2 == 0), (row == rows - 1), 7'(row / 2)});
         word.data = data;
         stream.push_back(word);
         if (model) apply_local(word);
@@ -282,6 +293,9 @@ module hmp_slice_tb;
       @(negedge clk);
       if (lane_data.size() == 0 || !rst_n || (lane_gaps && random_below(5) == 0)) begin
         fe_valid <= 1'b0;
+        fe_data <= {$urandom, $urandom, $urandom, $urandom};
+        fe_offset <= 4'($urandom);
+        fe_sof <= 1'($urandom);
       end else begin
         fe_valid <= 1'b1;
         fe_data <= lane_data[0];
@@ -307,7 +321,7 @@ module hmp_slice_tb;
   task automatic settle();
     repeat (SETTLE) begin
       @(negedge clk);
-      sreq_valid <= 1'b0;
+      no_request();
       hold <= 1'b1;
     end
     while (next_word < stream.size() && beats_accepted >= 2 * next_word + 2
@@ -368,7 +382,7 @@ module hmp_slice_tb;
     from = count;
     for (int n = from; n <= check_at + 1; n++) begin
       go_to(n);
-      sreq_valid <= 1'b0;
+      no_request();
 
       // hold low in cycle p+1 lets the head take slot p+2 alone
       hold <= (n != first + 1);
@@ -401,7 +415,7 @@ module hmp_slice_tb;
 
     // row 0 writes, row 1 adds, each first taken one word at a time
     for (int row = 0; row < 2; row++) begin
-      make_row(0, row, 1'b0, 1'b0);
+      make_row(0, row, 8, 1'b0, 1'b0);
       settle();
       turn = 0;
       for (int e = 0; e < ((row == 0) ? 24 : 48); e++) begin
@@ -448,6 +462,8 @@ module hmp_slice_tb;
     int                frame_toggles;
     logic              frame_last;
     bit                traffic;
+    int                rows;
+    int                total_rows;
 
     ordered = 1'b0;
     hold <= 1'b0;
@@ -455,10 +471,13 @@ module hmp_slice_tb;
       for (int i = 0; i < 6; i++) upper[b][i] = ADDR_W'(128 + random_below(128));
     end
     reset_slice();
-    while (stream.size() < FRAMES * ROWS * PAIRS * BEATS_PER_PIXEL) begin
-      int row;
-      row = stream.size() / (PAIRS * BEATS_PER_PIXEL);
-      make_row(row / ROWS, row % ROWS, 1'b1, row >= 2);
+    total_rows = 0;
+    for (int f = 0; f < frame_codes.size(); f++) begin
+      rows = 8 * (frame_codes[f] + 1);
+      for (int r = 0; r < rows; r++) begin
+        make_row(f, r, rows, 1'b1, total_rows >= 2);
+        total_rows++;
+      end
     end
 
     traffic = 1'b0;
@@ -466,9 +485,9 @@ module hmp_slice_tb;
     full_rate_cycles = 0;
     frame_toggles = 0;
     frame_last = 1'b0;
-    while (lane_data.size() != 0 || beats_accepted < FRAMES * ROWS * ROW_BEATS) begin
+    while (lane_data.size() != 0 || beats_accepted < total_rows * ROW_BEATS) begin
       @(negedge clk);
-      sreq_valid <= 1'b0;
+      no_request();
       if (stat_frame != frame_last) frame_toggles++;
       frame_last = stat_frame;
       if (beats_accepted == ROW_BEATS && row_start == 0) row_start = ticks;
@@ -492,18 +511,95 @@ module hmp_slice_tb;
     hold <= 1'b0;
     repeat (60) begin
       @(negedge clk);
-      sreq_valid <= 1'b0;
+      no_request();
       if (stat_frame != frame_last) frame_toggles++;
       frame_last = stat_frame;
     end
 
-    $display("row at full rate in %0d cycles, frame toggles %0d, framing errors sent %0d seen %0d",
-             full_rate_cycles, frame_toggles, sof_errors_sent, sof_errors_seen);
+    $display("%0d frames of %0d rows in all, row at full rate in %0d cycles, frame toggles %0d, framing errors sent %0d seen %0d",
+             frame_codes.size(), total_rows, full_rate_cycles, frame_toggles, sof_errors_sent, sof_errors_seen);
     if (full_rate_cycles != ROW_BEATS) fail("row not taken at full rate");
-    if (frame_toggles != FRAMES) fail("stat_frame toggles");
+    if (frame_toggles != frame_codes.size()) fail("stat_frame toggles");
     if (sof_errors_seen != sof_errors_sent) fail("framing error pulses");
-    if (returns[0] != FRAMES * ROWS / 2 * PAIRS * BEATS_PER_PIXEL) fail($sformatf("%0d local returns", returns[0]));
+    if (returns[0] != total_rows / 2 * PAIRS * BEATS_PER_PIXEL) fail($sformatf("%0d local returns", returns[0]));
   endtask
+
+  // scan_en and test_mode stay low, so the chain inputs may move
+  always @(negedge clk) begin
+    scan_in <= 4'($urandom);
+  end
+
+  // rows code by frame parity, as the top keeps it
+  // The entry of the parity that no frame uses holds a random code, so a
+  // read of ctl_rows outside the end of a row shows up in the tags.
+  int                     frame_codes [$];
+  logic [ROWS_CODE_W-1:0] rows_entry [2];
+  logic                   rows_entry_parity;
+  int                     frames_begun;
+
+  always @(negedge clk) begin
+    ctl_rows <= rows_entry[stat_frame];
+  end
+
+  // status outputs, one register behind the accepted beat
+  int   beat_number;
+  int   frame_end;
+  int   frame_index;
+  logic reset_seen = 1'b1;
+  logic status_reset = 1'b1;
+  logic first_pending;
+  logic error_pending;
+  logic frame_wanted;
+  logic error_wanted;
+
+  always @(posedge clk) begin
+    reset_seen <= rst_n;
+    status_reset <= reset_seen;
+    if (!reset_seen) begin
+      beat_number <= 0;
+      frame_end <= 0;
+      frame_index <= 0;
+      first_pending <= 1'b0;
+      error_pending <= 1'b0;
+      frame_wanted <= 1'b0;
+      error_wanted <= 1'b0;
+    end else begin
+      frame_wanted <= frame_wanted ^ first_pending;
+      error_wanted <= error_pending;
+      first_pending <= 1'b0;
+      error_pending <= 1'b0;
+      if (fe_valid && fe_ready) begin
+        bit first;
+        first = (beat_number == frame_end);
+        if (first) begin
+          frame_end <= frame_end + ROW_BEATS * 8 * ((frame_index < frame_codes.size()) ? frame_codes[frame_index] + 1 : 1);
+          frame_index <= frame_index + 1;
+        end
+        first_pending <= first;
+        error_pending <= (fe_sof != first);
+        beat_number <= beat_number + 1;
+      end
+    end
+
+    // frames take their codes from the entry that stat_frame selects
+    if (!rst_n) begin
+      frames_begun = 0;
+      rows_entry[1] = ROWS_CODE_W'((frame_codes.size() > 0) ? frame_codes[0] : 0);
+      rows_entry[0] = ROWS_CODE_W'(random_below(32));
+    end else if (stat_frame != rows_entry_parity) begin
+      frames_begun++;
+      rows_entry[~stat_frame] = ROWS_CODE_W'((frames_begun < frame_codes.size()) ? frame_codes[frames_begun] : random_below(32));
+    end
+    rows_entry_parity = stat_frame;
+
+    // every status output from reset on
+    if (!status_reset && !reset_seen && !rst_n) begin
+      if ({fe_ready, sret_valid, stat_frame, stat_sof_err} !== 4'b0) fail("status output not cleared by reset");
+    end else if (judge && rst_n) begin
+      if (stat_frame !== frame_wanted) fail($sformatf("stat_frame %b, want %b", stat_frame, frame_wanted));
+      if (stat_sof_err !== error_wanted) fail($sformatf("stat_sof_err %b, want %b", stat_sof_err, error_wanted));
+    end
+  end
 
   // returns and status
   always @(posedge clk) begin
@@ -540,10 +636,27 @@ module hmp_slice_tb;
     $finish;
   end
 
+  // rows codes of the frames, as in +ctl_rows=31,0
+  function automatic queue_of_int read_codes(string text);
+    queue_of_int result;
+    int          value;
+    value = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        result.push_back(value);
+        value = 0;
+      end else begin
+        value = 10 * value + int'(text[i] - "0");
+      end
+    end
+    return result;
+  endfunction
+
   // test choice
   initial begin
     string test;
     int    seed;
+    string codes;
 
     rst_n = 1'b0;
     hold = 1'b1;
@@ -576,8 +689,12 @@ module hmp_slice_tb;
 
     test = "forward";
     seed = 1;
+    codes = "0,1,0";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ctl_rows=%s", codes));
+    if (test == "forward") codes = "0";
+    frame_codes = read_codes(codes);
     random_state = 32'h9e3779b9 ^ 32'(seed);
     repeat (4) @(negedge clk);
 

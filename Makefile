@@ -284,3 +284,4 @@ clean-flow:
 
 -include ci.mk
 -include handoff.mk
+include formal.mk

@@ -202,6 +202,43 @@ waiting and just-taken requests) therefore act only in the level engine's
 own testbench, which drives ``lreqN_ready`` itself, and no traffic at the
 top's ports can reach them or the update of the second entry.
 
+The same result is also proven by model checking on the top's RTL, together
+with the hold path of the picker's port 1. None of the conditions below
+holds in any cycle after reset:
+
+=========== ========================================== ==================================
+name        condition                                  logic that it would exercise
+=========== ========================================== ==================================
+queue tail  ``tail_valid`` of either request queue     the update of the second entry
+port ready  ``lreq0_ready`` or ``lreq1_ready`` low     the picker's rules for a port that
+                                                       is not ready
+held tag    port 1 shows ``req_valid`` after an edge   the hold path of ``req_tag``
+            at which ``advance[1]`` was low, with
+            ``req_tag[3]`` high
+=========== ========================================== ==================================
+
+The hold path of ``req_tag`` matters only in the last case, because a
+ready port that does not advance drops ``req_valid``, and the next advance
+loads ``req_tag`` again. The model takes ``rst_n`` low for the first 16
+cycles and every later reset at least 16 cycles long, and ``scan_en`` and
+``test_mode`` low (``interface.rst``, "Clocks and resets" and "Scan and
+test"). Every other port is free in every cycle. The SRAM read data, the
+ring's request and shadow, and every input of the request picker from the
+merge units, the sequencer and the shares (entry flags, banks, regions and
+read-back blocks) are also free in every cycle. Each of these only adds
+behaviour, so the proof holds for the design. Clock gates become clock
+enables, which keeps their behaviour, and ``rst_n`` is sampled once per
+cycle.
+
+``make formal-proofs`` (``formal.mk``, tasks ``queue_pdr`` and ``queue_bad``
+of ``tests/formal/hmp_covers.sby``) runs SymbiYosys with the Yosys slang
+frontend and the PDR engine of ABC. At the RTL of commit ``79209dc`` the
+three conditions were proven unreachable in 229 s. With the third condition
+flipped to a request whose tag was just loaded, the same check finds a
+counterexample in step 25, as it must. The searches for the other
+conditions of the sign-off's surviving mutants are recorded in
+``runs/r12_formal_covers.rst``.
+
 The formatter keeps an output share of four histogram blocks for each
 quarter, which holds both the quarter's 2x2 histograms and its read-back
 histograms, so the order within a quarter comes from the share. It raises

@@ -153,6 +153,11 @@ set rebuffered_nets {
 # the tighter input edges of constraints/hmp_top_flow.sdc, and larger drivers for slews; a round of the partitions'
 # repair found 198 slew and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
 set eco_hold_margin 3
+# the engine's enable pins face the centre fence, so their leaf buffers stand in the channel 60 um
+# away, and a BUFx4 left 283 ps of slew at the engine's scan_en pin against 235; the repair above
+# keeps to the trees, which are fixed, so these two grow here. Placed in the fence from the scan
+# stage on, they pushed the engine's clock chain off its pin and cost 24 ps of setup.
+set eco_strong_buffers {scan_en_u_level test_mode_u_level}
 set eco_setup_margin 10
 set eco_rounds 4
 

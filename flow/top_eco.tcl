@@ -90,6 +90,14 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     # lanes 0 and 3 drop straight into their slices, so most lane bits take a hold buffer: 929
     # buffers reached the limit of 5% before the chains' first flops
     if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
+    if {$round == 0} {
+        foreach name $eco_strong_buffers {
+            set inst [$block findInst $name]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $enable_branch_buffer]
+            $inst setDoNotTouch 1
+        }
+    }
     set resized [larger_drivers]
     assign_by_location $block
     set nets [reroute $block $before]

@@ -9,7 +9,7 @@ port_budget input clk 0.35 [get_ports {lret*_valid lret*_xbar lret*_bank lret*_o
 port_budget output clk 0.60 [get_ports {lhold[*]}]
 
 # peak detector, straight to the top ports
-port_budget output clk 0.55 [get_ports {pd_data[*] pd_level[*] pd_x[*] pd_y[*] pd_last pd_eof}]
+port_budget output clk 0.60 [get_ports {pd_data[*] pd_level[*] pd_x[*] pd_y[*] pd_last pd_eof}]
 port_budget output clk 0.60 [get_ports pd_valid]
 port_budget input clk 0.60 [get_ports pd_ready]
 

@@ -103,7 +103,7 @@ ports                                        dir   launch    wire  capture      
 ``lreq*_ready`` (queue not full)             in    100 top   150   750 LE       250
 ``lret*`` (return registers)                 in    200 top   150   650 LE       350
 ``lhold`` (to the hold register)             out   400 LE    150   450 top      600
-``pd_data``, ``pd_level``, ``pd_x``,         out   450 LE    50    500 outside  550
+``pd_data``, ``pd_level``, ``pd_x``,         out   400 LE    100   500 outside  600
 ``pd_y``, ``pd_last``, ``pd_eof``
 ``pd_valid`` (through the top's reset AND)   out   400 LE    100   500 outside  600
 ``pd_ready``                                 in    500 out-  100   400 LE       600
@@ -112,10 +112,11 @@ ports                                        dir   launch    wire  capture      
 ``scan_in``, ``scan_out``                    both                               550
 ============================================ ===== ========= ===== ============ =========
 
-The delay column is the budget in ``func``. The top's path from the
-``pd_ready`` pin to the level engine's pin holds the port buffer and a hold
-buffer, 75 ps at SS in flat timing, so that port's wire share is 100 ps and
-not the 50 ps of the other ``pd_*`` ports. The partition files write it as
+The delay column is the budget in ``func``. The top's path between a
+``pd_*`` pin and the level engine's pin holds the port buffer, 45 ps at SS,
+and on ``pd_ready`` also a hold buffer, 75 ps together in flat timing, so
+the wire share of these ports is 100 ps. With 50 ps, ``pd_ready`` missed by
+39 ps in flat timing and ``pd_data[207]`` by up to 14 ps at the top. The partition files write it as
 a share of the ``clk`` period, so in ``shift`` each port keeps the same
 share of 10 ns. The scan ports take the top's half period plus 50 ps of
 wire in ``func`` and 500 ps of wire in ``shift``. ``scan_en`` and

@@ -57,4 +57,5 @@ set setup_margin 20
 # repair of the routed layout, by its extracted wires
 set eco_hold_margin 3
 set eco_rounds 3
-set eco_leaf_distance 25
+# a register 24.9 um from its leaf buffer had 83 ps of clock slew at TT against 60
+set eco_leaf_distance 20

@@ -58,7 +58,7 @@ output_pct = [0, 60]
 
 [[timing.port]]
 name = "pd_*"
-output_pct = [0, 55]
+output_pct = [0, 60]
 
 [[timing.port]]
 name = "rst_n"

@@ -52,9 +52,9 @@ Level engine
 ------------
 
 The level engine fills the middle column. Its width is set by the column and
-its height by its area: the synthesized cells (16,857 um2) at 58% need a core
-of 29,064 um2, which at 159.25 um (2,949 sites) is 182.5 um (676 rows) tall.
-With 0.54 um margins the die is 160.33 x 183.6 um, 29,436 um2, under the
+its height by its area: the synthesized cells (16,859 um2) at 58% need a core
+of 29,066 um2, which at 159.3 um (2,950 sites) is 182.5 um (676 rows) tall.
+With 0.54 um margins the die is 160.38 x 183.6 um, 29,446 um2, under the
 30,500 um2 goal. The request, return and hold pins, the clock, reset and
 scan pins are on the north edge, facing the top's region, and the ``pd_*``
 pins on the south edge, facing the south band. The north edge carries 920
@@ -96,7 +96,7 @@ each channel carries. A plain channel, band included, is at most 12 um.
 quantity                        value and reason
 =============================== ============================================
 slice                           84.456 x 105.3 um, measured
-level engine                    160.33 x 183.6 um, measured
+level engine                    160.38 x 183.6 um, measured
 vertical channels               11.34 um: 315 M3, 236 M5 and 177 M7 tracks,
                                 of which a south slice's 310 bank, status
                                 and scan wires take 43%
@@ -105,12 +105,12 @@ middle channel (between rows)   11.34 um: lanes 1 and 2 drop into it to the
 bands along the die edges       4.32 um from the die edge: 1.08 um margin,
                                 2.16 um of rows for the port buffers and the
                                 1.08 um halo of the partitions
-top's region                    160.33 x 37.8 um: the column above the level
+top's region                    160.38 x 37.8 um: the column above the level
                                 engine and its halo, up to the north band
-die                             2 x (4.32 + 84.456 + 11.34) + 160.326 + 0.108
-                                = 360.67 um wide, 2 x (4.32 + 105.3) + 11.34
+die                             2 x (4.32 + 84.456 + 11.34) + 160.38 + 0.108
+                                = 360.72 um wide, 2 x (4.32 + 105.3) + 11.34
                                 + 0.54 = 231.12 um tall
-outline                         83,357 um2 (goal 86,000), 1.561:1 (goal 1.4
+outline                         83,370 um2 (goal 86,000), 1.561:1 (goal 1.4
                                 to 1.6)
 =============================== ============================================
 
@@ -417,19 +417,19 @@ Measured sizes
 --------------
 
 These figures are sign-off's, from the routed layouts of the runs recorded
-in ``runs/signoff.csv`` (the top at commit ``839e2af``).
+in ``runs/signoff.csv`` (every level at commit ``045cb81``).
 
-==================== ================= ================= =========== ============ ===========
-level                die               core              die area    utilization  placed cells
-==================== ================= ================= =========== ============ ===========
-``hmp_slice``        84.46 x 105.3 um  83.38 x 104.22 um 8,893 um2   61.7%        15,500
-``hmp_level_engine`` 160.38 x 183.6 um 159.3 x 182.52 um 29,446 um2  78.7%        118,900
-``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.6%       13,590
-==================== ================= ================= =========== ============ ===========
+==================== ================== ================== ========== =========== ============
+level                die                core               die area   utilization placed cells
+==================== ================== ================== ========== =========== ============
+``hmp_slice``        84.46 x 105.3 um   83.38 x 104.22 um  8,893 um2  61.5%       15,309
+``hmp_level_engine`` 160.38 x 183.6 um  159.3 x 182.52 um  29,446 um2 79.0%       118,310
+``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.6%       13,537
+==================== ================== ================== ========== =========== ============
 
 Utilization counts standard cells and macros over the core. The top's cells
 are its own, with the partitions counted as macros. The channels and bands
-of the routed top measure 11.30 and 11.51 um (vertical channels), 11.34 um
+of the routed top measure 11.35 and 11.46 um (vertical channels), 11.34 um
 (between the slice rows) and 4.30 to 4.86 um (bands), and its outline is
 1.561:1 (``make check-layout-hmp_top``).
 

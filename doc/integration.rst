@@ -314,15 +314,15 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), r11
-``hmp_level_engine``        1.0%   0.43%         ``signoff run`` (ir), r11
-``hmp_top``                 2.0%   1.97%         ``signoff run`` (ir), r11
-summed, top and partition   3%     2.42%         ``scripts/ir_sum.py``, r11
+``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), release 1.1
+``hmp_level_engine``        1.0%   0.56%         ``signoff run`` (ir), release 1.1
+``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.1
+summed, top and partition   3%     2.19%         ``scripts/ir_sum.py``, release 1.1
 =========================== ====== ============= ======================================
 
-The figures are from the sign-off runs of commit ``839e2af`` (top),
-``6dffe4b`` (slice) and ``0146848`` (level engine). The summed figure is at
-``u_slice3`` on ``VDD``.
+The figures are from the recorded sign-off runs of every level at commit
+``045cb81``, made from a fresh clone (``release.rst``, "Release 1.1"). The
+summed figure is at ``u_slice3`` on ``VDD``.
 
 Estimates
 ---------
@@ -344,7 +344,7 @@ view or on an abstract.
   they use but for the bands in front of their pins and the layers left
   open to the top.
 - The top's drop analysis counts each partition with the power of its own
-  run (30.64 mW for a slice, 24.41 mW for the level engine), spread over
+  run (28.29 mW for a slice, 22.99 mW for the level engine), spread over
   its supply pins, not with its own current map.
 - The flat timing (``make flat-timing``) uses the routed netlists and
   parasitics of every level and does not rest on the views, but it shares
@@ -353,14 +353,14 @@ view or on an abstract.
 Open items
 ----------
 
-The items of ``signoff/pending`` at commit ``839e2af``:
+The items of ``signoff/pending`` at commit ``045cb81``:
 
 ============================================ ===========================================================
 item                                         state
 ============================================ ===========================================================
-``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught; the five survivors act
-                                             only on traffic that the top cannot produce
+``hmp_top:mutants:all``                      83.3% against 85%: 25 of 30 caught; two survivors proven
+                                             unreachable from the top's ports, three undecided
 ============================================ ===========================================================
 
-The release bar on mutants, which counts the top's bench alone, is not met
-at the level engine (76.7%) or the top (83.3%).
+The top's release run fails on this item. The slice and the level engine
+meet the release bars with their own benches (93.3% and 86.7%).

@@ -339,6 +339,6 @@ its inner edge set its height, and its width follows from the area at 52%.
 The slices stand at the corners of the die and the level engine in the
 middle column between them, 160.4 um wide and as tall as its area at 58%
 needs (183.6 um), with the top's region above it. Channels and bands of at
-most 12 um then give a die of 360.7 x 231.1 um, 83,357 um2 and 1.56:1,
+most 12 um then give a die of 360.7 x 231.1 um, 83,370 um2 and 1.56:1,
 within the goals of at most 86,000 um2 and an aspect of 1.4 to 1.6
 (``floorplan.rst``).

@@ -58,7 +58,8 @@ Figures
 
 The flow's figures are from the final stage of each level (SS setup and FF
 hold in ``func``, on the level's own constraints and extracted wires) and
-global routing's final congestion report (gcell edges over capacity).
+global routing's final congestion report (its total, in tracks over
+capacity).
 "Before" is the layout of commit ``0f0cb1e`` (release 1.0), built again
 from a clean folder with the same tools, whose flat timing equals the
 recorded figures exactly.

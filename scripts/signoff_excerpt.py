@@ -323,7 +323,24 @@ def figures_section(report):
     return table(["figure", "value"], rows)
 
 
-def main(report_path, out_path, commit=None):
+def release_section(path):
+    report = json.loads(Path(path).read_text())
+    if report.get("release") is not True:
+        raise Gap(f"{clean(str(path))} is not a run with the release bars")
+    mutants = report.get("checks", {}).get("mutants")
+    if not mutants or not mutants.get("items"):
+        raise Gap(f"{clean(str(path))} has no mutant figure")
+    lines = [f"``signoff run --release`` applies the release bars, under which the mutant figure counts the main "
+             f"bench alone and an open item fails. Its run wrote ``{clean(str(path))}``. Verdict: "
+             f"**{report.get('verdict', 'not given')}**.", ""]
+    lines += table(["mutant draw", "figure"], [[item["name"], clean(item["text"]).split("; see")[0]]
+                                               for item in mutants["items"]])
+    lines += ["", "Open and failed items of the release run:", ""]
+    lines += open_items_section(report)
+    return lines
+
+
+def main(report_path, out_path, commit=None, release_path=None):
     report_path = Path(report_path)
     report = json.loads(report_path.read_text())
     if commit is None:
@@ -342,6 +359,8 @@ def main(report_path, out_path, commit=None):
         ("Surviving mutants", lambda: survivors_section(report, report_path)),
         ("Figures", lambda: figures_section(report)),
     ]
+    if release_path:
+        sections.append(("Release run", lambda: release_section(release_path)))
     for title, build in sections:
         lines += [title, "-" * len(title), ""]
         try:
@@ -358,6 +377,6 @@ def main(report_path, out_path, commit=None):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: signoff_excerpt.py REPORT_JSON OUT_RST [COMMIT]")
-    sys.exit(main(*sys.argv[1:4]))
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: signoff_excerpt.py REPORT_JSON OUT_RST [COMMIT [RELEASE_REPORT_JSON]]")
+    sys.exit(main(*sys.argv[1:5]))

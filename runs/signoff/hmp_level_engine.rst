@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``0146848`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -114,7 +114,7 @@ Checks
      - no [[fault]] is listed for this run
    * - record
      - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - 12 figures were written to runs/signoff.csv, not compared
 
 Open and failed items
 ---------------------
@@ -137,19 +137,19 @@ The benches below ran against every mutant. A survivor is a mutant that every ru
      - runs
    * - bench0
      - main
-     - ``hmp_tb``
-     - ``tb/hmp_tb.sv``
-     - ``test=workload``, ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=stalls,part=0``, ``test=stalls,part=1``, ``test=staggered``, ``test=idle``, ``test=boundary``, ``test=saturate``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=leader``
-   * - bench1
-     - extra
      - ``hmp_level_engine_tb``
      - ``tests/hmp_level_engine_tb.sv``
-     - ``frames=2``, ``late=0,late_cycles=300,resets=4``, ``port_ready=50,seed=7``, ``port_ready=70,seed=5``, ``port_ready=90,seed=3``, ``ready=60,stall=10,seed=2``, ``saturate=1,ready=85,seed=3,late=3,late_cycles=2100``
+     - ``frames=2``, ``late=0,late_cycles=300,resets=4``, ``ready=60,stall=10,seed=2``, ``saturate=1,ready=85,seed=3,late=3,late_cycles=2100``, ``port_ready=70,seed=5``, ``port_ready=90,seed=3``, ``port_ready=50,seed=7``, ``rows=136,frames=1,ready=90,seed=11``, ``ready=60,ready_burst=200,port_ready=80,seed=4``
+   * - bench1
+     - extra
+     - ``hmp_tb``
+     - ``tb/hmp_tb.sv``
+     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=boundary``, ``test=idle``, ``test=leader``, ``test=r2``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=saturate``, ``test=staggered``, ``test=stalls``, ``test=workload``
 
 Notes of the mutants check:
 
-- all: 76.7% by the design's own bench alone, which is what binds at a release
-- control: 80.0% by the design's own bench alone, which is what binds at a release
+- all: 86.7% by the design's own bench alone, which is what binds at a release
+- control: 90.0% by the design's own bench alone, which is what binds at a release
 
 .. list-table::
    :header-rows: 1
@@ -166,31 +166,31 @@ Notes of the mutants check:
      - ``rtl/hmp_share.sv``
      - 394
      - 'used[newest] && !readback[newest]' stuck at 1, in the logic of g_quarter[1].u_share.open_room
-     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 2
      - all
      - ``rtl/hmp_formatter.sv``
      - 78
      - '!(head_meta[q][15:14] == LEVEL_2X2 & head_meta[q][9] & !fine_free[q][0])' stuck at 1, in the logic of u_formatter.ready_quarter
-     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 6
      - all
      - ``rtl/hmp_clock_gate.sv``
      - 8
      - g_quarter[0].u_share.g_store[0].g_word[0].u_gate.clk inverted at pin CLK of g_quarter[1].u_share.g_store[2].g_word[5].u_gate.u_icg
-     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 11
      - all
      - ``rtl/hmp_share.sv``
      - 245
      - g_quarter[2].u_share.alloc_grant stuck at 1 in 'open_new \|\| alloc_grant', in the logic of g_quarter[2].u_share.older
-     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 110
      - control
      - ``rtl/hmp_fine_merge.sv``
      - 123
      - '~rst_n' stuck at 0 in 'written[e] \| ~rst_n', in the logic of u_fine.g_entry[1].u_gate.enable
-     - all runs of bench0, bench1; last bench1 ``port_ready=50,seed=7``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
 
 Figures
 -------
@@ -201,13 +201,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.0249 ns
+     - 0.003317 ns
    * - setup slack, shift, SS
-     - 3.701 ns
+     - 3.603 ns
    * - hold slack, func, FF
-     - 0.007967 ns
+     - 0.00961 ns
    * - hold slack, shift, FF
-     - 0.007967 ns
+     - 0.00961 ns
    * - die width
      - 160.4 um
    * - die height
@@ -219,23 +219,23 @@ Figures
    * - core height
      - 182.5 um
    * - utilization
-     - 78.67 %
+     - 78.97 %
    * - cells after synthesis
-     - 86578
+     - 86656
    * - placed cells
-     - 118900
+     - 118310
    * - cells of all levels
-     - 86279
+     - 86169
    * - clock latency
-     - 0.3771 ns
+     - 0.3488 ns
    * - clock skew
-     - 0.09091 ns
+     - 0.09939 ns
    * - port register skew
-     - 0.03781 ns
+     - 0.03907 ns
    * - power
-     - 24.41 mW
+     - 22.99 mW
    * - worst static drop
-     - 0.4304 %
+     - 0.5601 %
    * - router violations
      - 0
    * - DRC violations

@@ -1,7 +1,7 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``6dffe4b`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -114,7 +114,7 @@ Checks
      - no [[fault]] is listed for this run
    * - record
      - n/a
-     - 15 figures were written to runs/signoff.csv, not compared
+     - 12 figures were written to runs/signoff.csv, not compared
 
 Open and failed items
 ---------------------
@@ -137,19 +137,19 @@ The benches below ran against every mutant. A survivor is a mutant that every ru
      - runs
    * - bench0
      - main
-     - ``hmp_tb``
-     - ``tb/hmp_tb.sv``
-     - ``test=workload``, ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=stalls,part=0``, ``test=stalls,part=1``, ``test=staggered``, ``test=idle``, ``test=boundary``, ``test=saturate``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=leader``
-   * - bench1
-     - extra
      - ``hmp_slice_tb``
      - ``tests/hmp_slice_tb.sv``
-     - ``test=forward``, ``test=traffic,seed=1``
+     - ``test=traffic,seed=1``, ``test=traffic,seed=2,ctl_rows=31,0``, ``test=forward``
+   * - bench1
+     - extra
+     - ``hmp_tb``
+     - ``tb/hmp_tb.sv``
+     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=boundary``, ``test=idle``, ``test=leader``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=saturate``, ``test=staggered``, ``test=stalls,part=0``, ``test=stalls,part=1``, ``test=workload``
 
 Notes of the mutants check:
 
 - all: 93.3% by the design's own bench alone, which is what binds at a release
-- control: 90.0% by the design's own bench alone, which is what binds at a release
+- control: 95.0% by the design's own bench alone, which is what binds at a release
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +166,19 @@ Notes of the mutants check:
      - ``rtl/hmp_slice.sv``
      - 205
      - '~reset_n' stuck at 0, in the logic of u_return_gate.enable
-     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 29
      - all
      - ``rtl/hmp_align.sv``
      - 113
      - '~rst_n' inverted in 'in_valid \| ~rst_n', in the logic of u_align.u_coarse_gate.enable
-     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
    * - 107
      - control
      - ``rtl/hmp_slice.sv``
      - 49
      - g_bank[0].u_bank.u_queue.g_entry[0].u_gate.test_mode stuck at 0
-     - all runs of bench0, bench1; last bench1 ``test=traffic,seed=1``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1; last bench1 ``test=idle``, which ended ``BENCH PASS``
 
 Figures
 -------
@@ -189,13 +189,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.04322 ns
+     - 0.04651 ns
    * - setup slack, shift, SS
      - 3.709 ns
    * - hold slack, func, FF
-     - 0.01907 ns
+     - 0.01698 ns
    * - hold slack, shift, FF
-     - 0.01907 ns
+     - 0.01698 ns
    * - die width
      - 84.46 um
    * - die height
@@ -207,23 +207,23 @@ Figures
    * - core height
      - 104.2 um
    * - utilization
-     - 61.65 %
+     - 61.49 %
    * - cells after synthesis
      - 9684
    * - placed cells
-     - 15500
+     - 15309
    * - cells of all levels
      - 9679
    * - clock latency
-     - 0.2969 ns
+     - 0.3024 ns
    * - clock skew
-     - 0.1187 ns
+     - 0.08111 ns
    * - port register skew
-     - 0.03004 ns
+     - 0.03997 ns
    * - power
-     - 30.64 mW
+     - 28.29 mW
    * - worst static drop
-     - 0.455 %
+     - 0.4553 %
    * - router violations
      - 0
    * - DRC violations
@@ -234,3 +234,22 @@ Figures
      - 100 %
    * - mutants caught
      - 93.33 %
+
+Release run
+-----------
+
+``signoff run --release`` applies the release bars, under which the mutant figure counts the main bench alone and an open item fails. Its run wrote ``build/signoff/release-hmp_slice/report.json``. Verdict: **PASS**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant draw
+     - figure
+   * - all
+     - 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   * - control
+     - 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Open and failed items of the release run:
+
+No item of the checks in report.json is open or failed.

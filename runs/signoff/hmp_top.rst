@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``839e2af`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -134,7 +134,7 @@ Open and failed items
      - fail
      - 83.333 %
      - at least 85
-     - 25 of 30 caught (2 others proved equivalent). Pending: 83.3% against 85%, 25 of 30 caught after three attempts (the picker's back-pressure runs, the r2 and merged stall runs, 100 seeded pd_ready pressure runs); the five survivors act only on traffic the top cannot produce: the request-queue tail update (proof in doc/specification.rst, "Queues, holds and frames"), the picker's request-tag hold path (needs a port that is not ready), two arrival bits of the last finish group (word 7 returns before read-back is allocated) and the coarse blocking (no 8x8 write waits for an unread slot in any run)
+     - 25 of 30 caught (2 others proved equivalent). Pending: 83.3% against 85%, 25 of 30 caught after four attempts (the picker's back-pressure runs, the r2 and merged stall runs, 100 seeded pd_ready pressure runs, a formal search from reset over the top's ports); of the five survivors, the request-queue tail update and the picker's request-tag hold path are proven unreachable from the top's ports (SymbiYosys with ABC PDR, doc/specification.rst, "Queues, holds and frames"), and the two arrival bits of the last finish group and the coarse blocking stay undecided: no run reaches them and the formal search from reset ended undecided at depth 63, far below the thousands of cycles they need (runs/r12_formal_covers.rst)
 
 Surviving mutants
 -----------------
@@ -186,37 +186,37 @@ Notes of the mutants check:
      - ``rtl/hmp_request_xbar.sv``
      - 91
      - '~grant[port]' stuck at 1 in 'tail_valid[port] & ~grant[port]', in the logic of u_request_xbar.tail_valid_next
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
    * - 10
      - all
      - ``rtl/hmp_request_picker.sv``
      - 411
      - u_level.u_picker.req_tag[3] stuck at 0 in 'if (advance[p]) begin', in the logic of u_level.u_picker.req_tag (synthesis's $mux, pin A, bit 3 of 9)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
    * - 23
      - all
      - ``hmp_level_sequencer`` (``rtl/hmp_level_sequencer.sv``)
      - not given
      - bit 7 of 'or' stuck at 1, in the logic of u_level.u_sequencer.g_finish[3].g_region4[7].arrive (synthesis's $or, pin Y, bit 7 of 8)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
    * - 29
      - all
      - ``rtl/hmp_level_engine.sv``
      - 470
      - '!coarse_add[e]' inverted, in the logic of u_level.coarse_blocked
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
    * - 30
      - all
      - ``hmp_level_sequencer`` (``rtl/hmp_level_sequencer.sv``)
      - not given
      - bit 7 of 'arrive[fine_word[s]] = 1'b1' inverted in 'or', in the logic of u_level.u_sequencer.g_finish[3].g_region4[15].arrive (synthesis's $or, pin B, bit 7 of 8)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
    * - 95
      - control
      - ``rtl/hmp_coarse_merge.sv``
      - 109
      - u_level.u_coarse.write[9] stuck at 0 as the condition of 'if (write[E]) begin', in the logic of u_level.u_coarse.parity
-     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
 
 Figures
 -------
@@ -227,13 +227,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.01317 ns
+     - 0.03337 ns
    * - setup slack, shift, SS
-     - 0.7365 ns
+     - 0.7419 ns
    * - hold slack, func, FF
-     - 0.01449 ns
+     - 0.01402 ns
    * - hold slack, shift, FF
-     - 0.01449 ns
+     - 0.01402 ns
    * - die width
      - 360.7 um
    * - die height
@@ -245,23 +245,23 @@ Figures
    * - core height
      - 229 um
    * - utilization
-     - 81.56 %
+     - 81.58 %
    * - cells after synthesis
      - 5915
    * - placed cells
-     - 13590
+     - 13537
    * - cells of all levels
-     - 130904
+     - 130794
    * - clock latency
-     - 0.5445 ns
+     - 0.5479 ns
    * - clock skew
-     - 0.0183 ns
+     - 0.01336 ns
    * - port register skew
-     - 0.01147 ns
+     - 0.007983 ns
    * - power
-     - 159.1 mW
+     - 147.8 mW
    * - worst static drop
-     - 1.971 %
+     - 1.819 %
    * - router violations
      - 0
    * - DRC violations
@@ -272,3 +272,37 @@ Figures
      - 97.99 %
    * - mutants caught
      - 83.33 %
+
+Release run
+-----------
+
+``signoff run --release`` applies the release bars, under which the mutant figure counts the main bench alone and an open item fails. Its run wrote ``build/signoff/release-hmp_top/report.json``. Verdict: **FAIL**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant draw
+     - figure
+   * - all
+     - 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   * - control
+     - 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Open and failed items of the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 6 10 10 52
+
+   * - check
+     - item
+     - status
+     - figure
+     - limit
+     - message
+   * - mutants
+     - ``all``
+     - fail
+     - 83.333 %
+     - at least 85
+     - 25 of 30 caught (2 others proved equivalent). Pending: 83.3% against 85%, 25 of 30 caught after four attempts (the picker's back-pressure runs, the r2 and merged stall runs, 100 seeded pd_ready pressure runs, a formal search from reset over the top's ports); of the five survivors, the request-queue tail update and the picker's request-tag hold path are proven unreachable from the top's ports (SymbiYosys with ABC PDR, doc/specification.rst, "Queues, holds and frames"), and the two arrival bits of the last finish group and the coarse blocking stay undecided: no run reaches them and the formal search from reset ended undecided at depth 63, far below the thousands of cycles they need (runs/r12_formal_covers.rst)

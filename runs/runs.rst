@@ -5,7 +5,8 @@ One row per run that decided something. Slack is at SS in ``func`` with
 scan flops, 5% OCV and 30 ps uncertainty, with ideal clocks up to r08 and
 the built clock trees and extracted wires from r09, where the figures are
 sign-off's and the cells column gives its verdict. Overflow is in
-gcell edges short of tracks. Area counts standard cells and macros. Run
+gcell edges short of tracks, and from r14 on the total of global
+routing's final congestion report, in tracks over capacity. Area counts standard cells and macros. Run
 r03 was a synthesis of an intermediate version whose RTL was not kept.
 
 .. list-table::
@@ -199,7 +200,51 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 
      - 839e2af
+   * - r14
+     - ``hmp_slice``
+     - routed, signed off
+     - +46.5
+     - 0
+     - +17.0 ps (FF)
+     - 496
+     - 0
+     - PASS, release PASS
+     - 8,893 die
+     - 045cb81
+   * - r14
+     - ``hmp_level_engine``
+     - routed, signed off
+     - +3.3
+     - 0
+     - +9.6 ps (FF)
+     - 3,161
+     - 0
+     - PASS, release not finished
+     - 29,446 die
+     - 045cb81
+   * - r14
+     - ``hmp_top``
+     - routed, signed off
+     - +33.4
+     - 0
+     - +14.0 ps (FF)
+     - 25
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,370 die
+     - 045cb81
+   * - r14
+     - all levels
+     - flat timing, func
+     - +12.3
+     - 0
+     - +9.8 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 045cb81
 
-Records: ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

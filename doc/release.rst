@@ -18,19 +18,19 @@ the project's own build at the same commit (equal DEF hashes at every
 level).
 
 The design is **not signed off**. The slice and the level engine pass their
-whole sign-off, and the slice its release run. The top's sign-off is OPEN on its
+whole sign-off and their release runs. The top's sign-off is OPEN on its
 mutant figure alone, and its release run fails on that item.
 
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 
-==================== ========= ============ ========================================
-level                whole run release run  open or failed
-==================== ========= ============ ========================================
-``hmp_slice``        PASS (28) PASS (29)    none
-``hmp_level_engine`` PASS (27) not finished release run still running at this commit
-``hmp_top``          OPEN (28) FAIL (29)    mutants (83.3% against 85%), pending
-==================== ========= ============ ========================================
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)   none
+``hmp_level_engine`` PASS (27) PASS (28)   none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
 
 The counts are the checks that passed in each run, at commit ``045cb81``.
 The release run also checks the recorded figures (``record``), which the

@@ -219,7 +219,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - +9.6 ps (FF)
      - 3,161
      - 0
-     - PASS, release not finished
+     - PASS, release PASS
      - 29,446 die
      - 045cb81
    * - r14

@@ -29,7 +29,7 @@ set clock_layers M4-M6
 
 # scan: chains of each clock
 set chains {
-    clk {0 1 2 3}
+    clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
 }
 
 # placement

@@ -38,7 +38,7 @@ set clock_layers M4-M6
 
 # scan: chains of each clock
 set chains {
-    clk {0 1 2 3}
+    clk {0 1}
 }
 
 # placement

@@ -86,15 +86,8 @@ set supply_top_layer M9
 
 # scan: chains of each clock
 set chains {
-    clk {20 21 22}
+    clk {21}
     ring_clk {23}
-}
-
-# chains of clk by region, and flops outside the fences join the first
-set chain_regions {
-    21 centre
-    20 west_end
-    22 east_end
 }
 
 # placement

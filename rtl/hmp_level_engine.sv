@@ -9,9 +9,9 @@ module hmp_level_engine
   input  logic                scan_en,
   input  logic                test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0]          scan_in,
+  input  logic [13:0]         scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]          scan_out,
+  output logic [13:0]         scan_out,
 
   output logic                lreq0_valid,
   input  logic                lreq0_ready,

@@ -5,8 +5,8 @@ module hmp_slice
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   test_mode,
-  input  logic [3:0]             scan_in,
-  output logic [3:0]             scan_out,
+  input  logic [1:0]             scan_in,
+  output logic [1:0]             scan_out,
 
   input  logic                   fe_valid,
   output logic                   fe_ready,

@@ -115,6 +115,14 @@ module hmp_top
   // passing depth bus
   logic [287:0] depth_west;
 
+  // The level engine's 14 chains in the order of the top's pins from the west: five among the
+  // west slices' chains, four in the middle and five among the east slices' chains.
+  logic [13:0] level_scan_in;
+  logic [13:0] level_scan_out;
+
+  assign level_scan_in = {scan_in[22], scan_in[15:14], scan_in[11:10], scan_in[19:16], scan_in[20], scan_in[7:6], scan_in[3:2]};
+  assign {scan_out[22], scan_out[15:14], scan_out[11:10], scan_out[19:16], scan_out[20], scan_out[7:6], scan_out[3:2]} = level_scan_out;
+
   hmp_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -136,8 +144,8 @@ module hmp_top
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_in(scan_in[1:0]),
+    .scan_out(scan_out[1:0]),
     .fe_valid(fe0_valid),
     .fe_ready(slice_fe_ready[0]),
     .fe_data(fe0_data),
@@ -167,8 +175,8 @@ module hmp_top
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_in(scan_in[5:4]),
+    .scan_out(scan_out[5:4]),
     .fe_valid(fe1_valid),
     .fe_ready(slice_fe_ready[1]),
     .fe_data(fe1_data),
@@ -198,8 +206,8 @@ module hmp_top
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(scan_in[9:8]),
+    .scan_out(scan_out[9:8]),
     .fe_valid(fe2_valid),
     .fe_ready(slice_fe_ready[2]),
     .fe_data(fe2_data),
@@ -229,8 +237,8 @@ module hmp_top
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(scan_in[13:12]),
+    .scan_out(scan_out[13:12]),
     .fe_valid(fe3_valid),
     .fe_ready(slice_fe_ready[3]),
     .fe_data(fe3_data),
@@ -260,8 +268,8 @@ module hmp_top
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(level_scan_in),
+    .scan_out(level_scan_out),
     .lreq0_valid(lreq0_valid),
     .lreq0_ready(lreq0_ready),
     .lreq0_bank(lreq0_bank),
@@ -404,6 +412,7 @@ module hmp_top
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[23:20] = 4'b0000;
+  assign scan_out[21] = 1'b0;
+  assign scan_out[23] = 1'b0;
 
 endmodule

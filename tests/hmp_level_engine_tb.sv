@@ -62,8 +62,8 @@ module hmp_level_engine_tb;
   logic [6:0]        pd_y;
   logic              pd_last;
   logic              pd_eof;
-  logic [3:0]        scan_in = 4'd0;
-  logic [3:0]        scan_out;
+  logic [13:0]       scan_in = 14'd0;
+  logic [13:0]       scan_out;
 
   initial begin
     for (int s = 0; s < 4; s++) begin
@@ -373,7 +373,7 @@ module hmp_level_engine_tb;
   // inputs change on the falling edge
   always @(negedge clk) begin
     pd_ready <= ready_next;
-    scan_in <= 4'($urandom_range(0, 15));
+    scan_in <= 14'($urandom_range(0, 16383));
     if (port_ready_percent < 100) begin
       for (int p = 0; p < 2; p++) begin
         lreq_ready[p] <= $urandom_range(0, 99) < port_ready_percent;

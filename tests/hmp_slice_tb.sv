@@ -59,8 +59,8 @@ module hmp_slice_tb;
   logic [ADDR_W-1:0]      sret_addr;
   logic [TAG_W-1:0]       sret_tag;
   logic [WORD_W-1:0]      sret_data;
-  logic [3:0]             scan_in;
-  logic [3:0]             scan_out;
+  logic [1:0]             scan_in;
+  logic [1:0]             scan_out;
 
   hmp_slice dut (
     .clk(clk),
@@ -526,7 +526,7 @@ module hmp_slice_tb;
 
   // scan_en and test_mode stay low, so the chain inputs may move
   always @(negedge clk) begin
-    scan_in <= 4'($urandom);
+    scan_in <= 2'($urandom);
   end
 
   // rows code by frame parity, as the top keeps it

@@ -42,7 +42,7 @@ module hmp_level_engine_tb;
   logic [6:0]        pd_y;
   logic              pd_last;
   logic              pd_eof;
-  logic [3:0]        scan_out;
+  logic [13:0]       scan_out;
 
   hmp_level_engine #(
     .BLOCKS(BLOCKS),
@@ -52,7 +52,7 @@ module hmp_level_engine_tb;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(4'd0),
+    .scan_in(14'd0),
     .scan_out(scan_out),
     .lreq0_valid(lreq_valid[0]),
     .lreq0_ready(1'b1),

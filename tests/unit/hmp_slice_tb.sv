@@ -33,14 +33,14 @@ module hmp_slice_tb;
   logic [ADDR_W-1:0] sret_addr;
   logic [TAG_W-1:0]  sret_tag;
   logic [WORD_W-1:0] sret_data;
-  logic [3:0]        scan_out;
+  logic [1:0]        scan_out;
 
   hmp_slice u_slice (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(4'd0),
+    .scan_in(2'd0),
     .scan_out(scan_out),
     .fe_valid(fe_valid),
     .fe_ready(fe_ready),

@@ -88,12 +88,18 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set hold [sta::worst_slack -min]
     with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
     set faults [regexp -all {VIOLATED} $electrical]
-    puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew and load faults" $round [sta::worst_slack -max] $hold $faults]
-    if {$hold >= $eco_hold_margin && !$faults} break
+    set setup [sta::worst_slack -max]
+    puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew and load faults" $round $setup $hold $faults]
+    set setup_short [expr {[info exists eco_setup_margin] && $setup < $eco_setup_margin}]
+    if {$hold >= $eco_hold_margin && !$faults && !$setup_short} break
 
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
     global_route -start_incremental
+    # setup first, by sizing on the extracted wires, so that hold repair then keeps it
+    if {$setup_short} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 1
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
     repair_design
     assign_by_location $block

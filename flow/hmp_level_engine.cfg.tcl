@@ -40,11 +40,14 @@ set strap_pitch 5.4
 set macro_strap_pitch 2.7
 set synchronizer_patterns {}
 
-# repair after the tree and at global route
+# repair after the tree and at global route: extracted wires took 20 ps of setup from the
+# estimates at global route, on lreq0_ready into the shares' pending flags
 set hold_margin 10
+set setup_margin 25
 
 # repair of the routed layout, by its extracted wires: the gated word stores of the shares
 # miss hold at the fast corner by up to 9 ps once extracted, and flat timing costs a few more
 set eco_hold_margin 8
+set eco_setup_margin 5
 set eco_rounds 3
 set eco_leaf_distance 1000

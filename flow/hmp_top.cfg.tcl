@@ -44,8 +44,10 @@ set pin_layer_vertical {M5 M7}
 # every port but the clocks gets a buffer in its band
 set port_buffer BUFx4_ASAP7_75t_L
 # lanes 1 and 2 cross 108 um of a north slice, where no repeater can stand, and the enables
-# feed a tree across the top's region
-set strong_port_buffer BUFx6f_ASAP7_75t_L
+# feed a tree across the top's region. Behind a BUFx6f, repair put a BUFx3 and a BUFx12f on
+# nearly every bit of lanes 1 and 2, which filled the band above the slice's lane pins, and the
+# routed-layout repair then left 734 router faults there.
+set strong_port_buffer BUFx12f_ASAP7_75t_L
 set strong_ports {fe1_* fe2_* scan_en test_mode}
 set unbuffered_ports {clk ring_clk}
 

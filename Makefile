@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -217,11 +217,25 @@ check-pins-negative: place-hmp_slice
 	    echo "check_floorplan passed two swapped lane bits"; exit 1; \
 	fi; grep -E "^FAIL pin|pin plan" $(BUILD)/hmp_slice/negative/check.log
 
+# the scan check must fail on a slice with a run of chain 1 moved into chain 0, by the limit and the balance
+check-chains-negative: place-hmp_slice
+	@mkdir -p $(BUILD)/hmp_slice/negative
+	PLACED=$(call stage_dir,hmp_slice,place)/place.odb BAD=$(BUILD)/hmp_slice/negative/unbalanced_chains.odb \
+		$(PNR_RUN) tests/negative/unbalanced_chains.tcl > $(BUILD)/hmp_slice/negative/unbalanced_chains.log 2>&1
+	@grep -E "^(moved|chain lengths)" $(BUILD)/hmp_slice/negative/unbalanced_chains.log
+	@if LEVEL=hmp_slice STAGE=place CFG=flow/hmp_slice.cfg.tcl PLACED=$(BUILD)/hmp_slice/negative/unbalanced_chains.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_slice/negative/chains_check.log 2>&1; then \
+	    echo "check_floorplan passed unbalanced chains"; exit 1; \
+	fi; grep -E "^chains on|^FAIL chain" $(BUILD)/hmp_slice/negative/chains_check.log; \
+	grep -q "^FAIL chain .* over the limit" $(BUILD)/hmp_slice/negative/chains_check.log && \
+	grep -q "^FAIL chains on clk are unbalanced" $(BUILD)/hmp_slice/negative/chains_check.log || \
+	    { echo "check_floorplan missed the limit or the balance"; exit 1; }
+
 # the same checks on the routed layout of each level
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
 
-ci-place: place-hmp_slice check-floorplan check-pins-negative
+ci-place: place-hmp_slice check-floorplan check-pins-negative check-chains-negative
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice
@@ -232,8 +246,10 @@ ci-equivalence: place-hmp_slice
 # scan shift through every chain of the routed netlists
 scan_shift_netlist = $(call stage_dir,$(1),final)/$(1).v
 SCAN_SHIFT_PARTITIONS_hmp_top = $(foreach level,$(PARTITIONS),$(call scan_shift_netlist,$(level)))
+# the 23 chains of clk, partitions included, set the test time: the longest within 1.2 times their mean
+SCAN_BOUND_hmp_top = --bound 1.2 --bound-chains 0:22
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: final-%
-	SIM_NETLIST='$(SIM_NETLIST)' scripts/scan_shift.sh $* $(call scan_shift_netlist,$*) $(SCAN_SHIFT_PARTITIONS_$*)
+	SIM_NETLIST='$(SIM_NETLIST)' scripts/scan_shift.sh $(SCAN_BOUND_$*) $* $(call scan_shift_netlist,$*) $(SCAN_SHIFT_PARTITIONS_$*)
 
 scan-shift-hmp_top: $(foreach level,$(PARTITIONS),final-$(level))
 

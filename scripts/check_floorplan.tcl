@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 source flow/defaults.tcl
 source $::env(CFG)
+
+# scan: flops on a chain of clk, 1.2 times the mean of the block's 23 chains (56,304 flops)
+set scan_chain_limit 2937
 read_db $::env(PLACED)
 
 set block [ord::get_db_block]
@@ -199,7 +202,8 @@ foreach net [$block getNets] {
     }
 }
 
-# scan chains from scan_in to scan_out, through buffers and inverters that repair added
+# scan chains from scan_in to scan_out, through buffers and inverters that repair added; at the
+# top a port may lead into a partition's scan pin instead
 proc chain_step {net port} {
     set nets [list $net]
     for {set depth 0} {$depth < 200 && [llength $nets]} {incr depth} {
@@ -209,10 +213,12 @@ proc chain_step {net port} {
                 if {[$bterm getName] eq $port} { return [list "" $port] }
             }
             foreach iterm [$net getITerms] {
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] ""] }
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-                    lappend further [[[$iterm getInst] findITerm Y] getNet]
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} { return [list $inst ""] }
+                if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} { return [list "" "[$inst getName]/$pin"] }
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+                    lappend further [[$inst findITerm Y] getNet]
                 }
             }
         }
@@ -220,9 +226,37 @@ proc chain_step {net port} {
     }
     return {"" ""}
 }
+
+# clock port behind a clock pin, through the tree and the clock gates
+set clock_ports {}
+proc clock_port {net} {
+    if {$net eq "NULL"} { return "" }
+    if {[dict exists $::clock_ports $net]} { return [dict get $::clock_ports $net] }
+    dict set ::clock_ports $net ""
+    set port ""
+    foreach bterm [$net getBTerms] { set port [$bterm getName] }
+    if {$port eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input {CLK A} {
+                set pin [[$iterm getInst] findITerm $input]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                    set port [clock_port [$pin getNet]]
+                    break
+                }
+            }
+        }
+    }
+    dict set ::clock_ports $net $port
+    return $port
+}
+
 set on_chain {}
 set lengths {}
+set chain_lengths {}
+set whole {}
 dict for {clock numbers} $chains {
+    dict set whole $clock 0
     foreach chain $numbers {
         set bterm [$block findBTerm scan_in\[$chain\]]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -232,16 +266,25 @@ dict for {clock numbers} $chains {
         set net [$bterm getNet]
         set length 0
         set end ""
+        set roots {}
         while {1} {
             lassign [chain_step $net "scan_out\[$chain\]"] next end
             if {$next eq "" || $end ne ""} break
             incr length
             dict set on_chain [$next getName] $chain
+            dict set roots [clock_port [[$next findITerm CLK] getNet]] 1
             set net [[$next findITerm QN] getNet]
             if {$net eq "NULL"} break
         }
-        if {$end eq ""} { fault "chain $chain does not reach scan_out\[$chain\], it stops at net [$net getName]" }
         dict lappend lengths $clock $length
+        dict set chain_lengths $chain $length
+        if {$end ne "scan_out\[$chain\]"} {
+            fault "chain $chain does not reach scan_out\[$chain\], it stops at [expr {$end ne "" ? $end : "net [$net getName]"}]"
+        } elseif {[dict size $roots] && [dict keys $roots] ne [list $clock]} {
+            fault "chain $chain is planned on $clock but holds flops clocked from [join [lmap root [dict keys $roots] {expr {$root eq "" ? "no port" : $root}}] {, }]"
+        } else {
+            dict incr whole $clock
+        }
     }
 }
 set flops 0
@@ -258,13 +301,50 @@ foreach inst [$block getInsts] {
         if {!$exempt} { fault "[$inst getName] is no scan flop" }
     }
 }
-dict for {clock clock_lengths} $lengths {
-    puts "chains on $clock: lengths $clock_lengths"
+
+# chain count against the plan and the ports, and the length limit on clk
+dict for {clock numbers} $chains {
+    set clock_lengths [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
+    set longest [expr {[llength $clock_lengths] ? [tcl::mathfunc::max {*}$clock_lengths] : 0}]
+    set line "chains on $clock: [dict get $whole $clock] of [llength $numbers] planned, lengths $clock_lengths, longest $longest"
+    if {$clock eq "clk"} { append line " of at most $scan_chain_limit" }
+    puts $line
+    if {[dict get $whole $clock] != [llength $numbers]} {
+        fault "[dict get $whole $clock] whole chains on $clock, [llength $numbers] planned"
+    }
+    if {$clock eq "clk"} {
+        foreach chain $numbers {
+            if {[dict exists $chain_lengths $chain] && [dict get $chain_lengths $chain] > $scan_chain_limit} {
+                fault "chain $chain on clk holds [dict get $chain_lengths $chain] flops, over the limit of $scan_chain_limit"
+            }
+        }
+    }
     # chains cut by region follow their regions' flop counts
-    if {[info exists chain_regions]} continue
-    if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 1} {
+    if {[info exists chain_regions] || ![llength $clock_lengths]} continue
+    if {$longest - [tcl::mathfunc::min {*}$clock_lengths] > 1} {
         fault "chains on $clock are unbalanced: $clock_lengths"
     }
+}
+
+# every scan_in port starts a planned chain or, at the top, a partition's chain
+set planned [concat {*}[dict values $chains]]
+set ports 0
+set into_partitions 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    incr ports
+    if {$chain in $planned} continue
+    set end ""
+    if {[$bterm getNet] ne "NULL"} { lassign [chain_step [$bterm getNet] ""] next end }
+    if {[string match */scan_in* $end]} {
+        incr into_partitions
+    } else {
+        fault "scan_in\[$chain\] is in no plan and reaches no partition"
+    }
+}
+puts "scan ports: $ports scan_in, [llength $planned] planned chains, $into_partitions into partitions"
+if {$ports != [llength $planned] + $into_partitions} {
+    fault "$ports scan_in ports for [llength $planned] planned chains and $into_partitions partition chains"
 }
 puts "scan flops $flops"
 

@@ -300,7 +300,7 @@ class Trace:
         results = []
         visited = set()
         for chain in range(chains):
-            length, invert, order, buffers, inverters = 0, 0, [], 0, 0
+            length, invert, order, steps, buffers, inverters = 0, 0, [], [], 0, 0
             net = port_bit(module, "scan_in", chain)
             status = None
             while status is None:
@@ -321,6 +321,7 @@ class Trace:
                         break
                     visited.add(index)
                     order.append(index)
+                    steps.append(index)
                     length += 1
                     invert ^= 1
                     net = (module.instances[index].pins.get("QN") or [None])[0]
@@ -336,6 +337,7 @@ class Trace:
                         status = f"loops back to {item.name} chain {sub_chain}"
                         break
                     visited.add((index, sub_chain))
+                    steps.append(None)
                     length += sub_result["length"]
                     invert ^= sub_result["invert"]
                     buffers += sub_result["buffers"]
@@ -346,7 +348,7 @@ class Trace:
             if status != "ok":
                 errors.append(f"{name} chain {chain} {status}")
             results.append({"length": length, "invert": invert, "status": status, "order": order,
-                            "buffers": buffers, "inverters": inverters})
+                            "steps": steps, "buffers": buffers, "inverters": inverters})
 
         # every scan flop on a chain, plain flops only where the flow keeps them
         total = len(scan_flops) + sum(sub["scan_flops"] for _, sub in subs)
@@ -457,17 +459,94 @@ def break_netlist(source, target, module, result):
     return first.name, second.name
 
 
+# own flops of a chain in runs that no partition interrupts
+def flop_runs(chain):
+    runs, current = [], []
+    for step in chain["steps"] + [None]:
+        if step is not None:
+            current.append(step)
+        elif current:
+            runs.append(current)
+            current = []
+    return runs
+
+
+# half of a run of one chain moves into the middle of another, and both stay whole: three flops
+# trade scan inputs
+def unbalance_netlist(source, target, module, result, candidates):
+    usable = [number for number in candidates if result["chains"][number]["status"] == "ok"
+              and max(map(len, flop_runs(result["chains"][number])), default=0) >= 4]
+    if len(usable) < 2:
+        return None
+    into, away = usable[:2]
+    run = max(flop_runs(result["chains"][away]), key=len)
+    count = len(run) // 2
+    first = (len(run) - count) // 2
+    host = max(flop_runs(result["chains"][into]), key=len)
+    head, after_run, after_insert = (module.instances[index] for index in
+                                     (run[first], run[first + count], host[len(host) // 2]))
+    text = Path(source).read_text()
+    old = {item.name: text[item.si_span[0]:item.si_span[1]] for item in (head, after_run, after_insert)}
+    swaps = [(head.si_span, old[after_insert.name]), (after_run.si_span, old[head.name]),
+             (after_insert.si_span, old[after_run.name])]
+    for (start, end), net in sorted(swaps, reverse=True):
+        text = text[:start] + net + text[end:]
+    Path(target).write_text(text)
+    return away, into, count, head.name
+
+
+def chain_span(text):
+    found = re.fullmatch(r"(\d+):(\d+)", text or "")
+    if not found or int(found.group(1)) > int(found.group(2)):
+        return None
+    return int(found.group(1)), int(found.group(2))
+
+
+# longest chain of a span against its mean, with partition chains counted in full
+def bound_check(result, ratio, span):
+    first, last = span
+    chains = result["chains"]
+    if last >= len(chains):
+        print(f"structure bound: chains {first}:{last} asked, the level has {len(chains)}")
+        return False
+    broken = [str(number) for number in range(first, last + 1) if chains[number]["status"] != "ok"]
+    if broken:
+        print(f"structure bound: chains {' '.join(broken)} are not whole, so no bound")
+        return False
+    lengths = {number: chains[number]["length"] for number in range(first, last + 1)}
+    mean = sum(lengths.values()) / len(lengths)
+    longest = max(lengths, key=lengths.get)
+    share = lengths[longest] / mean if mean else float("inf")
+    if share > ratio:
+        print(f"structure bound: chain {longest} holds {lengths[longest]} flops, {share:.3f} times the mean "
+              f"{mean:.1f} of chains {first}:{last}, over {ratio}")
+        return False
+    cycles = max(chain["length"] for chain in chains)
+    print(f"structure bound: longest {lengths[longest]} flops (chain {longest}), mean {mean:.1f} of chains "
+          f"{first}:{last}, ratio {share:.3f} of at most {ratio}, {cycles} cycles per pattern load")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--kit", required=True)
     parser.add_argument("--model", dest="models", action="append", default=[])
-    parser.add_argument("--break", dest="broken", action="store_true")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--break", dest="broken", action="store_true")
+    mode.add_argument("--unbalance", action="store_true")
+    parser.add_argument("--bound", type=float)
+    parser.add_argument("--bound-chains")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    span = chain_span(args.bound_chains)
+    if (args.bound is None) != (args.bound_chains is None) or args.bound_chains is not None and span is None:
+        print("structure bound: --bound RATIO needs --bound-chains FIRST:LAST, and the reverse")
+        return 1
 
     modules = load(args.netlists)
     if args.level not in modules:
@@ -496,8 +575,23 @@ def main():
         broken = Trace(load(simulated), synchronizer_patterns).run(args.level)
         report(args.level, broken)
         result = broken
+    if args.unbalance:
+        simulated[0] = str(out / f"{args.level}_unbalanced.v")
+        candidates = range(span[0], span[1] + 1) if span else range(len(result["chains"]))
+        moved = unbalance_netlist(args.netlists[0], simulated[0], modules[args.level], result,
+                                  [number for number in candidates if number < len(result["chains"])])
+        if moved is None:
+            print(f"structure error: {args.level} has no two whole chains with a run of flops to move")
+            return 1
+        away, into, count, head = moved
+        print(f"unbalanced copy: {count} flops of chain {away}, from {head}, moved into chain {into}")
+        result = Trace(load(simulated), synchronizer_patterns).run(args.level)
+        report(args.level, result)
+        # the shift follows the copy's chains, so only the bound tells it apart
+        (out / "scan_shift_chains.svh").write_text(chains_text(result))
     (out / "netlists.f").write_text("\n".join(str(Path(path).resolve()) for path in simulated) + "\n")
-    return 1 if result["errors"] else 0
+    bounded = bound_check(result, args.bound, span) if span else True
+    return 1 if result["errors"] or not bounded else 0
 
 
 if __name__ == "__main__":

@@ -5,11 +5,15 @@ cd "$(dirname "$0")/.."
 fail() { echo "$1"; echo "SCAN FAIL"; exit 1; }
 
 mode=()
-if [ "${1:-}" = "--break" ]; then
-  mode=(--break)
-  shift
-fi
-[ $# -ge 2 ] || fail "usage: scripts/scan_shift.sh [--break] LEVEL NETLIST [PARTITION_NETLISTS...]"
+bound=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --break|--unbalance) mode=("$1"); shift ;;
+    --bound|--bound-chains) [ $# -ge 2 ] || fail "$1 needs a value"; bound+=("$1" "$2"); shift 2 ;;
+    *) break ;;
+  esac
+done
+[ $# -ge 2 ] || fail "usage: scripts/scan_shift.sh [--break|--unbalance] [--bound RATIO --bound-chains FIRST:LAST] LEVEL NETLIST [PARTITION_NETLISTS...]"
 level=$1
 shift
 for netlist in "$@"; do
@@ -17,7 +21,7 @@ for netlist in "$@"; do
 done
 [ -n "${SIM_NETLIST:-}" ] || fail "SIM_NETLIST names no simulator command"
 
-out=build/scan_shift/$level${mode:+/break}
+out=build/scan_shift/$level${mode:+/${mode#--}}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.svh "$out"/*.v "$out/netlists.f"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -25,10 +29,10 @@ models="tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v"
 
 # chains from the netlist
 start=$(date +%s)
-/usr/bin/python3 scripts/scan_chains.py --level "$level" --out "$out" --kit "$kit" $(printf -- "--model %s " $models) "${mode[@]}" "$@" \
+/usr/bin/python3 scripts/scan_chains.py --level "$level" --out "$out" --kit "$kit" $(printf -- "--model %s " $models) "${mode[@]}" "${bound[@]}" "$@" \
   > "$out/structure.log" 2>&1
 structure=$?
-grep -E "^(structure|broken)" "$out/structure.log"
+grep -E "^(structure|broken|unbalanced)" "$out/structure.log"
 [ -f "$out/netlists.f" ] || fail "netlist trace failed, see $out/structure.log"
 
 # shift
@@ -43,5 +47,6 @@ passed=$(grep -c "^chain [0-9]*: .*, pass$" "$out/sim.log")
 grep -q "^SHIFT PASS" "$out/sim.log" || fail "shift failed or did not finish, see $out/sim.log"
 [ "${chains:-0}" -gt 0 ] && [ "$passed" -eq "$chains" ] || fail "$passed of ${chains:-no} chains checked"
 [ $simulation -eq 0 ] || fail "simulator exit $simulation"
+grep -q "^structure bound: chain .* over " "$out/structure.log" && fail "longest chain over the bound"
 [ $structure -eq 0 ] || fail "netlist trace found faults"
 echo "SCAN PASS"

@@ -251,7 +251,8 @@ worked the cases below.
      - A ``BUFx4`` in the north band drives lanes 1 and 2 over 108 um of a
        north slice, past its reach.
      - moderate
-     - Lanes 1 and 2 get a ``BUFx6f`` (``strong_ports``).
+     - Lanes 1 and 2 get a ``BUFx12f`` (``strong_ports``), a ``BUFx6f`` up to
+       release 1.1.
      - Sign-off's ``electrical`` and ``slack`` of ``hmp_top``.
    * - N4
      - The ``pd_valid`` reset net can run 190 um straight over the level

@@ -150,7 +150,7 @@ bus crosses the north slices on M6, which the slices leave to the top but for
 their supply straps and clock wires.
 
 Every port but ``clk`` and ``ring_clk`` has a ``BUFx4`` in the band along
-its edge, lanes 1 and 2 a ``BUFx6f`` because they cross 108 um of a north
+its edge, lanes 1 and 2 a ``BUFx12f`` because they cross 108 um of a north
 slice where no repeater can stand (``flow/port_buffers.tcl``). The floorplan puts each one on the free
 sites of the band rows nearest its pin, fixed and kept from resizing, so
 that no later step moves it over a partition or onto its neighbours. The
@@ -219,8 +219,8 @@ ports, in order                     edge   layer  pitch    from
 ``clk``, ``rst_n``, ``hold``,       east   M4     0.048 um y 101.820 um
 ``ctl_rows[0:4]``, ``stat_frame``,
 ``stat_sof_err``, ``scan_en``,
-``test_mode``, ``scan_in[0:3]``,
-``scan_out[0:3]``
+``test_mode``, ``scan_in[0:1]``,
+``scan_out[0:1]``
 =================================== ====== ====== ======== ===============
 
 The east edge above the macros has 356 M4 tracks for its 319 pins, so those
@@ -236,17 +236,20 @@ Level engine
 =================================== ====== ====== ======== ===============
 ports, in order                     edge   layer  pitch    from
 =================================== ====== ====== ======== ===============
+chains 0 to 4 (``scan_in[c]``       north  M5     0.144 um x 2.628 um
+beside ``scan_out[c]``)
 ``lret0_*`` (valid, xbar, bank,     north  M5     0.144 um x 11.412 um
 op, addr, tag, data)
 ``lret1_*``                         north  M5     0.144 um x 34.020 um
 ``clk``, ``rst_n``, ``scan_en``,    north  M5     0.144 um x 56.628 um
-``test_mode``, ``scan_in[0:3]``,
-``scan_out[0:3]``, ``lhold[0:3]``
+``test_mode``, chains 5 to 8,
+``lhold[0:3]``
 ``lreq0_*`` and ``lreq1_*``, bit    north  M5     0.144 um x 59.940 um
 by bit (valid, ready, bank, op,
 addr, tag, data)
 ``lret2_*``                         north  M5     0.144 um x 104.724 um
 ``lret3_*``                         north  M5     0.144 um x 127.332 um
+chains 9 to 13                      north  M5     0.144 um x 156.036 um
 ``pd_valid``, ``pd_ready``,         south  M5     0.144 um x 60.396 um
 ``pd_last``, ``pd_eof``,
 ``pd_level[0:1]``, ``pd_x[0:6]``,
@@ -259,7 +262,9 @@ every slice's request. Each return port is a whole bus, since it feeds its
 own input register in the engine and its own return registers at the top.
 The returns of the west slices (ports 0 and 1) are at the west end, where
 their wires enter the top's region from the west channel, and those of the
-east slices at the east end.
+east slices at the east end. The 14 chains stand in three groups, below the top's
+scan pins that feed them: chains 0 to 4 at the west end, 5 to 8 with the
+control pins and 9 to 13 at the east end.
 
 Top
 ~~~
@@ -298,15 +303,18 @@ the north band without a turn. Lanes 1 and 2 stand 2 um beside them, over the
 same north slices, on M7, which the slices leave free, and turn to the
 south slices' pins in the horizontal channels between the slices. They take
 three M7 tracks a pin. At two tracks, the vias between their pins, their
-``BUFx6f`` port buffers in the north band and their wires south filled
-112% of the band at global route and left 1,807 router faults. The
+port buffers in the north band and their wires south filled 112% of the
+band at global route and left 1,807 router faults. Their port buffers are
+``BUFx12f``: behind a ``BUFx6f``, repair put a ``BUFx3`` and a ``BUFx12f``
+on nearly every bit, and with the routed-layout repair's hold buffers the
+band above the north-west slice's lane pins left 734 router faults. The
 ``pd_*`` pins stand straight below the level engine's, in the same order,
 so the wires in the south band run straight. ``depth_in[i]`` and
 ``depth_out[i]`` are at the same height, ``y = 189.584 + 0.128 i`` um, so
 the chip's bus crosses the block in straight lines, and the whole bus
 crosses the north slices on M6 between their supply straps. The scan pins
-are paired by chain over the third of the top's region nearest the chain's
-flops.
+are paired by chain in three groups, each above the level engine's scan
+pins that it feeds and beside the slices' chains that it serves (``Scan``).
 
 The east slices are mirrored, so their lane pins run from bit 127 at the
 west to ``fe_valid`` at the east. Lanes 2 and 3 of the top run in index
@@ -394,24 +402,68 @@ twin after the floorplan. ASAP7's ``SDFH`` cells have only ``QN``, as the
 and every chain stage inverts. After a first global placement the flops of
 each clock are split by position into strips of equal count from west to
 east, one for each of that clock's chains, and each strip is stitched as a
-snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. At the top,
-chains 20, 21 and 22 take the flops of the west end, the centre and the east
-end of the top's region (``chain_regions``). They are
-not balanced (288, 1,327 and 288 flops). No chain
-mixes clocks, so none needs a lockup latch. Repair builds the buffer tree of
-``scan_en``.
+snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. After the
+clock tree each chain is stitched anew by leaf buffer
+(``flow/scan_order.tcl``). No chain mixes clocks, so none needs a lockup
+latch, and none ends on a synchronizer's first stage. Repair builds the
+buffer tree of ``scan_en``.
 
-============ ======================== =====================================
-level        chains                   flops
-============ ======================== =====================================
-partition    0 to 3 on ``clk``        all but the synchronizers
-top          20 to 22 on ``clk``      the top's own, without ``u_ring``
-top          23 on ``ring_clk``       ``u_ring`` without its synchronizers
-============ ======================== =====================================
+The tester shifts the 24 chains together, so a pattern load takes as many
+shift cycles as the longest chain holds flops. The chains of ``clk`` are
+therefore shared among the levels by flop count. The 23 chains of ``clk``
+hold 56,304 flops: 3,986 in each slice, 38,457 in the level engine and
+1,903 of the top's own. Their mean is 2,448 flops, and the longest chain
+may hold at most 1.2 times that, 2,937 flops. The four slices take the same
+number of chains each, and the top needs at least one for its own flops, so
+with ``s`` chains a slice, ``e`` in the level engine and ``t`` at the top,
+``4s + e + t = 23``.
+
+=== === === ============ ============== =========== ============ =====
+s   e   t   slice chain  engine chain   top chain   longest      ratio
+=== === === ============ ============== =========== ============ =====
+1   18  1   3,986        2,136          1,903       3,986        1.63
+2   12  3   1,993        3,205          634         3,205        1.31
+2   13  2   1,993        2,959          952         2,959        1.21
+2   14  1   1,993        2,747          1,903       2,747        1.12
+3   10  1   1,329        3,846          1,903       3,846        1.57
+=== === === ============ ============== =========== ============ =====
+
+Only two chains a slice, 14 in the level engine and one at the top stay
+within the bound. The longest chain then holds 2,747 flops, so a pattern
+load takes 2,747 shift cycles (27.5 us at 100 MHz), against 9,615 with four
+chains in every partition. The top's one chain takes all its own flops of
+``clk`` in a single strip over its three fences, so no split by count or by
+region arises there.
+
+The top's 24 scan pin pairs keep their places (``Pin plan``), and the new
+chain count of each level follows from which pins stand where. The pins
+from x 102 um lie above the west end of the level engine and beside the
+west slices' scan ports, those from x 178 um above the engine's control
+pins, and those from x 255 um above its east end and beside the east
+slices' scan ports. Each slice keeps the first two of its four former
+chains. The level engine takes the slices' other two, its own four of
+before and the top's chains 20 and 22, in the order of the top's pins from
+the west. Its strips then run from west to east in the same order as the
+pins that feed them.
+
+============ ==================== ============ ===================================
+level        chains               flops        top chains, in partition order
+============ ==================== ============ ===================================
+slice        0 and 1 on ``clk``   1,993 each   ``u_slice0`` 0, 1; ``u_slice1`` 4, 5;
+                                               ``u_slice2`` 8, 9; ``u_slice3`` 12, 13
+level engine 0 to 13 on ``clk``   2,746 or     2, 3, 6, 7, 20, 16 to 19, 10, 11,
+                                  2,747        14, 15, 22
+top          21 on ``clk``        1,903        21
+top          23 on ``ring_clk``   38           23
+============ ==================== ============ ===================================
 
 The partitions' chains pass through the top from its ``scan_in`` and
-``scan_out`` ports to theirs (slice ``s`` chains ``4s`` to ``4s+3``, level
-engine 16 to 19).
+``scan_out`` ports to theirs, with no top flop between. The floorplan check
+holds each level to its planned chain count and every chain of ``clk`` to
+2,937 flops, and fails on a slice whose chain 0 has taken 1,044 flops of
+chain 1 (``make check-chains-negative``). The scan shift simulation of the
+top measures every chain through the partitions' netlists and fails when
+the longest exceeds 1.2 times the mean of the 23 chains of ``clk``.
 
 Measured sizes
 --------------

@@ -268,24 +268,31 @@ There are 24 chains, and none mixes clocks. Every flop except the
 synchronizers is a scan flop, and every chain stage inverts, because the
 kit's scan flops have only an inverted output (``floorplan.rst``, "Scan").
 
-============ ==================== ============ ==================== ==============================
-chains       level                clock        top ports            partition ports
-============ ==================== ============ ==================== ==============================
-0 to 3       ``u_slice0``         ``clk``      ``scan_in[3:0]``,    ``scan_in[3:0]``,
-                                               ``scan_out[3:0]``    ``scan_out[3:0]``
-4 to 7       ``u_slice1``         ``clk``      bits 7 to 4          bits 3 to 0
-8 to 11      ``u_slice2``         ``clk``      bits 11 to 8         bits 3 to 0
-12 to 15     ``u_slice3``         ``clk``      bits 15 to 12        bits 3 to 0
-16 to 19     ``u_level``          ``clk``      bits 19 to 16        bits 3 to 0
-20 to 22     top                  ``clk``      bits 22 to 20        none
-23           top, ``u_ring``      ``ring_clk`` bit 23               none
-============ ==================== ============ ==================== ==============================
+============ ==================== ============ ============================= ======================
+chains       level                clock        top ports                     partition ports
+============ ==================== ============ ============================= ======================
+0, 1         ``u_slice0``         ``clk``      bits 0, 1                     bits 0, 1
+4, 5         ``u_slice1``         ``clk``      bits 4, 5                     bits 0, 1
+8, 9         ``u_slice2``         ``clk``      bits 8, 9                     bits 0, 1
+12, 13       ``u_slice3``         ``clk``      bits 12, 13                   bits 0, 1
+14 chains    ``u_level``          ``clk``      bits 2, 3, 6, 7, 20, 16 to    bits 0 to 13, in that
+                                               19, 10, 11, 14, 15, 22        order
+21           top                  ``clk``      bit 21                        none
+23           top, ``u_ring``      ``ring_clk`` bit 23                        none
+============ ==================== ============ ============================= ======================
 
-Chains 20, 21 and 22 hold the top's flops of the west end, the middle and
-the east end of its region. The chip's tester shifts every chain in
-``shift`` mode, with ``scan_en`` and ``test_mode`` at 1 and both clocks at
-100 MHz, and chain 23 on ``ring_clk``. The partitions' chains pass through
-the top from its ports to theirs.
+The chains of ``clk`` are balanced for test time (``floorplan.rst``,
+"Scan"): a slice's chains hold 1,993 flops, the level engine's 2,746 or
+2,747, the top's chain 21 its 1,903 own flops and chain 23 the ring's 38.
+A pattern load therefore takes 2,747 shift cycles, 27.5 us at 100 MHz. The
+chip's tester shifts every chain in ``shift`` mode, with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 100 MHz, and chain 23 on
+``ring_clk``. The partitions' chains pass through the top from its ports to
+theirs.
+
+Release 1.2 changed which level each chain serves, and with it the
+partitions' scan ports (``release.rst``). Every top scan pin kept its
+place, so no pin moved for the chip.
 
 Supply
 ------

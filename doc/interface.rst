@@ -232,9 +232,10 @@ port           dir   width meaning
 ``scan_out``   out   24    chain outputs
 ============== ===== ===== =====================================================
 
-Chains 0 to 15 are four in each slice (slice ``s`` has chains ``4s`` to
-``4s+3``), chains 16 to 19 are in the level engine and 20 to 23 in the top.
-Chains 0 to 22 are on ``clk``. Chain 23 holds the ring registers and is on
+Chains 0 to 22 are on ``clk``. Each slice has two chains (``u_slice0`` 0
+and 1, ``u_slice1`` 4 and 5, ``u_slice2`` 8 and 9, ``u_slice3`` 12 and 13),
+the level engine fourteen (2, 3, 6, 7, 10, 11, 14 to 20 and 22) and the top
+chain 21. Chain 23 holds the ring registers and is on
 ``ring_clk``. Every register except the synchronizers is on a chain. In
 functional use ``scan_en`` and ``test_mode`` are low.
 
@@ -288,8 +289,8 @@ port                 dir   width meaning
 ``rst_n``            in    1     synchronous reset, low active, from the top's distribution register
 ``scan_en``          in    1     scan shift enable
 ``test_mode``        in    1     clock gates open
-``scan_in``          in    4     chain inputs
-``scan_out``         out   4     chain outputs
+``scan_in``          in    2     chain inputs
+``scan_out``         out   2     chain outputs
 ``fe_valid``         in    1     lane beat offered
 ``fe_ready``         out   1     lane beat accepted; driven by a register
 ``fe_data``          in    128   lane bins
@@ -395,8 +396,8 @@ port                    dir   width meaning
 ``clk``, ``rst_n``,     in          as for the slice
 ``scan_en``,
 ``test_mode``
-``scan_in``             in    4     chain inputs
-``scan_out``            out   4     chain outputs
+``scan_in``             in    14    chain inputs
+``scan_out``            out   14    chain outputs
 ``lreqN_valid``         out   1     request N (N is 0 or 1), from a register
 ``lreqN_ready``         in    1     the top takes the request; from a register
 ``lreqN_bank``          out   3     bank ``2*slice + bank``

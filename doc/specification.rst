@@ -291,8 +291,10 @@ Test
 ----
 
 Every register except the synchronizers is a scan flop. There are 24 chains:
-four in each slice instance, four in the level engine and four in the top,
-one of which holds the ring registers on ``ring_clk``. No chain mixes clocks.
+two in each slice instance, fourteen in the level engine and two in the top,
+one of which holds the ring registers on ``ring_clk``. The chains of ``clk``
+are balanced so that the longest holds at most 1.2 times their mean flop
+count, since the tester shifts all chains together. No chain mixes clocks.
 Scan flops are swapped in after the floorplan and stitched by location after
 a first global placement.
 

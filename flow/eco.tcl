@@ -79,6 +79,47 @@ if {[llength $far_groups]} {
     route_again $block $nets $top_layer $out
 }
 
+# Repair after the tree can take a port buffer away, and lret2_addr[3] of the level engine then
+# fed an AO32 straight from its pin. Inputs that reach logic get a buffer beside the pin for
+# those loads, and both nets are routed again.
+set mends {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend logic $iterm }
+    }
+    if {[llength $logic]} { lappend mends $bterm $logic }
+}
+if {[llength $mends]} {
+    global_route -start_incremental
+    set nets {}
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set index 0
+    foreach {bterm logic} $mends {
+        set net [$bterm getNet]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set buffer [odb::dbInst_create $block $master port_mend_buffer_$index]
+        set branch [odb::dbNet_create $block port_mend_net_$index]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $logic {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        puts "eco: [$bterm getName] reaches [llength $logic] logic pins, which get a buffer"
+        dict set nets [$net getName] $net
+        dict set nets [$branch getName] $branch
+        incr index
+    }
+    global_connect
+    detailed_placement
+    route_again $block $nets $top_layer $out
+}
+
 # hold, slew and load by the extracted wires, which move the tree's arrivals more than
 # estimates tell; each round routes the changed nets again and extracts anew
 for {set round 0} {$round < $eco_rounds} {incr round} {

@@ -34,7 +34,7 @@ quantity                   value
 macro stack                2 x 42 um = 84 um
 halo around each macro     2 um, no rows inside it
 channel between columns    20 um
-room above the stack       18 um (320 east pins at one M4 track each)
+room above the stack       18 um (315 east pins at one M4 track each)
 least core height          84 + 2 + 18 = 104 um
 utilization at floorplan   52%, cells and macros over the core
 core width                 from the area at that height
@@ -52,13 +52,13 @@ Level engine
 ------------
 
 The level engine fills the middle column. Its width is set by the column and
-its height by its area: the synthesized cells (16,859 um2) at 58% need a core
-of 29,066 um2, which at 159.3 um (2,950 sites) is 182.5 um (676 rows) tall.
-With 0.54 um margins the die is 160.38 x 183.6 um, 29,446 um2, under the
-30,500 um2 goal. The request, return and hold pins, the clock, reset and
+its height by its area: the synthesized cells (16,807 um2) at 58% need a core
+of 28,978 um2, which at 159.03 um (2,945 sites) is 182.25 um (675 rows)
+tall. With 0.54 um margins the die is 160.11 x 183.33 um, 29,353 um2, under
+the 30,500 um2 goal. The request, return and hold pins, the clock, reset and
 scan pins are on the north edge, facing the top's region, and the ``pd_*``
-pins on the south edge, facing the south band. The north edge carries 920
-pins on M5 at three tracks (0.144 um), over 137 um of its 160 um, so they
+pins on the south edge, facing the south band. The north edge carries 940
+pins on M5 at three tracks (0.144 um), over 155 um of its 160 um, so they
 take a third of the M5 tracks at the edge. Placement then runs the data from
 the request and return pins at the north edge through the merge stages to
 the formatter and the ``pd_*`` pins at the south edge. The engine has no
@@ -95,8 +95,8 @@ each channel carries. A plain channel, band included, is at most 12 um.
 =============================== ============================================
 quantity                        value and reason
 =============================== ============================================
-slice                           84.456 x 105.3 um, measured
-level engine                    160.38 x 183.6 um, measured
+slice                           84.402 x 105.3 um, measured
+level engine                    160.11 x 183.33 um, measured
 vertical channels               11.34 um: 315 M3, 236 M5 and 177 M7 tracks,
                                 of which a south slice's 310 bank, status
                                 and scan wires take 43%
@@ -105,12 +105,12 @@ middle channel (between rows)   11.34 um: lanes 1 and 2 drop into it to the
 bands along the die edges       4.32 um from the die edge: 1.08 um margin,
                                 2.16 um of rows for the port buffers and the
                                 1.08 um halo of the partitions
-top's region                    160.38 x 37.8 um: the column above the level
+top's region                    160.11 x 38.07 um: the column above the level
                                 engine and its halo, up to the north band
-die                             2 x (4.32 + 84.456 + 11.34) + 160.38 + 0.108
-                                = 360.72 um wide, 2 x (4.32 + 105.3) + 11.34
+die                             2 x (4.32 + 84.402 + 11.34) + 160.11 + 0.108
+                                = 360.34 um wide, 2 x (4.32 + 105.3) + 11.34
                                 + 0.54 = 231.12 um tall
-outline                         83,370 um2 (goal 86,000), 1.561:1 (goal 1.4
+outline                         83,282 um2 (goal 86,000), 1.559:1 (goal 1.4
                                 to 1.6)
 =============================== ============================================
 
@@ -223,7 +223,7 @@ ports, in order                     edge   layer  pitch    from
 ``scan_out[0:1]``
 =================================== ====== ====== ======== ===============
 
-The east edge above the macros has 356 M4 tracks for its 319 pins, so those
+The east edge above the macros has 356 M4 tracks for its 315 pins, so those
 pins take every track. The lane takes four M5 tracks a pin at the west end of
 the north edge. The top's lanes drop straight onto these pins, and the top
 puts a port buffer and hold buffers for each bit in the north band above

@@ -292,7 +292,20 @@ theirs.
 
 Release 1.2 changed which level each chain serves, and with it the
 partitions' scan ports (``release.rst``). Every top scan pin kept its
-place, so no pin moved for the chip.
+place. The new synthesis made each partition one site narrower and the
+level engine one row lower, so the top is 0.378 um narrower (360.342 x
+231.12 um) and three groups of its pins moved west by the shifts below. The
+other 616 signal pins, every scan pin among them, stand where they stood in
+release 1.1.
+
+===================================== ========= ==================================
+pins                                  shift     place in release 1.2
+===================================== ========= ==================================
+``depth_out[0:287]``                  -0.378 um east edge, x 360.342 um, y unchanged
+``fe2_*`` and ``fe3_*`` (270 pins)    -0.384 um from x 318.928 um (``fe2_data[0]``)
+                                                and x 346.668 um (``fe3_data[0]``)
+``pd_*`` (276 pins)                   -0.048 um from x 160.476 um (``pd_valid``)
+===================================== ========= ==================================
 
 Supply
 ------

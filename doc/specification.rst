@@ -335,12 +335,12 @@ and then serve as the queue of pending operations. These come to 32,768
 bits for the four quarters before any control, against the plan's
 estimate of 18,000 cells for the whole engine.
 
-The outline follows from the partitions. A slice is 84.5 x 105.3 um: two
-SRAMs stacked (84 um) with their halo and 18 um of room for the 320 pins of
-its inner edge set its height, and its width follows from the area at 52%.
+The outline follows from the partitions. A slice is 84.4 x 105.3 um: two
+SRAMs stacked (84 um) with their halo and 18 um of room for the pins of its
+inner edge set its height, and its width follows from the area at 52%.
 The slices stand at the corners of the die and the level engine in the
-middle column between them, 160.4 um wide and as tall as its area at 58%
-needs (183.6 um), with the top's region above it. Channels and bands of at
-most 12 um then give a die of 360.7 x 231.1 um, 83,370 um2 and 1.56:1,
+middle column between them, 160.1 um wide and as tall as its area at 58%
+needs (183.3 um), with the top's region above it. Channels and bands of at
+most 12 um then give a die of 360.3 x 231.1 um, 83,282 um2 and 1.56:1,
 within the goals of at most 86,000 um2 and an aspect of 1.4 to 1.6
 (``floorplan.rst``).

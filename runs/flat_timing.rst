@@ -3,17 +3,23 @@ Flat timing
 
 ``make flat-timing`` times the three levels together, each with its routed
 netlist and extracted parasitics (``scripts/flat_timing.tcl``), in both
-modes at SS and FF. Figures from the layouts of commit ``045cb81``, with
-the pins of the pin plan.
+modes at SS and FF. Figures from the layouts of commit ``fa561c9``
+(release 1.2, with the balanced chains), equal to those of its fresh clone.
 
 ====== ====== ============ ========== ============
 mode   corner setup        TNS        hold
 ====== ====== ============ ========== ============
-func   SS     +12.3 ps     0          +28.3 ps
-func   FF     +194.5 ps    0          +9.8 ps
-shift  SS     +738.2 ps    0          +28.3 ps
-shift  FF     +877.9 ps    0          +9.8 ps
+func   SS     +35.8 ps     0          +26.6 ps
+func   FF     +218.9 ps    0          +8.0 ps
+shift  SS     +749.8 ps    0          +26.6 ps
+shift  FF     +882.3 ps    0          +8.0 ps
 ====== ====== ============ ========== ============
+
+With the layouts of commit ``045cb81`` (release 1.1) the figures were
+``func`` +12.3 ps at SS and +9.8 ps of hold at FF, ``shift`` +738.2 ps and
++9.8 ps. The worst hold path is now a scan link inside ``u_slice1``, which
+has the same 8.0 ps in the slice's own timing at FF, so flat timing reads
+no less there.
 
 The port budgets of the top's constraints count from a register at the
 mean clock arrival, which the constraints pick by the timing that they
@@ -41,7 +47,7 @@ cannot read.
 
 .. written by scripts/flat_paths.py from here to the end marker; edit the script, not this section
 
-Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``045cb81``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
+Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``fa561c9``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
 
 The budget gives the launch clock's arrival at the start register, or the input delay and the arrival of the clock that it refers to, then the data path and the capture clock's arrival with the terms that the required time adds. A crossing is a step between the top and a partition (``u_slice0`` to ``u_slice3``, ``u_level``). The largest steps are the cells and wires of the data path with the largest delays.
 
@@ -61,38 +67,38 @@ The budget gives the launch clock's arrival at the start register, or the input 
    * - func
      - SS
      - setup
-     - +12.3
+     - +35.8
      - ``pd_ready`` (top input port, clk)
-     - ``u_level/u_formatter.data_inverted[198]$_DFFE_PP_`` (u_level register, clk)
-     - launch clock at ``u_level/g_quarter[3].u_share.g_store[3].g_word[1].stored[115]$_DFF_P_/CLK`` 605.5, input delay 500.0, data path 362.7, capture clock 523.7, clock uncertainty -30.0, setup time -13.3, 13 cells
-     - data: top to u_level at ``u_level/input14610/A``, wire 0.3; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.7; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.5
-     - ``u_level/rebuffer9137`` (INVx1_ASAP7_75t_SL) 46.8; ``port_buffer_pd_ready`` (BUFx4_ASAP7_75t_L) 36.6; ``u_level/remap31491`` (AND2x2_ASAP7_75t_SL) 36.0
+     - ``u_level/u_formatter.capture_row[1]$_DFFE_PP_`` (u_level register, clk)
+     - launch clock at ``u_level/u_coarse.g_quarter[0].g_entry[5].value[57]$_DFF_P_/CLK`` 594.2, input delay 500.0, data path 335.2, capture clock 512.4, clock uncertainty -30.0, setup time -17.3, 13 cells
+     - data: top to u_level at ``u_level/input15220/A``, wire 0.3; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.6; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.2
+     - ``u_level/_117622_`` (AO32x1_ASAP7_75t_L) 39.9; ``port_buffer_pd_ready`` (BUFx4_ASAP7_75t_L) 37.8; ``hold7161`` (BUFx2_ASAP7_75t_R) 35.6
    * - func
      - FF
      - hold
-     - +9.8
-     - ``u_level/u_fine.g_entry[20].value[86]$_DFF_P_`` (u_level register, clk)
-     - ``u_level/u_fine.g_entry[19].value[86]$_DFF_P_`` (u_level register, clk)
-     - launch clock 300.8, data path 41.9, capture clock 350.5, clock uncertainty 8.0, clock reconvergence pessimism -32.2, hold time 6.6, 1 cells
-     - data: none, all in u_level; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.6; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.8
-     - ``u_level/u_fine.g_entry[20].value[86]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 41.7; wire ``u_level/_006221_`` to ``u_level/u_fine.g_entry[19].value[86]$_DFF_P_/SI`` 0.3
+     - +8.0
+     - ``u_slice1/u_pair_adder.word_data[64]$_DFF_P_`` (u_slice1 register, clk)
+     - ``u_slice1/u_pair_adder.first_data[73]$_DFF_P_`` (u_slice1 register, clk)
+     - launch clock 295.1, data path 46.0, capture clock 351.5, clock uncertainty 8.0, clock reconvergence pessimism -30.1, hold time 3.7, 1 cells
+     - data: none, all in u_slice1; launch clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 25.9; capture clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 29.2
+     - ``u_slice1/u_pair_adder.word_data[64]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 45.8; wire ``u_slice1/_01301_`` to ``u_slice1/u_pair_adder.first_data[73]$_DFF_P_/SI`` 0.2
    * - shift
      - SS
      - setup against set_max_delay
-     - +738.2
-     - ``u_config.status_frames[0]$_DFFE_PP_`` (top register, clk)
-     - ``u_ring.ring[8]$_DFFE_PP_`` (top register, ring_clk)
-     - launch clock 0.0, data path 225.4, max_delay 1000.0, setup time -36.3, 4 cells
+     - +749.8
+     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (top register, clk)
+     - ``u_ring.ring[27]$_DFFE_PP_`` (top register, ring_clk)
+     - launch clock 0.0, data path 212.9, max_delay 1000.0, setup time -37.3, 4 cells
      - data: none, all in top
-     - ``u_config.status_frames[0]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 104.4; ``_10248_`` (OA33x2_ASAP7_75t_R) 71.6; ``_10250_`` (AO21x1_ASAP7_75t_R) 27.3
+     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 94.4; ``_10311_`` (AO32x1_ASAP7_75t_R) 45.1; ``_10313_`` (AO32x1_ASAP7_75t_R) 38.2
    * - shift
      - FF
      - hold
-     - +9.8
-     - ``u_level/u_fine.g_entry[20].value[86]$_DFF_P_`` (u_level register, clk)
-     - ``u_level/u_fine.g_entry[19].value[86]$_DFF_P_`` (u_level register, clk)
-     - launch clock 300.8, data path 41.9, capture clock 350.5, clock uncertainty 8.0, clock reconvergence pessimism -32.2, hold time 6.6, 1 cells
-     - data: none, all in u_level; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.6; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 0.8
-     - ``u_level/u_fine.g_entry[20].value[86]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 41.7; wire ``u_level/_006221_`` to ``u_level/u_fine.g_entry[19].value[86]$_DFF_P_/SI`` 0.3
+     - +8.0
+     - ``u_slice1/u_pair_adder.word_data[64]$_DFF_P_`` (u_slice1 register, clk)
+     - ``u_slice1/u_pair_adder.first_data[73]$_DFF_P_`` (u_slice1 register, clk)
+     - launch clock 295.1, data path 46.0, capture clock 351.5, clock uncertainty 8.0, clock reconvergence pessimism -30.1, hold time 3.7, 1 cells
+     - data: none, all in u_slice1; launch clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 25.9; capture clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 29.2
+     - ``u_slice1/u_pair_adder.word_data[64]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 45.8; wire ``u_slice1/_01301_`` to ``u_slice1/u_pair_adder.first_data[73]$_DFF_P_/SI`` 0.2
 
 .. end of the section written by scripts/flat_paths.py

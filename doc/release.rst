@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 balances the scan chains for test time and hands over the same
+three levels with the top's scan ports unchanged and every top scan pin in
+its place. The tester
+shifts the 24 chains together, so a pattern load takes as many shift
+cycles as the longest chain holds flops: 2,747 now, against 9,615 in
+release 1.1 (``doc/floorplan.rst``, "Scan"; ``runs/r15_scan_balance.rst``).
+It is built from commit ``fa561c9``. A fresh clone of that commit with an
+empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``, which built
+every stage of every level, ran the whole sign-off of each and the
+project's own checks, and exited 0 in 7,806 s. ``signoff run --release``
+then ran at every level in the same clone, followed by ``make handoff``,
+which had not run at this commit. The layouts of that clone are those of
+the project's own build at the same commit (equal DEF hashes at every
+level). Release 1.1 stays buildable from commit ``045cb81``.
+
+The design is **not signed off**. The slice and the level engine pass their
+whole sign-off, and the slice its release run. The top's sign-off is OPEN
+on its mutant figure alone, and its release run fails on that item.
+The level engine's release run had not finished at this commit.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)   none
+``hmp_level_engine`` PASS (27) running     none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
+
+The counts are the checks that passed in each run, at commit ``fa561c9``.
+Each level's figures are in ``runs/signoff.csv`` and its excerpt, with the
+verdict of its release run, in ``runs/signoff/``.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ==================== ====================
+figure                          ``hmp_slice``     ``hmp_level_engine`` ``hmp_top``
+=============================== ================= ==================== ====================
+die                             84.40 x 105.3 um  160.11 x 183.33 um   360.34 x 231.12 um
+die area (goal)                 8,888 (9,200) um2 29,353 (30,500) um2  83,282 (86,000) um2
+chains of ``clk``, flops        2 x 1,993         14 x 2,746 or 2,747  1 x 1,903
+setup, SS ``func``              +50.1 ps          +7.1 ps              +55.2 ps
+hold, FF ``func``               +7.6 ps           +8.8 ps              +13.6 ps
+setup, SS ``shift``             +3,710.8 ps       +3,626.1 ps          +752.6 ps
+static drop, worst rail         0.78%             0.58%                1.85%
+lines and branches covered      100%, 100%        100%, 100%           98.9%, 98.0%
+mutants, all (main bench alone) 93.3% (93.3%)     86.7% (86.7%)        83.3% (83.3%)
+placed cells                    14,785            123,959              14,092
+=============================== ================= ==================== ====================
+
+Flat timing across the three levels with their extracted parasitics
+(``make flat-timing``): ``func`` +35.8 ps at SS and +8.0 ps of hold at FF,
+``shift`` +749.8 ps at SS and +8.0 ps of hold at FF (``runs/flat_timing.rst``).
+The drop of each partition added to the top's drop at its pins is at most
+2.62% of the supply (``scripts/ir_sum.py``, limit 3%). The scan shift passes through all 24 chains of the routed
+netlists, the longest chain of ``clk`` holds 2,747 flops (1.12 times the
+mean of 2,448), and the latency simulation gives 8 cycles at each of the 8
+banks against 9. CI from an empty build folder passed in 819 s at commit
+``5c57a1a``, with its jobs three at a time.
+
+Scan chains
+~~~~~~~~~~~
+
+============ ========================= ========================= =================
+level        release 1.1               release 1.2               top chains
+============ ========================= ========================= =================
+slice        4 chains of 996 or 997    2 chains of 1,993         0, 1 (``u_slice0``),
+                                                                 4, 5, 8, 9, 12, 13
+level engine 4 chains of 9,614 or      14 chains of 2,746 or     2, 3, 6, 7, 20,
+             9,615                     2,747                     16 to 19, 10, 11,
+                                                                 14, 15, 22
+top          3 chains of 288, 1,327    1 chain of 1,903          21
+             and 288
+ring         1 chain of 38             1 chain of 38             23
+============ ========================= ========================= =================
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ports are those of release 1.1, and every top scan pin keeps its
+place. The synthesis of the new RTL made each partition one site narrower
+and the level engine one row lower, so the top is 360.342 x 231.12 um
+(0.378 um narrower) and three groups of its pins moved west. The other 616
+signal pins stand where they stood.
+
+===================================== ========= ==================================
+top pins                              shift     place in release 1.2
+===================================== ========= ==================================
+``depth_out[0:287]``                  -0.378 um east edge, x 360.342 um, y unchanged
+``fe2_*`` and ``fe3_*`` (270 pins)    -0.384 um from x 318.928 um (``fe2_data[0]``)
+                                                and x 346.668 um (``fe3_data[0]``)
+``pd_*`` (276 pins)                   -0.048 um from x 160.476 um (``pd_valid``)
+===================================== ========= ==================================
+
+The partitions' scan ports changed, and with them their pins, which the
+hand-off views of the partitions carry.
+
+==================== ============================ =========================================
+partition            release 1.1                  release 1.2
+==================== ============================ =========================================
+``hmp_slice``        ``scan_in[3:0]``,            ``scan_in[1:0]``, ``scan_out[1:0]``; east
+                     ``scan_out[3:0]``, east      edge M4, ``scan_in`` from y 102.396 um,
+                     edge M4 from y 102.396 um    ``scan_out`` from y 102.492 um; die
+                                                  84.402 x 105.3 um
+``hmp_level_engine`` ``scan_in[3:0]``,            ``scan_in[13:0]``, ``scan_out[13:0]``,
+                     ``scan_out[3:0]``, north     north edge M5, input beside output at
+                     edge M5 from x 57.228 um     0.144 um: chains 0 to 4 from x 2.652 um,
+                                                  5 to 8 from x 57.228 um, 9 to 13 from
+                                                  x 156.060 um; die 160.11 x 183.33 um
+==================== ============================ =========================================
+
+Every other partition pin keeps its offset along its edge, and the edges
+follow the new outlines (``doc/pins.rst``).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The chains of ``clk`` are shared among the levels by flop count, within
+  1.2 times their mean, and the partitions' scan ports changed with them
+  (``runs/r15_scan_balance.rst``).
+- The floorplan check holds each level to its chain count and every chain
+  of ``clk`` to 2,937 flops, and the top's scan shift holds the longest
+  chain to 1.2 times the mean. Both are seen to fail on bad copies.
+- The level engine's repairs keep 25 ps of setup, the routed-layout repair
+  sizes for setup where a level asks and buffers every input that reaches
+  logic, and lanes 1 and 2 have ``BUFx12f`` port buffers.
+- CI runs its jobs three at a time.
+
 Release 1.1
 -----------
 

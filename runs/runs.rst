@@ -245,6 +245,51 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 045cb81
 
-Records: ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+   * - r15
+     - ``hmp_slice``
+     - routed, signed off
+     - +50.1
+     - 0
+     - +7.6 ps (FF)
+     - 520
+     - 0
+     - PASS, release PASS
+     - 8,888 die
+     - fa561c9
+   * - r15
+     - ``hmp_level_engine``
+     - routed, signed off
+     - +7.1
+     - 0
+     - +8.8 ps (FF)
+     - 1,414
+     - 0
+     - PASS, release run not finished at this commit
+     - 29,353 die
+     - fa561c9
+   * - r15
+     - ``hmp_top``
+     - routed, signed off
+     - +55.2
+     - 0
+     - +13.6 ps (FF)
+     - 4
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,282 die
+     - fa561c9
+   * - r15
+     - all levels
+     - flat timing, func
+     - +35.8
+     - 0
+     - +8.0 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - fa561c9
+
+Records: ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -201,41 +201,41 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.003317 ns
+     - 0.007064 ns
    * - setup slack, shift, SS
-     - 3.603 ns
+     - 3.626 ns
    * - hold slack, func, FF
-     - 0.00961 ns
+     - 0.008826 ns
    * - hold slack, shift, FF
-     - 0.00961 ns
+     - 0.008826 ns
    * - die width
-     - 160.4 um
+     - 160.1 um
    * - die height
-     - 183.6 um
+     - 183.3 um
    * - die area
-     - 2.945e+04 um2
+     - 2.935e+04 um2
    * - core width
-     - 159.3 um
+     - 159 um
    * - core height
-     - 182.5 um
+     - 182.2 um
    * - utilization
-     - 78.97 %
+     - 79.82 %
    * - cells after synthesis
-     - 86656
+     - 86230
    * - placed cells
-     - 118310
+     - 123959
    * - cells of all levels
-     - 86169
+     - 85905
    * - clock latency
-     - 0.3488 ns
+     - 0.3969 ns
    * - clock skew
-     - 0.09939 ns
+     - 0.07268 ns
    * - port register skew
-     - 0.03907 ns
+     - 0.03071 ns
    * - power
-     - 22.99 mW
+     - 22.72 mW
    * - worst static drop
-     - 0.5601 %
+     - 0.5779 %
    * - router violations
      - 0
    * - DRC violations
@@ -246,22 +246,3 @@ Figures
      - 100 %
    * - mutants caught
      - 86.67 %
-
-Release run
------------
-
-``signoff run --release`` applies the release bars, under which the mutant figure counts the main bench alone and an open item fails. Its run wrote ``build/signoff/release-hmp_level_engine/report.json``. Verdict: **PASS**.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant draw
-     - figure
-   * - all
-     - 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
-   * - control
-     - 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
-
-Open and failed items of the release run:
-
-No item of the checks in report.json is open or failed.

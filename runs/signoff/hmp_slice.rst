@@ -1,7 +1,7 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -189,41 +189,41 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.04651 ns
+     - 0.05015 ns
    * - setup slack, shift, SS
-     - 3.709 ns
+     - 3.711 ns
    * - hold slack, func, FF
-     - 0.01698 ns
+     - 0.007643 ns
    * - hold slack, shift, FF
-     - 0.01698 ns
+     - 0.007643 ns
    * - die width
-     - 84.46 um
+     - 84.4 um
    * - die height
      - 105.3 um
    * - die area
-     - 8893 um2
+     - 8888 um2
    * - core width
-     - 83.38 um
+     - 83.32 um
    * - core height
      - 104.2 um
    * - utilization
-     - 61.49 %
+     - 60.98 %
    * - cells after synthesis
-     - 9684
+     - 9651
    * - placed cells
-     - 15309
+     - 14785
    * - cells of all levels
-     - 9679
+     - 9648
    * - clock latency
-     - 0.3024 ns
+     - 0.297 ns
    * - clock skew
-     - 0.08111 ns
+     - 0.07799 ns
    * - port register skew
-     - 0.03997 ns
+     - 0.02124 ns
    * - power
-     - 28.29 mW
+     - 28.11 mW
    * - worst static drop
-     - 0.4553 %
+     - 0.7776 %
    * - router violations
      - 0
    * - DRC violations

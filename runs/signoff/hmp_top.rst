@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``045cb81`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -186,37 +186,37 @@ Notes of the mutants check:
      - ``rtl/hmp_request_xbar.sv``
      - 91
      - '~grant[port]' stuck at 1 in 'tail_valid[port] & ~grant[port]', in the logic of u_request_xbar.tail_valid_next
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
    * - 10
      - all
      - ``rtl/hmp_request_picker.sv``
      - 411
      - u_level.u_picker.req_tag[3] stuck at 0 in 'if (advance[p]) begin', in the logic of u_level.u_picker.req_tag (synthesis's $mux, pin A, bit 3 of 9)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
    * - 23
      - all
      - ``hmp_level_sequencer`` (``rtl/hmp_level_sequencer.sv``)
      - not given
      - bit 7 of 'or' stuck at 1, in the logic of u_level.u_sequencer.g_finish[3].g_region4[7].arrive (synthesis's $or, pin Y, bit 7 of 8)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
    * - 29
      - all
      - ``rtl/hmp_level_engine.sv``
      - 470
      - '!coarse_add[e]' inverted, in the logic of u_level.coarse_blocked
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
    * - 30
      - all
      - ``hmp_level_sequencer`` (``rtl/hmp_level_sequencer.sv``)
      - not given
      - bit 7 of 'arrive[fine_word[s]] = 1'b1' inverted in 'or', in the logic of u_level.u_sequencer.g_finish[3].g_region4[15].arrive (synthesis's $or, pin B, bit 7 of 8)
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
    * - 95
      - control
      - ``rtl/hmp_coarse_merge.sv``
      - 109
      - u_level.u_coarse.write[9] stuck at 0 as the condition of 'if (write[E]) begin', in the logic of u_level.u_coarse.parity
-     - all runs of bench0, bench1, bench2; last bench2 ``test=stalls``, which ended ``BENCH PASS``
+     - all runs of bench0, bench1, bench2; last bench2 ``test=idle``, which ended ``BENCH PASS``
 
 Figures
 -------
@@ -227,41 +227,41 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.03337 ns
+     - 0.05518 ns
    * - setup slack, shift, SS
-     - 0.7419 ns
+     - 0.7526 ns
    * - hold slack, func, FF
-     - 0.01402 ns
+     - 0.01364 ns
    * - hold slack, shift, FF
-     - 0.01402 ns
+     - 0.01364 ns
    * - die width
-     - 360.7 um
+     - 360.3 um
    * - die height
      - 231.1 um
    * - die area
-     - 8.337e+04 um2
+     - 8.328e+04 um2
    * - core width
-     - 358.6 um
+     - 358.2 um
    * - core height
      - 229 um
    * - utilization
-     - 81.58 %
+     - 81.59 %
    * - cells after synthesis
-     - 5915
+     - 5916
    * - placed cells
-     - 13537
+     - 14092
    * - cells of all levels
-     - 130794
+     - 130409
    * - clock latency
-     - 0.5479 ns
+     - 0.5375 ns
    * - clock skew
-     - 0.01336 ns
+     - 0.01936 ns
    * - port register skew
-     - 0.007983 ns
+     - 0.01253 ns
    * - power
-     - 147.8 mW
+     - 147 mW
    * - worst static drop
-     - 1.819 %
+     - 1.846 %
    * - router violations
      - 0
    * - DRC violations

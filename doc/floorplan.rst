@@ -469,19 +469,19 @@ Measured sizes
 --------------
 
 These figures are sign-off's, from the routed layouts of the runs recorded
-in ``runs/signoff.csv`` (every level at commit ``045cb81``).
+in ``runs/signoff.csv`` (every level at commit ``fa561c9``).
 
 ==================== ================== ================== ========== =========== ============
 level                die                core               die area   utilization placed cells
 ==================== ================== ================== ========== =========== ============
-``hmp_slice``        84.46 x 105.3 um   83.38 x 104.22 um  8,893 um2  61.5%       15,309
-``hmp_level_engine`` 160.38 x 183.6 um  159.3 x 182.52 um  29,446 um2 79.0%       118,310
-``hmp_top``          360.72 x 231.12 um 358.56 x 228.96 um 83,370 um2 81.6%       13,537
+``hmp_slice``        84.40 x 105.3 um   83.32 x 104.22 um  8,888 um2  61.0%       14,785
+``hmp_level_engine`` 160.11 x 183.33 um 159.03 x 182.25 um 29,353 um2 79.8%       123,959
+``hmp_top``          360.34 x 231.12 um 358.18 x 228.96 um 83,282 um2 81.6%       14,092
 ==================== ================== ================== ========== =========== ============
 
 Utilization counts standard cells and macros over the core. The top's cells
 are its own, with the partitions counted as macros. The channels and bands
-of the routed top measure 11.35 and 11.46 um (vertical channels), 11.34 um
+of the routed top measure 11.36 and 11.45 um (vertical channels), 11.34 um
 (between the slice rows) and 4.30 to 4.86 um (bands), and its outline is
-1.561:1 (``make check-layout-hmp_top``).
+1.559:1 (``make check-layout-hmp_top``).
 

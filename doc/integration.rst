@@ -334,14 +334,14 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.46%         ``signoff run`` (ir), release 1.1
-``hmp_level_engine``        1.0%   0.56%         ``signoff run`` (ir), release 1.1
-``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.1
-summed, top and partition   3%     2.19%         ``scripts/ir_sum.py``, release 1.1
+``hmp_slice``               1.0%   0.78%         ``signoff run`` (ir), release 1.2
+``hmp_level_engine``        1.0%   0.58%         ``signoff run`` (ir), release 1.2
+``hmp_top``                 2.0%   1.85%         ``signoff run`` (ir), release 1.2
+summed, top and partition   3%     2.62%         ``scripts/ir_sum.py``, release 1.2
 =========================== ====== ============= ======================================
 
 The figures are from the recorded sign-off runs of every level at commit
-``045cb81``, made from a fresh clone (``release.rst``, "Release 1.1"). The
+``fa561c9``, made from a fresh clone (``release.rst``, "Release 1.2"). The
 summed figure is at ``u_slice3`` on ``VDD``.
 
 Estimates
@@ -364,7 +364,7 @@ view or on an abstract.
   they use but for the bands in front of their pins and the layers left
   open to the top.
 - The top's drop analysis counts each partition with the power of its own
-  run (28.29 mW for a slice, 22.99 mW for the level engine), spread over
+  run (28.11 mW for a slice, 22.72 mW for the level engine), spread over
   its supply pins, not with its own current map.
 - The flat timing (``make flat-timing``) uses the routed netlists and
   parasitics of every level and does not rest on the views, but it shares
@@ -373,7 +373,7 @@ view or on an abstract.
 Open items
 ----------
 
-The items of ``signoff/pending`` at commit ``045cb81``:
+The items of ``signoff/pending`` at commit ``fa561c9``:
 
 ============================================ ===========================================================
 item                                         state

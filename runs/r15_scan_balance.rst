@@ -35,11 +35,9 @@ The first layouts with the new chains needed three fixes.
   port buffer of nearly every bit of lanes 1 and 2, 298 repair buffers in
   the band above the north-west slice's lane pins (x 28 to 52 um, 451
   cells), against 170 in release 1.1. The routed-layout repair added its
-  1,808 hold buffers and left 734 router faults there, 1,468 fault
-  corners within x 30 to 50 um and y 210 to 231 um::
-
-      [WARNING DRT-9910] 734 violations are left after 7 rounds; this call does not close the route.
-      73 at ( 38.84 228.96 ) - ( 40.45 230.38 ): more nets than tracks
+  1,808 hold buffers and left 734 router faults, nearly all of them within
+  x 30 to 60 um and y 210 to 231 um, the most crowded window at x 38.8 to
+  40.5 um and y 229.0 to 230.4 um, where more nets than tracks remained.
 
   The slice's new layout reads about 15 ps less clock latency, so its lane
   pins need about 10 ps more setup in its view, which the long lane 1 pays.

@@ -14,15 +14,15 @@ It is built from commit ``fa561c9``. A fresh clone of that commit with an
 empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``, which built
 every stage of every level, ran the whole sign-off of each and the
 project's own checks, and exited 0 in 7,806 s. ``signoff run --release``
-then ran at every level in the same clone, followed by ``make handoff``,
-which had not run at this commit. The layouts of that clone are those of
+then ran at every level in the same clone, and ``make handoff`` gathered
+the views of every level and read back 11 of them a level. The whole
+sequence took 12,976 s. The layouts of that clone are those of
 the project's own build at the same commit (equal DEF hashes at every
 level). Release 1.1 stays buildable from commit ``045cb81``.
 
 The design is **not signed off**. The slice and the level engine pass their
-whole sign-off, and the slice its release run. The top's sign-off is OPEN
-on its mutant figure alone, and its release run fails on that item.
-The level engine's release run had not finished at this commit.
+whole sign-off and their release runs. The top's sign-off is OPEN on its
+mutant figure alone, and its release run fails on that item.
 
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
@@ -31,7 +31,7 @@ Sign-off verdicts
 level                whole run release run open or failed
 ==================== ========= =========== ====================================
 ``hmp_slice``        PASS (28) PASS (29)   none
-``hmp_level_engine`` PASS (27) running     none
+``hmp_level_engine`` PASS (27) PASS (28)   none
 ``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
 ==================== ========= =========== ====================================
 

@@ -264,7 +264,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - +8.8 ps (FF)
      - 1,414
      - 0
-     - PASS, release run not finished at this commit
+     - PASS, release PASS
      - 29,353 die
      - fa561c9
    * - r15

@@ -246,3 +246,22 @@ Figures
      - 100 %
    * - mutants caught
      - 86.67 %
+
+Release run
+-----------
+
+``signoff run --release`` applies the release bars, under which the mutant figure counts the main bench alone and an open item fails. Its run wrote ``build/signoff/release-hmp_level_engine/report.json``. Verdict: **PASS**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant draw
+     - figure
+   * - all
+     - 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   * - control
+     - 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Open and failed items of the release run:
+
+No item of the checks in report.json is open or failed.

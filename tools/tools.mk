@@ -9,6 +9,10 @@ PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 WIDE_THREADS = 8
 PNR_RUN_WIDE = $(PNR) -exit -no_init -no_splash -threads $(WIDE_THREADS)
+# hold repair mends only the ends that miss its margin: by default it also pads the ends that meet
+# hold narrowly, which cost 833 buffers at the top and 1,655 in the level engine on extracted
+# wires that already met their margin
+PNR_HOLD_OPTIONS = -hold_missed_only
 
 EQCHECK = eqcheck
 EQUIVALENCE_JOB = tools/eqcheck.sh

@@ -84,18 +84,23 @@ proc nearest_order {items start} {
     return $order
 }
 
+# the flops of a clock's chains are pooled and cut anew along whole leaf clusters, west to
+# east in the order of the chains' scan inputs, so that a chain crosses from one leaf buffer to
+# another only where a cluster ends; each piece is then stitched cluster by cluster from its input
 proc order_chains_by_leaf {block chains} {
     set moved 0
     set links 0
     set shared 0
-    foreach chain [concat {*}[dict values $chains]] {
+    dict for {clock numbers} $chains {
         set visited {}
-        set flops [chain_flops $block $chain visited]
-
-        # flops by leaf net, groups visited nearest first from the scan input
+        set kept {}
         set groups {}
-        foreach inst $flops {
-            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst [$inst getLocation]]
+        set total 0
+        foreach chain $numbers {
+            foreach inst [chain_flops $block $chain visited] {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst [$inst getLocation]]
+                incr total
+            }
         }
         set centres {}
         dict for {leaf members} $groups {
@@ -106,48 +111,76 @@ proc order_chains_by_leaf {block chains} {
                 set x [expr {$x + $mx}]
                 set y [expr {$y + $my}]
             }
-            lappend centres [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
-        }
-        set pin [lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0]
-        set box [lindex [$pin getBoxes] 0]
-        set here [list [$box xMin] [$box yMin]]
-        set order {}
-        foreach leaf [nearest_order $centres $here] {
-            set part [nearest_order [dict get $groups $leaf] $here]
-            lappend order {*}$part
-            set here [[lindex $part end] getLocation]
+            lappend centres [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]] [llength $members]]
         }
 
-        # restitch, then drop the repeaters that the old links leave without loads; fixed port
-        # buffers stay at the two ends of the chain
-        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-        set in_buffer [port_buffer_on $previous input]
-        if {$in_buffer ne ""} { set previous [[$in_buffer findITerm Y] getNet] }
-        set last_leaf ""
-        foreach inst $order {
-            set si [$inst findITerm SI]
-            if {[$si getNet] ne $previous} { incr moved }
-            $si disconnect
-            $si connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            set leaf [[$inst findITerm CLK] getNet]
-            if {$leaf eq $last_leaf} { incr shared }
-            set last_leaf $leaf
-            incr links
+        # chains by the place of their scan input, clusters by their centre
+        set inputs {}
+        foreach chain $numbers {
+            set box [lindex [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBoxes] 0]
+            lappend inputs [list $chain [list [$box xMin] [$box yMin]]]
         }
-        set bterm [$block findBTerm scan_out\[$chain\]]
-        set out_buffer [port_buffer_on [$bterm getNet] output]
-        if {$out_buffer ne ""} {
-            $out_buffer setDoNotTouch 0
-            [$out_buffer findITerm A] disconnect
-            [$out_buffer findITerm A] connect $previous
-            $out_buffer setDoNotTouch 1
-        } else {
-            $bterm disconnect
-            $bterm connect $previous
+        set inputs [lsort -integer -index {1 0} $inputs]
+        set centres [lsort -integer -index {1 0} $centres]
+
+        # each cluster goes to the piece whose share of the flops holds its middle
+        set count [llength $numbers]
+        set pieces [lrepeat $count {}]
+        set before 0
+        foreach centre $centres {
+            lassign $centre leaf place size
+            set piece [expr {min($count - 1, int(($before + $size / 2.0) * $count / $total))}]
+            lset pieces $piece [concat [lindex $pieces $piece] [list [list $leaf $place]]]
+            incr before $size
         }
+
+        set lengths {}
+        foreach input $inputs piece $pieces {
+            lassign $input chain here
+            set order {}
+            foreach leaf [nearest_order $piece $here] {
+                set part [nearest_order [dict get $groups $leaf] $here]
+                lappend order {*}$part
+                set here [[lindex $part end] getLocation]
+            }
+            lappend lengths $chain [llength $order]
+
+            # restitch; fixed port buffers stay at the two ends of the chain
+            set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+            set in_buffer [port_buffer_on $previous input]
+            if {$in_buffer ne ""} { set previous [[$in_buffer findITerm Y] getNet] }
+            set last_leaf ""
+            foreach inst $order {
+                set si [$inst findITerm SI]
+                if {[$si getNet] ne $previous} { incr moved }
+                $si disconnect
+                $si connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                set leaf [[$inst findITerm CLK] getNet]
+                if {$leaf eq $last_leaf} { incr shared }
+                set last_leaf $leaf
+                incr links
+            }
+            set bterm [$block findBTerm scan_out\[$chain\]]
+            set out_buffer [port_buffer_on [$bterm getNet] output]
+            if {$out_buffer ne ""} {
+                $out_buffer setDoNotTouch 0
+                [$out_buffer findITerm A] disconnect
+                [$out_buffer findITerm A] connect $previous
+                $out_buffer setDoNotTouch 1
+            } else {
+                $bterm disconnect
+                $bterm connect $previous
+            }
+            lappend kept $in_buffer $out_buffer
+        }
+        puts "chains on $clock cut along [llength $centres] leaf clusters: [dict values $lengths] flops"
+
+        # repeaters that the old links leave without loads go
+        set seen {}
         foreach inst [lreverse $visited] {
-            if {$inst eq $in_buffer || $inst eq $out_buffer} continue
+            if {$inst in $kept || [dict exists $seen $inst]} continue
+            dict set seen $inst 1
             set output ""
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} { set output [$iterm getNet] }

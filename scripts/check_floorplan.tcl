@@ -302,7 +302,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# chain count against the plan and the ports, and the length limit on clk
+# chain count against the plan and the ports, and the length limit on clk. Placed chains are
+# cut by count; from the tree on they are cut along whole leaf clusters, so they may differ by one
+set chain_spread [expr {$::env(STAGE) eq "place" ? 1 : $clock_cluster_size}]
 dict for {clock numbers} $chains {
     set clock_lengths [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
     set longest [expr {[llength $clock_lengths] ? [tcl::mathfunc::max {*}$clock_lengths] : 0}]
@@ -321,7 +323,7 @@ dict for {clock numbers} $chains {
     }
     # chains cut by region follow their regions' flop counts
     if {[info exists chain_regions] || ![llength $clock_lengths]} continue
-    if {$longest - [tcl::mathfunc::min {*}$clock_lengths] > 1} {
+    if {$longest - [tcl::mathfunc::min {*}$clock_lengths] > $chain_spread} {
         fault "chains on $clock are unbalanced: $clock_lengths"
     }
 }

@@ -17,8 +17,6 @@ sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1
 
 FLOW_COMMON = flow/setup.tcl flow/defaults.tcl
 
-# constraints of the repair on the routed layout: the level's own, or a tighter copy of them
-flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1)_func.sdc)
 
 stage_dir = $(BUILD)/$(1)/$(2)
 stage_hash = $(BUILD)/$(1)/$(2)/inputs.sha256
@@ -46,7 +44,7 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) \
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' RC_SCRIPT='$(RC_SCRIPT)' \
 	TRACKS_SCRIPT='$(TRACKS_SCRIPT)' SITE='$(SITE)' TAP_CELL='$(TAP_CELL)' \
-	DONT_USE='$(DONT_USE)' FILL_CELLS='$(FILL_CELLS)'
+	DONT_USE='$(DONT_USE)' FILL_CELLS='$(FILL_CELLS)' HOLD_REPAIR_OPTIONS='$(PNR_HOLD_OPTIONS)'
 
 layout_stage = $(LAYOUT_ENV) $(LEVEL_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(call stage_dir,$(1),$(2)) $(3) \
 	$(PNR_RUN) flow/$(or $(4),$(2)).tcl
@@ -63,9 +61,8 @@ LEVEL_ENV_hmp_top = PARTITION_LEFS='$(PARTITION_LEFS)' \
 	PARTITION_LIBS_slow='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_slow.lib)' \
 	PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_fast.lib)'
 LEVEL_INPUTS_hmp_top = $(ABSTRACT_HASHES) flow/clock_balance.tcl flow/port_buffers.tcl flow/top_pdn.tcl flow/top_scan.tcl \
-	constraints/hmp_top_flow.sdc flow/top_eco.tcl
+	flow/top_eco.tcl
 PDN_SCRIPT_hmp_top = top_pdn
-FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
@@ -113,7 +110,7 @@ ECO_LEVELS = hmp_slice hmp_level_engine hmp_top
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%: route-%
-	$(call run_stage,$*,eco,$(call route_stage,$*,eco,INPUT=$(call stage_dir,$*,route)/route.odb SDC=$(call flow_sdc,$*),$(ECO_SCRIPT_$*)),\
+	$(call run_stage,$*,eco,$(call route_stage,$*,eco,INPUT=$(call stage_dir,$*,route)/route.odb SDC=constraints/$*_func.sdc,$(ECO_SCRIPT_$*)),\
 		$(call stage_hash,$*,route) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/eco.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(ECO_LEVELS),final-$(level)): final-%: eco-%

@@ -41,7 +41,10 @@ set macro_strap_pitch 2.7
 set synchronizer_patterns {}
 
 # repair after the tree and at global route: extracted wires took 20 ps of setup from the
-# estimates at global route, on lreq0_ready into the shares' pending flags
+# estimates at global route, on lreq0_ready into the shares' pending flags. The placement
+# estimate of hold at FF erred by 0.5 ps on scan links within one leaf at the 1st percentile,
+# and by 16 to 19 ps on links across leaves, functional and port paths; 10 ps covers 95% of
+# these, and the routed-layout repair takes the rest
 set hold_margin 10
 set setup_margin 25
 

@@ -50,12 +50,17 @@ set macro_strap_pitch 2.7
 set synchronizer_patterns {}
 
 
-# repair after the tree and at global route: extraction moves hold by up to 25 ps
-set hold_margin 25
+# repair after the tree and at global route. Against the extracted layout of release 1.2 the
+# placement estimate of hold at FF erred by 2.7 ps on scan links within one leaf at the 1st
+# percentile (5.5 at worst), 8.9 ps on links across leaves and 9.8 ps on port paths, so 5 ps
+# covers the links within a leaf, which are nearly all of them, and the routed-layout repair
+# takes the few others
+set hold_margin 5
 set setup_margin 20
 
-# repair of the routed layout, by its extracted wires
-set eco_hold_margin 3
+# repair of the routed layout, by its extracted wires: flat timing reads a block's hold up to
+# 6 ps worse than the block alone
+set eco_hold_margin 8
 set eco_rounds 3
 # a register 24.9 um from its leaf buffer had 83 ps of clock slew at TT against 60
 set eco_leaf_distance 20

@@ -126,8 +126,9 @@ set buffer_ports 0
 # the tree stage
 set repair_at_global_route 0
 
-# hold repair after the tree keeps 12 ps, since the extracted layout loses up to 7 ps of it; the
-# inputs keep more through the repair stages' own constraints (constraints/hmp_top_flow.sdc)
+# hold repair after the tree keeps 12 ps: against the extracted layout of release 1.2 the
+# placement estimate of hold at FF erred by 10.5 ps on port and boundary paths at the 5th
+# percentile (17.4 at the 1st), and by under 5 ps on the top's own paths
 set hold_margin 12
 
 # the request paths run from the top's region down the channels to the south slices, and the
@@ -144,9 +145,9 @@ set rebuffered_nets {
     u_depth_west.data_out* u_depth_east.data_out*
 }
 
-# repair of the routed layout, by its extracted wires (flow/top_eco.tcl): hold buffers against
-# the tighter input edges of constraints/hmp_top_flow.sdc, and larger drivers for slews; a round of the partitions'
-# repair found 198 slew and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
+# repair of the routed layout, by its extracted wires (flow/top_eco.tcl): hold buffers for the
+# ends that miss, and larger drivers for slews; a round of the partitions' repair found 198 slew
+# and load faults here, rerouted 8,289 nets and took setup to -189.9 ps
 set eco_hold_margin 3
 # the engine's enable pins face the centre fence, so their leaf buffers stand in the channel 60 um
 # away, and a BUFx4 left 283 ps of slew at the engine's scan_en pin against 235; the repair above

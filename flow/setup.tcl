@@ -45,6 +45,9 @@ proc read_checked_sdc {file} {
     }
 }
 
+# options of the hold repair that the tool in use needs
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+
 proc stage_fail {message} {
     puts "Error: $message"
     exit 1
@@ -226,7 +229,7 @@ proc assign_net_layers {block} {
 # design and timing repair with the test ports free: the clock gates' test enables are
 # constant in both modes, so repair would not see their loads otherwise
 proc repair_stage {block} {
-    global setup_margin hold_margin hold_buffer_percent setup_repair_options repair_config
+    global setup_margin hold_margin hold_buffer_percent setup_repair_options repair_config hold_repair_options
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     repair_design -case_ports
@@ -234,7 +237,7 @@ proc repair_stage {block} {
 
     if {[llength $repair_config]} { set_opt_config {*}$repair_config }
     repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
     assign_by_location $block
     detailed_placement
 }

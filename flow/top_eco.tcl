@@ -77,8 +77,7 @@ proc reroute {block before} {
     return [dict size $touched]
 }
 
-# Setup of the few ends that the routed wires leave short, hold of the inputs against the tighter
-# input edges of this stage's constraints, which only the paths from the ports miss, and the
+# Setup of the few ends that the routed wires leave short, hold of the ends that miss, and the
 # slews that the routed wires leave over their limits, in rounds, by the extracted wires.
 extract
 puts [format "eco before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -87,9 +86,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    # lanes 0 and 3 drop straight into their slices, so most lane bits take a hold buffer: 929
-    # buffers reached the limit of 5% before the chains' first flops
-    if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
+    if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}$hold_repair_options }
     if {$round == 0} {
         foreach name $eco_strong_buffers {
             set inst [$block findInst $name]

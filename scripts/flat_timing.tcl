@@ -45,6 +45,28 @@ report_checks -path_delay $delay -slack_max [expr {$worst + 0.05}] -sort_by_slac
 report_clock_latency -digits 1 > $out/${name}_latency.rpt
 report_clock_skew -digits 1 > $out/${name}_skew.rpt
 
+# mean clock arrival of each level's registers, midway between early and late: the top's tree is
+# built to bring the partitions' registers and its own together
+set groups {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    set path [get_full_name $inst]
+    set level [expr {[regexp {^(u_slice\d|u_level)/} $path -> part] ? $part : "top"}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} { error "no clock arrival at [get_full_name $pin]" }
+    dict lappend groups $level [expr {($early + $late) / 2.0}]
+}
+set file [open $out/${name}_arrivals.rpt w]
+puts $file "level       registers   mean    min    max  (ps, clk)"
+foreach level [lsort [dict keys $groups]] {
+    set values [dict get $groups $level]
+    puts $file [format "%-10s %10d %6.1f %6.1f %6.1f" $level [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+close $file
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set tns [sta::total_negative_slack -max]

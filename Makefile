@@ -84,9 +84,11 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 		$(RTL) $(SYNTH_SCRIPT) $(call sdc_files,$*))
 
 # layout stages
+outline = $(wildcard flow/$(1).outline.tcl)
+
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 	$(call run_stage,$*,floorplan,$(call layout_stage,$*,floorplan,NETLIST=$(call stage_dir,$*,synth)/$*.v SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_plan.tcl flow/$*.pins.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl $(call outline,$*) flow/pin_plan.tcl flow/$*.pins.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb,$(PDN_SCRIPT_$*)),\
@@ -137,7 +139,7 @@ gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
-		$(FLOW_COMMON) flow/top_floorplan.tcl flow/pin_plan.tcl flow/hmp_top.pins.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+		$(FLOW_COMMON) flow/top_floorplan.tcl $(foreach level,$(LEVELS),$(call outline,$(level))) flow/pin_plan.tcl flow/hmp_top.pins.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
 groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\

@@ -9,7 +9,7 @@ link_design $level
 read_checked_sdc $::env(SDC)
 if {$unmatched} { stage_fail "$unmatched constraint queries match nothing" }
 
-# core from the synthesized area
+# cell and macro area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -34,26 +34,40 @@ set site $::env(SITE)
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-if {[info exists fixed_core_height]} {
-    set core_height $fixed_core_height
-}
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-
-# macros need two rows of them stacked with their halos
-if {[llength $macros]} {
-    set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-    set stack [expr {int(ceil([llength $macros] / double([llength $macro_columns])))}]
-    set least_rows [expr {int(ceil(($stack * $macro_height + ($stack - 1) * $macro_stack_gap + $macro_halo + $macro_north_room) / $row_height))}]
-    if {$rows < $least_rows} {
-        set rows $least_rows
-        set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# The die and rows come from the committed outline, so that a smaller netlist keeps the
+# release's outline and pins. A level without one is sized from its synthesized area, and
+# scripts/outline_reference.py then writes its outline from the floorplan DEF.
+set outline_file flow/$level.outline.tcl
+if {[file exists $outline_file]} {
+    source $outline_file
+    puts "outline from $outline_file"
+    initialize_floorplan -site $site -die_area $outline_die -core_area $outline_core
+    set first_row [lindex [$block getRows] 0]
+    if {[llength [$block getRows]] != $outline_rows || [$first_row getSiteCount] != $outline_sites} {
+        stage_fail "[llength [$block getRows]] rows of [$first_row getSiteCount] sites, the outline has $outline_rows of $outline_sites"
     }
-}
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+    if {[info exists fixed_core_height]} {
+        set core_height $fixed_core_height
+    }
+    set rows [expr {int(ceil($core_height / $row_height))}]
+    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+    # macros need two rows of them stacked with their halos
+    if {[llength $macros]} {
+        set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+        set stack [expr {int(ceil([llength $macros] / double([llength $macro_columns])))}]
+        set least_rows [expr {int(ceil(($stack * $macro_height + ($stack - 1) * $macro_stack_gap + $macro_halo + $macro_north_room) / $row_height))}]
+        if {$rows < $least_rows} {
+            set rows $least_rows
+            set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+        }
+    }
+
+    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+}
 source $::env(TRACKS_SCRIPT)
 align_tracks
 

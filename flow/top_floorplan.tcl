@@ -47,14 +47,41 @@ foreach inst [$block getInsts] {
 lassign $size(hmp_slice) slice_width slice_height
 lassign $size(hmp_level_engine) engine_width engine_height
 
+# the abstracts must keep the partitions' committed outlines, on which the top's outline rests
+foreach cell $partition_cells {
+    set outline_file flow/$cell.outline.tcl
+    if {![file exists $outline_file]} continue
+    set reader [interp create]
+    $reader eval [list source $outline_file]
+    lassign [$reader eval {set outline_die}] x0 y0 x1 y1
+    interp delete $reader
+    lassign $size($cell) width height
+    if {abs($width - ($x1 - $x0)) > 0.0005 || abs($height - ($y1 - $y0)) > 0.0005} {
+        stage_fail [format "the abstract of %s is %.3f x %.3f um, its outline %.3f x %.3f um" $cell $width $height [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+}
+
 # outline: slice columns at the east and west edges, the middle column between them with the
 # level engine at its south end and the top's region above it; two sites and two rows spare
-# for the partitions to snap to the tracks
+# for the partitions to snap to the tracks. The committed outline holds these figures of the
+# release, and a top without one derives them anew.
 set edge_room [expr {$core_margin + $band_depth}]
-set die_width [expr {2 * ($edge_room + $slice_width + $channel_width) + $engine_width + 2 * $site_width}]
-set die_height [expr {2 * ($edge_room + $slice_height) + $channel_height + 2 * $row_height}]
-initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set outline_file flow/$level.outline.tcl
+if {[file exists $outline_file]} {
+    source $outline_file
+    puts "outline from $outline_file"
+    lassign $outline_die die_x0 die_y0 die_width die_height
+    initialize_floorplan -site $::env(SITE) -die_area $outline_die -core_area $outline_core
+    set first_row [lindex [$block getRows] 0]
+    if {[llength [$block getRows]] != $outline_rows || [$first_row getSiteCount] != $outline_sites} {
+        stage_fail "[llength [$block getRows]] rows of [$first_row getSiteCount] sites, the outline has $outline_rows of $outline_sites"
+    }
+} else {
+    set die_width [expr {2 * ($edge_room + $slice_width + $channel_width) + $engine_width + 2 * $site_width}]
+    set die_height [expr {2 * ($edge_room + $slice_height) + $channel_height + 2 * $row_height}]
+    initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+}
 source $::env(TRACKS_SCRIPT)
 align_tracks
 puts [format "die %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height [expr {$die_width * $die_height}] \

@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -219,6 +219,21 @@ check-pins-negative: place-hmp_slice
 	    echo "check_floorplan passed two swapped lane bits"; exit 1; \
 	fi; grep -E "^FAIL pin|pin plan" $(BUILD)/hmp_slice/negative/check.log
 
+# the outline check must fail on a slice one site wider whose pins follow the plan, which the
+# plan check alone passes
+check-outline-negative: place-hmp_slice
+	@mkdir -p $(BUILD)/hmp_slice/negative
+	PLACED=$(call stage_dir,hmp_slice,place)/place.odb BAD=$(BUILD)/hmp_slice/negative/grown_outline.odb \
+		$(PNR_RUN) tests/negative/grown_outline.tcl > $(BUILD)/hmp_slice/negative/grown_outline.log 2>&1
+	@grep "^die grown" $(BUILD)/hmp_slice/negative/grown_outline.log
+	@if LEVEL=hmp_slice STAGE=place CFG=flow/hmp_slice.cfg.tcl PLACED=$(BUILD)/hmp_slice/negative/grown_outline.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_slice/negative/outline_check.log 2>&1; then \
+	    echo "check_floorplan passed a slice one site wider"; exit 1; \
+	fi; grep -E "^FAIL|^pin plan|^outline" $(BUILD)/hmp_slice/negative/outline_check.log; \
+	grep -q "^FAIL die" $(BUILD)/hmp_slice/negative/outline_check.log && \
+	grep -q "^FAIL pin .* the outline has it" $(BUILD)/hmp_slice/negative/outline_check.log || \
+	    { echo "check_floorplan missed the die or the pins"; exit 1; }
+
 # the scan check must fail on a slice with a run of chain 1 moved into chain 0, by the limit and the balance
 check-chains-negative: place-hmp_slice
 	@mkdir -p $(BUILD)/hmp_slice/negative
@@ -237,7 +252,7 @@ check-chains-negative: place-hmp_slice
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
 
-ci-place: place-hmp_slice check-floorplan check-pins-negative check-chains-negative
+ci-place: place-hmp_slice check-floorplan check-pins-negative check-outline-negative check-chains-negative
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice

@@ -172,6 +172,53 @@ foreach bterm [$block getBTerms] {
 }
 puts "pin plan: [llength $planned] pins checked, $misplaced away from their places"
 
+# die, core and every pin against the release's committed outline
+proc box_of {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
+proc microns_of {values} { join [lmap value $values {format %.3f [um $value]}] " " }
+set outline_file flow/$level.outline.tcl
+if {![file exists $outline_file]} {
+    fault "no outline $outline_file"
+} else {
+    source $outline_file
+    foreach {name rect reference} [list die $die $outline_die core $core $outline_core] {
+        if {[box_of $rect] ne [lmap value $reference {expr {round($value * $dbu)}}]} {
+            fault "$name ([microns_of [box_of $rect]]) differs from the outline ([join [lmap value $reference {format %.3f $value}] " "])"
+        }
+    }
+    set away 0
+    array set outline_ports {}
+    foreach pin $outline_pins {
+        lassign $pin port layer edge
+        set box [lrange $pin 3 end]
+        set outline_ports($port) 1
+        set bterm [$block findBTerm $port]
+        set shapes {}
+        if {$bterm ne "NULL"} {
+            foreach bpin [$bterm getBPins] { lappend shapes {*}[$bpin getBoxes] }
+        }
+        if {[llength $shapes] == 1} {
+            set shape [lindex $shapes 0]
+            set actual "is on [[$shape getTechLayer] getName] ([microns_of [box_of $shape]])"
+            if {"$layer [lmap value $box {expr {round($value * $dbu)}}]" eq "[[$shape getTechLayer] getName] [box_of $shape]"} continue
+        } elseif {$bterm eq "NULL"} {
+            set actual "is missing"
+        } else {
+            set actual "has [llength $shapes] shapes"
+        }
+        incr away
+        if {$away <= 10} {
+            fault "pin $port $actual, the outline has it on $layer ([join [lmap value $box {format %.3f $value}] " "]) at the $edge edge"
+        }
+    }
+    if {$away > 10} { fault "[expr {$away - 10}] more pins away from the outline" }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [info exists outline_ports([$bterm getName])]} continue
+        incr away
+        fault "port [$bterm getName] is not in the outline"
+    }
+    puts "outline: die, core and [llength $outline_pins] pins checked, $away pins away from it"
+}
+
 # routing layers and supply pins
 set highest 0
 # layer limits of the level's locked limits

@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -195,6 +195,9 @@ check_floorplan = LEVEL=$(1) STAGE=$(or $(2),place) CFG=flow/$(1).cfg.tcl PLACED
 
 check-floorplan: place-hmp_slice
 	$(call check_floorplan,hmp_slice)
+
+check-floorplan-engine: place-hmp_level_engine
+	$(call check_floorplan,hmp_level_engine)
 
 check-floorplan-top: place-hmp_top
 	$(call check_floorplan,hmp_top)

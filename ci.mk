@@ -14,10 +14,10 @@ function_cores = $(if $(filter $(1),$(WIDE_FUNCTION)),$(CI_WIDE_CORES),$(CI_CORE
 
 CI_CHECKS = $(foreach level,$(WIDE_FUNCTION),ci-function-$(level)) \
 	ci-lock ci-model $(foreach level,$(filter-out $(WIDE_FUNCTION),$(SIGNOFF_LEVELS)),ci-function-$(level)) \
-	ci-place ci-scan ci-equivalence $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level) ci-early-$(level)) \
+	ci-place ci-place-engine ci-scan ci-equivalence $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level) ci-early-$(level)) \
 	ci-latency ci-xprop
 
-.PHONY: ci ci-checks ci-lock ci-model ci-function ci-coverage ci-scan ci-early ci-latency ci-xprop \
+.PHONY: ci ci-checks ci-lock ci-model ci-function ci-coverage ci-place-engine ci-scan ci-early ci-latency ci-xprop \
 	$(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level) ci-coverage-$(level) ci-early-$(level))
 
 # each job's output is printed whole when it ends, and a failed job stops
@@ -43,6 +43,9 @@ ci-coverage: $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level))
 
 $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level)): ci-coverage-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_COVERAGE) -j $(CI_CORES) --out $(BUILD)/signoff/cov-$*
+
+# the level engine through placement, about a minute at 4 threads
+ci-place-engine: check-floorplan-engine
 
 # every chain of the placed slice shifts within the bound, a copy with two chains crossed fails, and
 # a copy with half of one chain moved into the other shifts but fails the bound

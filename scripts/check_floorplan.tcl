@@ -20,6 +20,7 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set swap_area 0.0
 set cells 0
 set slvt 0
 set macros {}
@@ -35,13 +36,30 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set plain [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
+        set swap_area [expr {$swap_area + $area - [um [$plain getWidth]] * [um [$plain getHeight]]}]
+    }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-# the floorplan's target binds the placed layout; later stages add the tree and hold buffers
+
+# The placed layout must stay near the floorplan's target, which the scan swap and the
+# placement repair then exceed. The swap is measured here, as the SDFH flops' area over their
+# DFFHQN twins: 0.097 of the core in the level engine and 0.033 in the slice at release 1.2.
+# The rest, mostly repair's buffers and inverters, came to 0.027 and 0.005, against an
+# allowance of 0.04. The tree and hold buffers come later, so the window holds at placement only.
+set placement_allowance 0.04
 if {[info exists utilization] && $::env(STAGE) eq "place"} {
-    puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
-    if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
-        fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
+    set swap_growth [expr {$swap_area / $core_area}]
+    set placement_growth [expr {$placed_utilization - $utilization - $swap_growth}]
+    puts [format "utilization %.3f placed: target %.2f at the floorplan, scan swap %+.3f, placement %+.3f of %.2f allowed" \
+        $placed_utilization $utilization $swap_growth $placement_growth $placement_allowance]
+    if {$placed_utilization < $utilization - 0.02} {
+        fault [format "placed utilization %.3f is under the target %.2f" $placed_utilization $utilization]
+    }
+    if {$placement_growth > $placement_allowance} {
+        fault [format "placed utilization %.3f is over the target %.2f, the scan swap %.3f and the allowance %.2f" \
+            $placed_utilization $utilization $swap_growth $placement_allowance]
     }
 }
 

@@ -42,7 +42,8 @@ core width                 from the area at that height
 
 The core height is the larger of the macro stack with its room and the
 height that an aspect of 1.3:1 gives for the area. The width then follows
-from the synthesized area at 52%.
+from the synthesized area at 52%. These rules set the outline of release
+1.2, which later releases keep (`Outlines`_).
 
 The lane pins are on the north edge, and the bank, status, clock, reset and
 scan pins at the north end of the east edge, above the macros. Their order
@@ -52,10 +53,10 @@ Level engine
 ------------
 
 The level engine fills the middle column. Its width is set by the column and
-its height by its area: the synthesized cells (16,807 um2) at 58% need a core
-of 28,978 um2, which at 159.03 um (2,945 sites) is 182.25 um (675 rows)
-tall. With 0.54 um margins the die is 160.11 x 183.33 um, 29,353 um2, under
-the 30,500 um2 goal. The request, return and hold pins, the clock, reset and
+its height by its area: the synthesized cells of release 1.2 (16,807 um2) at
+58% need a core of 28,978 um2, which at 159.03 um (2,945 sites) is 182.25 um
+(675 rows) tall. With 0.54 um margins the die is 160.11 x 183.33 um, 29,353
+um2, under the 30,500 um2 goal. This outline is held from then on. The request, return and hold pins, the clock, reset and
 scan pins are on the north edge, facing the top's region, and the ``pd_*``
 pins on the south edge, facing the south band. The north edge carries 940
 pins on M5 at three tracks (0.144 um), over 155 um of its 160 um, so they
@@ -68,9 +69,11 @@ Top
 ---
 
 The top places the partitions from their abstracts and its own logic in the
-region above the level engine. Every position is computed from the
-abstracts' sizes and the top netlist by ``flow/top_floorplan.tcl``, so the
-outline follows the partitions when they change.
+region above the level engine. Every position is computed by
+``flow/top_floorplan.tcl`` from the held die, the abstracts' sizes and the
+top netlist. The die is the release 1.2 figure derived below, and the
+floorplan stage fails when an abstract no longer has the size of its
+partition's held outline, because the channels and bands rest on it.
 
 ============ =================== ============ ==============================
 instance     place               orientation  pins toward the top's logic
@@ -197,8 +200,9 @@ an interface stand in front of its lowest data bit. Along the north and
 south edges the order runs from the west, along the east and west edges
 from the south, and a negative pitch turns a row round. Every pin sits on a
 track of its layer, and the check of the floorplan and of the routed layout
-compares every pin's edge, layer and centre with the plan. It fails on a
-slice with two lane bits swapped (``make check-pins-negative``).
+compares every pin's edge, layer and centre with the plan, and its box with
+the held outline (`Outlines`_). It fails on a slice with two lane bits
+swapped (``make check-pins-negative``).
 
 Slice
 ~~~~~
@@ -325,6 +329,89 @@ over a north slice or in the north band, which is 4.86 um deep, and over
 the slice M6 carries the passing bus across the same heights. Lanes 2 and 3
 therefore reach the chip with bit 0 at their east end
 (``doc/integration.rst``).
+
+Outlines
+--------
+
+Every level keeps the outline and the pins of release 1.2. A netlist that
+shrinks or grows moves neither. Before, the core followed the synthesized
+area, so the synthesis of release 1.2 made both partitions one site
+narrower than in release 1.1, and 834 of the top's pins moved with them.
+The die, core, rows and signal pins of each level are committed in
+``flow/LEVEL.outline.tcl``, written from the level's floorplan DEF by
+``scripts/outline_reference.py``. The floorplan stage takes the die and
+core from that file, and fails if they do not give the file's row and site
+counts.
+
+==================== ================== ================== ==============
+level                die                core               rows x sites
+==================== ================== ================== ==============
+``hmp_slice``        84.402 x 105.3 um  83.322 x 104.22 um 386 x 1,543
+``hmp_level_engine`` 160.11 x 183.33 um 159.03 x 182.25 um 675 x 2,945
+``hmp_top``          360.342 x 231.12   358.182 x 228.96   848 x 6,633
+                     um                 um
+==================== ================== ================== ==============
+
+The cores sit 0.54 um (partitions) and 1.08 um (top) inside the die. The
+SRAMs, the partitions and the pins are placed from the core, the die and the
+pin plans as before, so they keep their places as well. The top's fences
+still follow the area of its own logic, and its end fences stay at their
+least width of 10.8 um until that logic more than doubles.
+
+The floorplan check compares the die, the core and the layer and box of
+every signal pin with the held outline, on the placed and the routed
+layouts, beside the check against the pin plan. ``make
+check-outline-negative`` widens a copy of the placed slice by one site and
+places its pins again by the plan. The plan check passes that copy, and the
+outline check fails on the die and on the 315 pins of the east edge.
+
+An outline is changed on purpose by deleting the level's file and running
+its floorplan. The stage then sizes the core from the synthesized area as
+described above, and the file is written again from the new DEF, for
+example::
+
+    scripts/outline_reference.py build/hmp_slice/floorplan/floorplan.def "release 1.3 (COMMIT)" \
+        > flow/hmp_slice.outline.tcl
+
+A new partition size changes the top's outline too, so the top's file is
+written again from its own floorplan in the same way.
+
+Placed utilization
+~~~~~~~~~~~~~~~~~~
+
+The floorplan's target utilization (52% in the slice, 58% in the level
+engine) no longer sizes the core, but it still bounds the placed layout.
+Two steps add area on purpose before placement ends. The scan stage
+replaces every ``DFFHQN`` flop with its ``SDFH`` twin, a quarter larger,
+and placement repair adds buffers and inverters for slew, load and fanout.
+The floorplan check measures the swap in the placed layout, as the
+``SDFH`` flops' area over that of their twins, and allows 0.04 of the core
+for the repair. The placed utilization must therefore lie between the
+target less 0.02 and the target plus the swap plus 0.04. The clock tree and
+hold repair add more later, so the window applies to the placed layout
+only.
+
+================================ ===================== ======================
+step (release 1.2)               ``hmp_slice``         ``hmp_level_engine``
+================================ ===================== ======================
+core                             8,683.8 um2           28,983.2 um2
+floorplan, synthesized netlist   4,514.4 um2, 0.520    16,807.0 um2, 0.580
+after the scan stage             4,804.9 um2, 0.553    19,609.4 um2, 0.677
+after placement                  4,853.6 um2, 0.559    20,408.2 um2, 0.704
+scan swap, as the check measures +290.6 um2, 0.033     +2,803.5 um2, 0.097
+it                               (3,986 flops)         (38,457 flops)
+upper bound                      0.593                 0.717
+================================ ===================== ======================
+
+Area counts standard cells and macros, taps excluded. The scan stage also
+removes the cells that drove the ``scan_out`` ports before the chains took
+them. The engine's
+placement repair added 4,379 buffers (371.0 um2) and 6,282 inverters (404.1
+um2), and resized cells for the rest. The former bound, the target plus
+0.12, failed the level engine's placed layout at 0.704 in release 1.2
+(0.702 in release 1.1), because the swap alone takes 0.097 of its core,
+three times the slice's share. The engine's placed layout now stands 0.013
+under its bound.
 
 Abstracts
 ---------

@@ -296,7 +296,8 @@ place. The new synthesis made each partition one site narrower and the
 level engine one row lower, so the top is 0.378 um narrower (360.342 x
 231.12 um) and three groups of its pins moved west by the shifts below. The
 other 616 signal pins, every scan pin among them, stand where they stood in
-release 1.1.
+release 1.1. From release 1.2 on, every level's outline and pins are held
+at their places (``floorplan.rst``, "Outlines").
 
 ===================================== ========= ==================================
 pins                                  shift     place in release 1.2

@@ -66,7 +66,7 @@ PDN_SCRIPT_hmp_top = top_pdn
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -81,9 +81,11 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 		$(RTL) $(SYNTH_SCRIPT) $(call sdc_files,$*))
 
 # layout stages
+outline = $(wildcard flow/$(1).outline.tcl)
+
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: synth-%
 	$(call run_stage,$*,floorplan,$(call layout_stage,$*,floorplan,NETLIST=$(call stage_dir,$*,synth)/$*.v SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_plan.tcl flow/$*.pins.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,synth) $(call stage_dir,$*,synth)/$*.v $(FLOW_COMMON) flow/floorplan.tcl $(call outline,$*) flow/pin_plan.tcl flow/$*.pins.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),pdn-$(level)): pdn-%: floorplan-%
 	$(call run_stage,$*,pdn,$(call layout_stage,$*,pdn,INPUT=$(call stage_dir,$*,floorplan)/floorplan.odb,$(PDN_SCRIPT_$*)),\
@@ -134,7 +136,7 @@ gds-hmp_top: $(foreach level,$(PARTITIONS),gds-$(level))
 floorplan-hmp_top: synth-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 	$(call run_stage,hmp_top,floorplan,$(call layout_stage,hmp_top,floorplan,NETLIST=$(call stage_dir,hmp_top,synth)/hmp_top.v SDC=constraints/hmp_top_func.sdc,top_floorplan),\
 		$(call stage_hash,hmp_top,synth) $(call stage_dir,hmp_top,synth)/hmp_top.v $(ABSTRACT_HASHES) \
-		$(FLOW_COMMON) flow/top_floorplan.tcl flow/pin_plan.tcl flow/hmp_top.pins.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+		$(FLOW_COMMON) flow/top_floorplan.tcl $(foreach level,$(LEVELS),$(call outline,$(level))) flow/pin_plan.tcl flow/hmp_top.pins.tcl flow/port_buffers.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
 groute-hmp_top: place-hmp_top
 	$(call run_stage,hmp_top,groute,$(call layout_stage,hmp_top,groute,INPUT=$(call stage_dir,hmp_top,place)/place.odb),\
@@ -191,6 +193,9 @@ check_floorplan = LEVEL=$(1) STAGE=$(or $(2),place) CFG=flow/$(1).cfg.tcl PLACED
 check-floorplan: place-hmp_slice
 	$(call check_floorplan,hmp_slice)
 
+check-floorplan-engine: place-hmp_level_engine
+	$(call check_floorplan,hmp_level_engine)
+
 check-floorplan-top: place-hmp_top
 	$(call check_floorplan,hmp_top)
 
@@ -214,6 +219,21 @@ check-pins-negative: place-hmp_slice
 	    echo "check_floorplan passed two swapped lane bits"; exit 1; \
 	fi; grep -E "^FAIL pin|pin plan" $(BUILD)/hmp_slice/negative/check.log
 
+# the outline check must fail on a slice one site wider whose pins follow the plan, which the
+# plan check alone passes
+check-outline-negative: place-hmp_slice
+	@mkdir -p $(BUILD)/hmp_slice/negative
+	PLACED=$(call stage_dir,hmp_slice,place)/place.odb BAD=$(BUILD)/hmp_slice/negative/grown_outline.odb \
+		$(PNR_RUN) tests/negative/grown_outline.tcl > $(BUILD)/hmp_slice/negative/grown_outline.log 2>&1
+	@grep "^die grown" $(BUILD)/hmp_slice/negative/grown_outline.log
+	@if LEVEL=hmp_slice STAGE=place CFG=flow/hmp_slice.cfg.tcl PLACED=$(BUILD)/hmp_slice/negative/grown_outline.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_slice/negative/outline_check.log 2>&1; then \
+	    echo "check_floorplan passed a slice one site wider"; exit 1; \
+	fi; grep -E "^FAIL|^pin plan|^outline" $(BUILD)/hmp_slice/negative/outline_check.log; \
+	grep -q "^FAIL die" $(BUILD)/hmp_slice/negative/outline_check.log && \
+	grep -q "^FAIL pin .* the outline has it" $(BUILD)/hmp_slice/negative/outline_check.log || \
+	    { echo "check_floorplan missed the die or the pins"; exit 1; }
+
 # the scan check must fail on a slice with a run of chain 1 moved into chain 0, by the limit and the balance
 check-chains-negative: place-hmp_slice
 	@mkdir -p $(BUILD)/hmp_slice/negative
@@ -232,7 +252,7 @@ check-chains-negative: place-hmp_slice
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
 
-ci-place: place-hmp_slice check-floorplan check-pins-negative check-chains-negative
+ci-place: place-hmp_slice check-floorplan check-pins-negative check-outline-negative check-chains-negative
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice

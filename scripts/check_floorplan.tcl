@@ -20,6 +20,7 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set swap_area 0.0
 set cells 0
 set slvt 0
 set macros {}
@@ -35,13 +36,30 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set plain [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
+        set swap_area [expr {$swap_area + $area - [um [$plain getWidth]] * [um [$plain getHeight]]}]
+    }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-# the floorplan's target binds the placed layout; later stages add the tree and hold buffers
+
+# The placed layout must stay near the floorplan's target, which the scan swap and the
+# placement repair then exceed. The swap is measured here, as the SDFH flops' area over their
+# DFFHQN twins: 0.097 of the core in the level engine and 0.033 in the slice at release 1.2.
+# The rest, mostly repair's buffers and inverters, came to 0.027 and 0.005, against an
+# allowance of 0.04. The tree and hold buffers come later, so the window holds at placement only.
+set placement_allowance 0.04
 if {[info exists utilization] && $::env(STAGE) eq "place"} {
-    puts [format "utilization %.3f placed, target %.2f at the floorplan" $placed_utilization $utilization]
-    if {$placed_utilization < $utilization - 0.02 || $placed_utilization > $utilization + 0.12} {
-        fault [format "placed utilization %.3f is far from the target %.2f" $placed_utilization $utilization]
+    set swap_growth [expr {$swap_area / $core_area}]
+    set placement_growth [expr {$placed_utilization - $utilization - $swap_growth}]
+    puts [format "utilization %.3f placed: target %.2f at the floorplan, scan swap %+.3f, placement %+.3f of %.2f allowed" \
+        $placed_utilization $utilization $swap_growth $placement_growth $placement_allowance]
+    if {$placed_utilization < $utilization - 0.02} {
+        fault [format "placed utilization %.3f is under the target %.2f" $placed_utilization $utilization]
+    }
+    if {$placement_growth > $placement_allowance} {
+        fault [format "placed utilization %.3f is over the target %.2f, the scan swap %.3f and the allowance %.2f" \
+            $placed_utilization $utilization $swap_growth $placement_allowance]
     }
 }
 
@@ -171,6 +189,53 @@ foreach bterm [$block getBTerms] {
     if {![info exists planned_ports([$bterm getName])]} { fault "port [$bterm getName] is not in the pin plan" }
 }
 puts "pin plan: [llength $planned] pins checked, $misplaced away from their places"
+
+# die, core and every pin against the release's committed outline
+proc box_of {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
+proc microns_of {values} { join [lmap value $values {format %.3f [um $value]}] " " }
+set outline_file flow/$level.outline.tcl
+if {![file exists $outline_file]} {
+    fault "no outline $outline_file"
+} else {
+    source $outline_file
+    foreach {name rect reference} [list die $die $outline_die core $core $outline_core] {
+        if {[box_of $rect] ne [lmap value $reference {expr {round($value * $dbu)}}]} {
+            fault "$name ([microns_of [box_of $rect]]) differs from the outline ([join [lmap value $reference {format %.3f $value}] " "])"
+        }
+    }
+    set away 0
+    array set outline_ports {}
+    foreach pin $outline_pins {
+        lassign $pin port layer edge
+        set box [lrange $pin 3 end]
+        set outline_ports($port) 1
+        set bterm [$block findBTerm $port]
+        set shapes {}
+        if {$bterm ne "NULL"} {
+            foreach bpin [$bterm getBPins] { lappend shapes {*}[$bpin getBoxes] }
+        }
+        if {[llength $shapes] == 1} {
+            set shape [lindex $shapes 0]
+            set actual "is on [[$shape getTechLayer] getName] ([microns_of [box_of $shape]])"
+            if {"$layer [lmap value $box {expr {round($value * $dbu)}}]" eq "[[$shape getTechLayer] getName] [box_of $shape]"} continue
+        } elseif {$bterm eq "NULL"} {
+            set actual "is missing"
+        } else {
+            set actual "has [llength $shapes] shapes"
+        }
+        incr away
+        if {$away <= 10} {
+            fault "pin $port $actual, the outline has it on $layer ([join [lmap value $box {format %.3f $value}] " "]) at the $edge edge"
+        }
+    }
+    if {$away > 10} { fault "[expr {$away - 10}] more pins away from the outline" }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [info exists outline_ports([$bterm getName])]} continue
+        incr away
+        fault "port [$bterm getName] is not in the outline"
+    }
+    puts "outline: die, core and [llength $outline_pins] pins checked, $away pins away from it"
+}
 
 # routing layers and supply pins
 set highest 0

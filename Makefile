@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level) hold-census-$(level) hold-estimate-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -234,6 +234,33 @@ check-chains-negative: place-hmp_slice
 # the same checks on the routed layout of each level
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
+
+# hold buffers of the routed layout by class and by the stage that inserted them, and hold at
+# the fast corner by the tree stage's and global route's estimates against extraction. HOLD_INPUT
+# reads the layouts of another build as they are; the reports still go to $(BUILD)/LEVEL/hold.
+HOLD_INPUT = $(BUILD)
+hold_databases = cts $(HOLD_INPUT)/$(1)/cts/cts.odb groute $(HOLD_INPUT)/$(1)/route/groute.odb \
+	route $(HOLD_INPUT)/$(1)/route/route.odb $(if $(filter $(1),$(ECO_LEVELS)),eco $(HOLD_INPUT)/$(1)/eco/eco.odb)
+HOLD_ENV_hmp_top = PARTITION_LIBS_fast='$(foreach level,$(PARTITIONS),$(HOLD_INPUT)/abstract/$(level)/$(level)_fast.lib)'
+hold_report = $(LAYOUT_ENV) $(HOLD_ENV_$(1)) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(BUILD)/$(1)/hold CORNER=fast \
+	REPORT=$(2) STAGE_DBS='$(call hold_databases,$(1))' FINAL_DEF=$(HOLD_INPUT)/$(1)/final/$(1).def \
+	SPEF=$(HOLD_INPUT)/$(1)/final/$(1).spef SDC=constraints/$(1)_func.sdc \
+	$(PNR_RUN) scripts/hold_census.tcl > $(BUILD)/$(1)/hold/$(2).log 2>&1
+
+ifeq ($(HOLD_INPUT),$(BUILD))
+$(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%: final-%
+$(foreach level,$(LEVELS),hold-estimate-$(level)): hold-estimate-%: final-%
+endif
+
+$(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%:
+	@mkdir -p $(BUILD)/$*/hold
+	@if $(call hold_report,$*,census); then cat $(BUILD)/$*/hold/census.rpt; \
+	else tail -5 $(BUILD)/$*/hold/census.log; echo "$* hold census: failed"; exit 1; fi
+
+$(foreach level,$(LEVELS),hold-estimate-$(level)): hold-estimate-%:
+	@mkdir -p $(BUILD)/$*/hold
+	@if $(call hold_report,$*,estimate); then cat $(BUILD)/$*/hold/estimate.rpt; \
+	else tail -5 $(BUILD)/$*/hold/estimate.log; echo "$* hold estimate: failed"; exit 1; fi
 
 ci-place: place-hmp_slice check-floorplan check-pins-negative check-chains-negative
 

@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion rc-calibration versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -291,6 +291,23 @@ signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),a
 project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing
 	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)
 	scripts/latency_check.sh
+
+# wire values for the estimates, fitted to the extraction of the routed partitions; RC_BUILD
+# may name the build folder of a release, whose layouts are then read as they are
+RC_BUILD ?= $(BUILD)
+RC_RELEASE = release 1.2
+RC_LEVELS = hmp_slice hmp_level_engine
+RC_DIR = $(BUILD)/rc_calibration
+rc_session = $(LAYOUT_ENV) LEVEL=$(1) CFG=flow/$(1).cfg.tcl STAGE_DIR=$(RC_DIR) SDC=constraints/$(1)_func.sdc \
+	INPUT=$(RC_BUILD)/$(1)/eco/eco.odb SPEF=$(RC_BUILD)/$(1)/eco/route.spef $(2) \
+	$(PNR_RUN) $(3) > $(RC_DIR)/$(4).log 2>&1 || { tail -20 $(RC_DIR)/$(4).log; exit 1; }
+
+rc-calibration: $(if $(filter $(BUILD),$(RC_BUILD)),$(foreach level,$(RC_LEVELS),eco-$(level)))
+	@mkdir -p $(RC_DIR)
+	$(foreach level,$(RC_LEVELS),$(call rc_session,$(level),TABLE=$(RC_DIR)/$(level).nets,scripts/rc_calibration.tcl,$(level)) &&) \
+	TABLES='$(foreach level,$(RC_LEVELS),$(RC_DIR)/$(level).nets)' PLATFORM_RC=$(RC_SCRIPT) RC_RELEASE='$(RC_RELEASE)' \
+		RC_OUT=flow/rc.tcl REPORT=$(RC_DIR)/fit.rpt $(PNR_RUN) scripts/rc_calibration.tcl > $(RC_DIR)/fit.log 2>&1 || { tail -20 $(RC_DIR)/fit.log; exit 1; }
+	@cat $(RC_DIR)/fit.rpt
 
 versions:
 	@$(TOOL_VERSIONS)

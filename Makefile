@@ -69,7 +69,7 @@ FLOW_SDC_hmp_top = constraints/hmp_top_flow.sdc
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion rc-calibration versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-top check-floorplan-negative check-pins-negative check-chains-negative groute-hmp_top picture-congestion rc-calibration rc-compare versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -308,6 +308,14 @@ rc-calibration: $(if $(filter $(BUILD),$(RC_BUILD)),$(foreach level,$(RC_LEVELS)
 	TABLES='$(foreach level,$(RC_LEVELS),$(RC_DIR)/$(level).nets)' PLATFORM_RC=$(RC_SCRIPT) RC_RELEASE='$(RC_RELEASE)' \
 		RC_OUT=flow/rc.tcl REPORT=$(RC_DIR)/fit.rpt $(PNR_RUN) scripts/rc_calibration.tcl > $(RC_DIR)/fit.log 2>&1 || { tail -20 $(RC_DIR)/fit.log; exit 1; }
 	@cat $(RC_DIR)/fit.rpt
+
+# endpoint slack and clock arrival by the platform's and the fitted values, against the extraction
+RC_COMPARE_LEVELS = $(RC_LEVELS)
+rc-compare: $(if $(filter $(BUILD),$(RC_BUILD)),$(foreach level,$(RC_COMPARE_LEVELS),eco-$(level)))
+	@mkdir -p $(RC_DIR)
+	$(foreach level,$(RC_COMPARE_LEVELS),$(foreach corner,fast slow,$(call rc_session,$(level),CORNER=$(corner) RC_FILE=flow/rc.tcl \
+		OUT=$(RC_DIR)/compare_$(level)_$(corner).txt,scripts/rc_compare.tcl,compare_$(level)_$(corner)) &&)) true
+	@cat $(foreach level,$(RC_COMPARE_LEVELS),$(foreach corner,fast slow,$(RC_DIR)/compare_$(level)_$(corner).txt))
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -290,7 +290,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - fa561c9
 
-   * - r16
+   * - r17
      - ``hmp_slice``
      - placement, outline held
      - +58.5
@@ -301,7 +301,7 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 10,228
      - 4,854
      - 896c888
-   * - r16
+   * - r17
      - ``hmp_level_engine``
      - placement, outline held
      - -48.7
@@ -313,6 +313,6 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 20,408
      - 896c888
 
-Records: ``r16_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

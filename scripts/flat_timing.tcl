@@ -50,7 +50,7 @@ report_clock_skew -digits 1 > $out/${name}_skew.rpt
 set groups {}
 foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
     set inst [$pin instance]
-    if {[get_property $inst is_macro]} continue
+    if {[string match fakeram* [get_property [get_property $inst liberty_cell] name]]} continue
     set path [get_full_name $inst]
     set level [expr {[regexp {^(u_slice\d|u_level)/} $path -> part] ? $part : "top"}]
     set late [get_property $pin arrival_max_rise]

@@ -1,4 +1,4 @@
-r16: outlines held at release 1.2
+r17: outlines held at release 1.2
 =================================
 
 Each partition's core used to follow its synthesized area, so a smaller

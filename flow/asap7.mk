@@ -27,6 +27,10 @@ TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # cells kept out of synthesis and repair
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 
+# delay cells for hold repair alone: the xp pattern above keeps them out of synthesis and the
+# other repairs, and in the slice they routed and passed DRC
+HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 TAP_CELL = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 TIE_HIGH = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
 TIE_LOW = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L

@@ -219,7 +219,7 @@ global_connect
 puts [format "mean clock arrival %.1f ps, %d late port registers under %d leaves get their own buffer" \
     $mean [llength [concat {*}[dict values $late]]] [dict size $late]]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+repair_hold $hold_margin $hold_buffer_percent
 assign_by_location $block
 detailed_placement
 estimate_parasitics -placement

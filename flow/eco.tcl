@@ -141,7 +141,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {$setup_short} {
         repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 1
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 {*}$hold_repair_options
+    repair_hold $eco_hold_margin 5
     repair_design
     assign_by_location $block
     detailed_placement

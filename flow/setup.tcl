@@ -45,8 +45,14 @@ proc read_checked_sdc {file} {
     }
 }
 
-# options of the hold repair that the tool in use needs
+# hold repair, with the kit's delay cells free for it alone
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+proc repair_hold {margin buffer_percent} {
+    set cells [get_lib_cells $::env(HOLD_CELLS)]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent {*}$::hold_repair_options
+    set_dont_use $cells
+}
 
 proc stage_fail {message} {
     puts "Error: $message"
@@ -229,7 +235,7 @@ proc assign_net_layers {block} {
 # design and timing repair with the test ports free: the clock gates' test enables are
 # constant in both modes, so repair would not see their loads otherwise
 proc repair_stage {block} {
-    global setup_margin hold_margin hold_buffer_percent setup_repair_options repair_config hold_repair_options
+    global setup_margin hold_margin hold_buffer_percent setup_repair_options repair_config
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     repair_design -case_ports
@@ -237,7 +243,7 @@ proc repair_stage {block} {
 
     if {[llength $repair_config]} { set_opt_config {*}$repair_config }
     repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+    repair_hold $hold_margin $hold_buffer_percent
     assign_by_location $block
     detailed_placement
 }

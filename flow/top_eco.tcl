@@ -86,7 +86,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    if {$round == 0} { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}$hold_repair_options }
+    if {$round == 0} { repair_hold $eco_hold_margin 10 }
     if {$round == 0} {
         foreach name $eco_strong_buffers {
             set inst [$block findInst $name]

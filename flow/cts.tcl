@@ -57,6 +57,43 @@ proc subtree_leaves {net} {
     }
     return $leaves
 }
+# A rail between the last strap and a macro halo is fed from one side only: a BUFx12 that
+# clocked two srams stood 4 um out along such a rail in the slice and dropped 7.1 mV there, so
+# a strong sram clock buffer moves in between two straps of its row.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} continue
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+}
+proc keep_off_rail_end {block inst} {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set gap [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+        set west {}
+        set east {}
+        foreach strap $::straps {
+            lassign $strap sx low high
+            if {$sx <= [$box xMin] || $sx >= [$box xMax] || $low > [$box yMin] || $high < [$box yMax]} continue
+            if {$sx < $x} { lappend west $sx } elseif {$sx > $x + $width} { lappend east $sx }
+        }
+        if {[llength $west] && ![llength $east]} {
+            set target [expr {[tcl::mathfunc::max {*}$west] - $width - $gap}]
+        } elseif {[llength $east] && ![llength $west]} {
+            set target [expr {[tcl::mathfunc::min {*}$east] + $gap}]
+        } else {
+            return
+        }
+        $inst setLocation $target $y
+        puts [format "%s off the rail's open end, %.2f um" [$inst getName] [expr {($target - $x) / double([$block getDbUnitsPerMicron])}]]
+        return
+    }
+}
+
 foreach {inst old_net} $detached {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -77,6 +114,7 @@ foreach {inst old_net} $detached {
         if {![$iterm isOutputSignal] || ![string match BUFx4_* [[$driver getMaster] getName]]} continue
         $driver swapMaster [[ord::get_db] findMaster $sram_branch_buffer]
         puts "[$driver getName] drives a sram clock, now $sram_branch_buffer"
+        keep_off_rail_end $block $driver
     }
     puts [format "%s clock from %s, %.1f um from the leaf" [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -439,10 +439,10 @@ In each partition the tree is built with the SRAMs off the clock net, so
 that they do not get a macro tree of their own ahead of their registers.
 Each SRAM then joins the net above the nearest leaf buffer of its own
 branch (the free clock or its clock gate), which clocks it slightly before
-the registers that feed it. The scan chains are then stitched anew by leaf
-(``flow/scan_order.tcl``), so that neighbours on a chain share a leaf
-buffer and their hold check sees no on-chip variation of the tree above it.
-In the level engine this cut the hold buffers from 32,656 to about 6,300.
+the registers that feed it. The scan chains are then cut anew along whole leaf
+clusters (``flow/scan_order.tcl``, see "Scan"), so that neighbours on a
+chain share a leaf buffer and their hold check sees no on-chip variation of
+the tree above it.
 Port registers more than 30 ps later than the mean arrival get a light
 buffer of their own, fed from the net up their branch that brings them
 nearest the mean, because the free branch of the tree is deeper than the
@@ -463,6 +463,40 @@ the views give only the earliest and latest registers and the level
 engine's spread 276 ps. The chains are trimmed by whole buffers until each
 partition's registers and each fence's registers arrive together, counting
 the fast corner's miss at half weight.
+Flat timing reports each level's mean arrival
+(``build/flat/func_CORNER_arrivals.rpt``); in the layouts of commit
+``82f822f`` the partitions' registers arrive within 17 ps of the top's own
+at FF and within 14 ps at SS, and the top's routed-layout repair works
+against the top's own constraints.
+
+Hold repair
+-----------
+
+Hold is repaired after the tree and at global route by the estimated
+wires, and on the routed layout by its extracted wires. Each margin covers
+what the estimate before routing misses against the extraction, as
+measured by ``make hold-estimate-LEVEL`` on the routed layouts, and the
+routed-layout repair mends the few ends that the estimate put on the wrong
+side. The repair mends only the ends that miss its margin, and it may use
+the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which synthesis and the
+other repairs leave out with every xp cell.
+
+==================== ============= ============ ==================================
+level                tree, global  routed       estimate's miss at FF, 1st percentile
+                     route         layout
+==================== ============= ============ ==================================
+``hmp_slice``        5 ps          8 ps         2.8 ps on scan links within one leaf,
+                                                6 to 12 ps on the rest
+``hmp_level_engine`` 10 ps         8 ps         0.5 ps within one leaf, 12 to 16 ps
+                                                on the rest
+``hmp_top``          12 ps         3 ps         under 6 ps on its own paths, 18 ps on
+                                                port and boundary paths
+==================== ============= ============ ==================================
+
+The routed-layout repair of the partitions keeps 8 ps because flat timing
+reads a block's hold up to 6 ps worse than the block alone. ``make
+hold-census-LEVEL`` counts the hold cells of the routed layout by class and
+by the stage that inserted them.
 
 Power grid
 ----------
@@ -490,8 +524,14 @@ and every chain stage inverts. After a first global placement the flops of
 each clock are split by position into strips of equal count from west to
 east, one for each of that clock's chains, and each strip is stitched as a
 snake from south to north, ``scan_in[i]`` to ``scan_out[i]``. After the
-clock tree each chain is stitched anew by leaf buffer
-(``flow/scan_order.tcl``). No chain mixes clocks, so none needs a lockup
+clock tree the flops of each clock's chains are pooled and cut anew along
+whole leaf clusters (``flow/scan_order.tcl``): the clusters are taken from
+west to east by their centres, each goes to the chain whose share of the
+flops holds its middle, and the chains are filled in the order of their
+``scan_in`` pins from the west. Each chain is then stitched cluster by
+cluster, nearest first from its input, so it crosses from one leaf buffer
+to another only where a cluster ends, and chains of a level differ by at
+most one cluster. No chain mixes clocks, so none needs a lockup
 latch, and none ends on a synchronizer's first stage. Repair builds the
 buffer tree of ``scan_en``.
 
@@ -516,9 +556,10 @@ s   e   t   slice chain  engine chain   top chain   longest      ratio
 === === === ============ ============== =========== ============ =====
 
 Only two chains a slice, 14 in the level engine and one at the top stay
-within the bound. The longest chain then holds 2,747 flops, so a pattern
-load takes 2,747 shift cycles (27.5 us at 100 MHz), against 9,615 with four
-chains in every partition. The top's one chain takes all its own flops of
+within the bound. The table counts even shares; cut along leaf clusters,
+the level engine's chains hold 2,738 to 2,753 flops and the slice's 1,984
+and 2,002 (commit ``82f822f``), so a pattern load takes 2,753 shift cycles
+(27.5 us at 100 MHz), against 9,615 with four chains in every partition. The top's one chain takes all its own flops of
 ``clk`` in a single strip over its three fences, so no split by count or by
 region arises there.
 
@@ -536,10 +577,10 @@ pins that feed them.
 ============ ==================== ============ ===================================
 level        chains               flops        top chains, in partition order
 ============ ==================== ============ ===================================
-slice        0 and 1 on ``clk``   1,993 each   ``u_slice0`` 0, 1; ``u_slice1`` 4, 5;
+slice        0 and 1 on ``clk``   1,984, 2,002 ``u_slice0`` 0, 1; ``u_slice1`` 4, 5;
                                                ``u_slice2`` 8, 9; ``u_slice3`` 12, 13
-level engine 0 to 13 on ``clk``   2,746 or     2, 3, 6, 7, 20, 16 to 19, 10, 11,
-                                  2,747        14, 15, 22
+level engine 0 to 13 on ``clk``   2,738 to     2, 3, 6, 7, 20, 16 to 19, 10, 11,
+                                  2,753        14, 15, 22
 top          21 on ``clk``        1,903        21
 top          23 on ``ring_clk``   38           23
 ============ ==================== ============ ===================================

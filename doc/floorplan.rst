@@ -465,8 +465,8 @@ partition's registers and each fence's registers arrive together, counting
 the fast corner's miss at half weight.
 Flat timing reports each level's mean arrival
 (``build/flat/func_CORNER_arrivals.rpt``); in the layouts of commit
-``82f822f`` the partitions' registers arrive within 17 ps of the top's own
-at FF and within 14 ps at SS, and the top's routed-layout repair works
+``24ab83f`` the partitions' registers arrive within 25 ps of the top's own
+at FF and within 26 ps at SS, since the chains move by whole buffers, and the top's routed-layout repair works
 against the top's own constraints.
 
 Hold repair
@@ -475,7 +475,8 @@ Hold repair
 Hold is repaired after the tree and at global route by the estimated
 wires, and on the routed layout by its extracted wires. Each margin covers
 what the estimate before routing misses against the extraction, as
-measured by ``make hold-estimate-LEVEL`` on the routed layouts, and the
+measured by ``make hold-estimate-LEVEL`` on the routed layouts (commit
+``24ab83f`` in the table below), and the
 routed-layout repair mends the few ends that the estimate put on the wrong
 side. The repair mends only the ends that miss its margin, and it may use
 the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which synthesis and the
@@ -485,11 +486,11 @@ other repairs leave out with every xp cell.
 level                tree, global  routed       estimate's miss at FF, 1st percentile
                      route         layout
 ==================== ============= ============ ==================================
-``hmp_slice``        5 ps          8 ps         2.8 ps on scan links within one leaf,
-                                                6 to 12 ps on the rest
+``hmp_slice``        5 ps          8 ps         2.7 ps on scan links within one leaf,
+                                                9 to 20 ps on the rest
 ``hmp_level_engine`` 10 ps         8 ps         0.5 ps within one leaf, 12 to 16 ps
                                                 on the rest
-``hmp_top``          12 ps         3 ps         under 6 ps on its own paths, 18 ps on
+``hmp_top``          12 ps         3 ps         under 5 ps on its own paths, 22 ps on
                                                 port and boundary paths
 ==================== ============= ============ ==================================
 

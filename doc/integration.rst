@@ -282,9 +282,12 @@ chains       level                clock        top ports                     par
 ============ ==================== ============ ============================= ======================
 
 The chains of ``clk`` are balanced for test time (``floorplan.rst``,
-"Scan"): a slice's chains hold 1,993 flops, the level engine's 2,746 or
-2,747, the top's chain 21 its 1,903 own flops and chain 23 the ring's 38.
-A pattern load therefore takes 2,747 shift cycles, 27.5 us at 100 MHz. The
+"Scan"): a slice's chains hold 1,984 and 2,002 flops, the level engine's
+2,738 to 2,753, the top's chain 21 its 1,903 own flops and chain 23 the
+ring's 38. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
+100 MHz. Which flops a partition's chain holds may change from release to
+release, since the chains are cut along the leaf clusters of each new
+tree; the scan ports and pins do not. The
 chip's tester shifts every chain in ``shift`` mode, with ``scan_en`` and
 ``test_mode`` at 1 and both clocks at 100 MHz, and chain 23 on
 ``ring_clk``. The partitions' chains pass through the top from its ports to
@@ -297,7 +300,8 @@ level engine one row lower, so the top is 0.378 um narrower (360.342 x
 231.12 um) and three groups of its pins moved west by the shifts below. The
 other 616 signal pins, every scan pin among them, stand where they stood in
 release 1.1. From release 1.2 on, every level's outline and pins are held
-at their places (``floorplan.rst``, "Outlines").
+at their places (``floorplan.rst``, "Outlines"): release 1.3 hands over
+the outlines and pins of release 1.2.
 
 ===================================== ========= ==================================
 pins                                  shift     place in release 1.2
@@ -335,15 +339,15 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.78%         ``signoff run`` (ir), release 1.2
-``hmp_level_engine``        1.0%   0.58%         ``signoff run`` (ir), release 1.2
-``hmp_top``                 2.0%   1.85%         ``signoff run`` (ir), release 1.2
-summed, top and partition   3%     2.62%         ``scripts/ir_sum.py``, release 1.2
+``hmp_slice``               1.0%   0.33%         ``signoff run`` (ir), release 1.3
+``hmp_level_engine``        1.0%   0.44%         ``signoff run`` (ir), release 1.3
+``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.3
+summed, top and partition   3%     2.08%         ``scripts/ir_sum.py``, release 1.3
 =========================== ====== ============= ======================================
 
-The figures are from the recorded sign-off runs of every level at commit
-``fa561c9``, made from a fresh clone (``release.rst``, "Release 1.2"). The
-summed figure is at ``u_slice3`` on ``VDD``.
+The figures are from the recorded sign-off runs of release 1.3, made from
+a fresh clone (``release.rst``, "Release 1.3"). The summed figure is at
+``u_slice3`` on ``VDD``.
 
 Estimates
 ---------

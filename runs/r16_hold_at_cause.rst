@@ -145,6 +145,86 @@ Static drop of the slice
   straps, the sign-off's own drop script read 0.36% on VDD. No grid,
   source or power figure moved (28.3 mW in 1.1, 28.1 mW in 1.2).
 
+After
+-----
+
+The layouts of the fresh clone (the level engine at commit ``82f822f``,
+the slice and the top at ``24ab83f``, the engine's layout equal at both),
+by class and stage:
+
+==================== =================== ======= ======= ===== =======
+level                class               tree    global  eco   total
+                                                 route
+==================== =================== ======= ======= ===== =======
+``hmp_slice``        scan, across leaves 34      3       11    48
+``hmp_slice``        functional          103     151     5     259
+``hmp_slice``        port or boundary    309     51      11    371
+``hmp_level_engine`` scan, one leaf      27      1       0     28
+``hmp_level_engine`` scan, across leaves 3,283   767     88    4,138
+``hmp_level_engine`` functional          7       5       0     12
+``hmp_level_engine`` port or boundary    356     164     0     520
+``hmp_top``          scan, across leaves 5       0       0     5
+``hmp_top``          port or boundary    303     0       0     303
+==================== =================== ======= ======= ===== =======
+
+The estimate's miss on the new layouts (``make hold-estimate-LEVEL``), at
+the 1st percentile, is 2.7 ps on the slice's links within one leaf (8.6 to
+19.5 ps on its other classes, worst on its ports), 0.5 ps on the level
+engine's (12.2 to 15.9 ps) and 1.4 to 4.5 ps on the top's own paths
+(21.8 ps on its ports). The routed-layout repair took 27 cells in the
+slice, 88 in the level engine and none at the top.
+
+Figures
+-------
+
+Sign-off figures are from the recorded runs (``runs/signoff.csv``), flat
+timing and the summed drop from ``make project-checks`` in the same clone,
+overflow from global routing after the tree, hold cells from ``make
+hold-census-LEVEL``.
+
+==================== ================================= ================== ==================
+level                figure                            release 1.2        release 1.3
+==================== ================================= ================== ==================
+``hmp_slice``        hold cells                        3,727              678
+``hmp_level_engine`` hold cells                        15,864             4,698
+``hmp_top``          hold cells                        2,260              308
+all                  hold cells                        33,032             7,718
+``hmp_slice``        placed cells                      14,785             11,767
+``hmp_level_engine`` placed cells                      123,959            112,090
+``hmp_top``          placed cells                      14,092             11,752
+all                  placed cells                      197,191            170,910
+``hmp_slice``        cell area                         2,437.6 um2        2,195.8 um2
+``hmp_level_engine`` cell area                         23,035.8 um2       22,115.2 um2
+``hmp_top``          cell area, own                    1,804.1 um2        1,627.7 um2
+``hmp_slice``        power, internal, switching,       28.11, 13.76,      27.72, 13.46,
+                     leakage, clock (mW)               1.83, 0.52, 0.80   1.74, 0.52, 0.80
+``hmp_level_engine`` power, internal, switching,       22.72, 13.42,      22.52, 13.20,
+                     leakage, clock (mW)               9.02, 0.28, 4.83   9.05, 0.27, 4.84
+``hmp_top``          power with the partitions,        146.96, 5.49,      144.64, 5.08,
+                     internal, switching, leakage,     6.28, 0.011, 1.39  6.15, 0.011, 1.37
+                     clock of its own cells (mW)
+``hmp_slice``        setup SS, hold FF, ``func``       +50.1, +7.6 ps     +53.3, +6.5 ps
+``hmp_level_engine`` setup SS, hold FF, ``func``       +7.1, +8.8 ps      +18.2, +4.3 ps
+``hmp_top``          setup SS, hold FF, ``func``       +55.2, +13.6 ps    +78.1, +13.0 ps
+flat                 setup SS, hold FF, ``func``       +35.8, +8.0 ps     +21.9, +5.5 ps
+flat                 setup SS, hold FF, ``shift``      +749.8, +8.0 ps    +745.5, +5.5 ps
+``hmp_slice``        static drop, worst rail           0.78%              0.33%
+``hmp_level_engine`` static drop, worst rail           0.58%              0.44%
+``hmp_top``          static drop, worst rail           1.85%              1.82%
+all                  drop summed, worst                2.62%              2.08%
+``hmp_slice``        overflow, global                  520                486
+``hmp_level_engine`` overflow, global                  1,414              3,470
+``hmp_top``          overflow, global                  4                  2
+every level          router faults, DRC, LVS           0, clean, clean    0, clean, clean
+all                  scan chains, shift                24 pass            24 pass
+==================== ================================= ================== ==================
+
+Flat setup in ``func`` fell from +35.8 to +21.9 ps, on the same path from
+``lreq0_ready`` into the level engine's shares, and flat hold from +8.0 to
++5.5 ps, now on ``pd_data[242]`` at the top's output, since the top no
+longer repairs its outputs against an early edge. Both stay met, and the
+level engine's own setup rose from +7.1 to +18.2 ps.
+
 On the way
 ----------
 

@@ -1,7 +1,7 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``24ab83f`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -189,13 +189,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.05015 ns
+     - 0.05329 ns
    * - setup slack, shift, SS
-     - 3.711 ns
+     - 3.723 ns
    * - hold slack, func, FF
-     - 0.007643 ns
+     - 0.006467 ns
    * - hold slack, shift, FF
-     - 0.007643 ns
+     - 0.006467 ns
    * - die width
      - 84.4 um
    * - die height
@@ -207,23 +207,23 @@ Figures
    * - core height
      - 104.2 um
    * - utilization
-     - 60.98 %
+     - 58.2 %
    * - cells after synthesis
      - 9651
    * - placed cells
-     - 14785
+     - 11767
    * - cells of all levels
      - 9648
    * - clock latency
-     - 0.297 ns
+     - 0.2975 ns
    * - clock skew
-     - 0.07799 ns
+     - 0.08196 ns
    * - port register skew
-     - 0.02124 ns
+     - 0.0178 ns
    * - power
-     - 28.11 mW
+     - 27.72 mW
    * - worst static drop
-     - 0.7776 %
+     - 0.3327 %
    * - router violations
      - 0
    * - DRC violations

@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``24ab83f`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -227,13 +227,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.05518 ns
+     - 0.07813 ns
    * - setup slack, shift, SS
-     - 0.7526 ns
+     - 0.749 ns
    * - hold slack, func, FF
-     - 0.01364 ns
+     - 0.01302 ns
    * - hold slack, shift, FF
-     - 0.01364 ns
+     - 0.01302 ns
    * - die width
      - 360.3 um
    * - die height
@@ -245,23 +245,23 @@ Figures
    * - core height
      - 229 um
    * - utilization
-     - 81.59 %
+     - 81.38 %
    * - cells after synthesis
      - 5916
    * - placed cells
-     - 14092
+     - 11752
    * - cells of all levels
      - 130409
    * - clock latency
-     - 0.5375 ns
+     - 0.5386 ns
    * - clock skew
-     - 0.01936 ns
+     - 0.02726 ns
    * - port register skew
-     - 0.01253 ns
+     - 0.01404 ns
    * - power
-     - 147 mW
+     - 144.6 mW
    * - worst static drop
-     - 1.846 %
+     - 1.819 %
    * - router violations
      - 0
    * - DRC violations

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 repairs hold at its causes, for area and power, and hands over
+the outlines and pins of release 1.2 unchanged, every pin at its place,
+edge and layer (``doc/floorplan.rst``, "Outlines"). The RTL, the
+testbenches and the workloads are those of release 1.2. The layouts hold
+7,718 hold cells, against 33,032, because each repair keeps only the
+margin that the estimate misses by, mends only the ends that miss it and
+may use the kit's delay cells, the scan chains are cut along whole leaf
+clusters after the tree, and the top repairs its routed layout against its
+own constraints (``doc/floorplan.rst``, "Hold repair";
+``runs/r16_hold_at_cause.rst``). A strong SRAM clock buffer no longer
+stands at the open end of a rail, which had set the slice's drop.
+
+It was recorded from a fresh clone with an empty build folder. ``make
+signoff SIGNOFF_FLAGS=--record`` at commit ``82f822f`` built every stage
+and ran the whole sign-off of the slice, which failed on its drop (1.0167%
+at the SRAM clock buffer), and of the level engine, which passed. The
+clone then moved to commit ``24ab83f``, which mends the drop. The stages
+of the slice and the top ran again, those of the level engine too, with an
+equal layout (DEF hash ``ffb282c0``), and the whole sign-off of the slice
+and the top ran with ``--record``, then ``make project-checks``,
+``signoff run --release`` at every level and ``make handoff``, which read
+back 11 views a level. The level engine's release run first stopped at
+once with SIGNOFF ERROR on a pending row under its name that named none of
+its checks, and ran again at commit ``c04a39f`` with the row keyed as the
+project's own. From the first step to the end of that run the sequence
+took 15,546 s.
+
+The design is **not signed off**. The slice and the level engine pass their
+whole sign-off and their release runs. The top's sign-off is OPEN on its
+mutant figure alone, and its release run fails on that item.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)   none
+``hmp_level_engine`` PASS (27) PASS (28)   none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
+
+The counts are the checks that passed in each run: the level engine's
+whole run at commit ``82f822f``, the rest at ``24ab83f``. Each level's
+figures are in ``runs/signoff.csv`` and its excerpt, with the verdict of
+its release run, in ``runs/signoff/``.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ==================== ====================
+figure                          ``hmp_slice``     ``hmp_level_engine`` ``hmp_top``
+=============================== ================= ==================== ====================
+die (as release 1.2)            84.40 x 105.3 um  160.11 x 183.33 um   360.34 x 231.12 um
+hold cells (release 1.2)        678 (3,727)       4,698 (15,864)       308 (2,260)
+placed cells (release 1.2)      11,767 (14,785)   112,090 (123,959)    11,752 (14,092)
+cell area (release 1.2)         2,195.8 (2,437.6) 22,115.2 (23,035.8)  1,627.7 (1,804.1)
+                                um2               um2                  um2, own cells
+power (release 1.2)             27.72 (28.11) mW  22.52 (22.72) mW     144.64 (146.96) mW
+chains of ``clk``, flops        1,984 and 2,002   14 of 2,738 to 2,753 1 x 1,903
+setup, SS ``func``              +53.3 ps          +18.2 ps             +78.1 ps
+hold, FF ``func``               +6.5 ps           +4.3 ps              +13.0 ps
+setup, SS ``shift``             +3,722.7 ps       +3,624.7 ps          +749.0 ps
+static drop, worst rail         0.33%             0.44%                1.82%
+lines and branches covered      100%, 100%        100%, 100%           98.9%, 98.0%
+mutants, all (main bench alone) 93.3% (93.3%)     86.7% (86.7%)        83.3% (83.3%)
+=============================== ================= ==================== ====================
+
+The top's power counts its partitions. The whole design places 170,910
+cells, against 197,191. Flat timing across the three levels with their
+extracted parasitics (``make flat-timing``): ``func`` +21.9 ps at SS and
++5.5 ps of hold at FF, ``shift`` +745.5 ps at SS and +5.5 ps of hold at FF.
+The drop of each partition added to the top's drop at its pins is at most
+2.08% of the supply (``scripts/ir_sum.py``, limit 3%). The scan shift
+passes through all 24 chains of the routed netlists, the longest chain of
+``clk`` holds 2,753 flops (1.125 times the mean of 2,448), and the latency
+simulation gives 8 cycles at each of the 8 banks against 9. CI from an
+empty build folder passed in 709 s at commit ``62cc681``, beside the
+timing audit of a sign-off run.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the ports, pins, outlines or supply pins changed. The partitions'
+timing views, netlists and parasitics are new, and which flops each chain
+holds changed with the new trees (chains of 1,984 and 2,002 flops in each
+slice, 2,738 to 2,753 in the level engine), so the tester's patterns must
+be made again from the new netlists. The top's flow constraints for its
+routed-layout repair are gone; the top's SDC of each mode is unchanged.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The slice's hold repair keeps 5 ps after the tree and at global route
+  (25 before) and 8 ps on the routed layout (3); every margin is sized to
+  the estimate's measured miss, and ``make hold-census-LEVEL`` and ``make
+  hold-estimate-LEVEL`` count and measure them.
+- Hold repair mends only the ends that miss its margin and may use
+  ``HB1xp67`` to ``HB4xp67``.
+- The chains are cut along whole leaf clusters after the tree; a level's
+  chains differ by at most one cluster, which the floorplan check allows
+  from the tree on.
+- The top's routed-layout repair runs against ``constraints/hmp_top_func.sdc``
+  instead of a copy with early edges.
+- A strong SRAM clock buffer moves in between two straps of its rail.
+- The outlines and pins are held at release 1.2 and checked against their
+  reference, and the level engine's placed layout passes the floorplan
+  check, in CI.
+- Global routing of the level engine after the tree reads 3,470 tracks over
+  capacity (1,414), a missed target in ``signoff/pending``; the router
+  leaves no fault.
+
 Release 1.2
 -----------
 

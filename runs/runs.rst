@@ -313,6 +313,62 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 20,408
      - 896c888
 
-Records: ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+   * - r16
+     - ``hmp_slice``
+     - routed, signed off
+     - +66.2
+     - 0
+     - +7.5 ps (FF)
+     - 
+     - 0
+     - FAIL (ir 1.0167%)
+     - 8,888 die
+     - 82f822f
+   * - r16
+     - ``hmp_slice``
+     - routed, signed off
+     - +53.3
+     - 0
+     - +6.5 ps (FF)
+     - 486
+     - 0
+     - PASS, release PASS
+     - 8,888 die
+     - 24ab83f
+   * - r16
+     - ``hmp_level_engine``
+     - routed, signed off
+     - +18.2
+     - 0
+     - +4.3 ps (FF)
+     - 3,470
+     - 0
+     - PASS, release PASS
+     - 29,353 die
+     - 82f822f
+   * - r16
+     - ``hmp_top``
+     - routed, signed off
+     - +78.1
+     - 0
+     - +13.0 ps (FF)
+     - 2
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,282 die
+     - 24ab83f
+   * - r16
+     - all levels
+     - flat timing, func
+     - +21.9
+     - 0
+     - +5.5 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 24ab83f
+
+Records: ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

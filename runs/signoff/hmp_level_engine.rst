@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``fa561c9`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``82f822f`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -201,13 +201,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.007064 ns
+     - 0.01818 ns
    * - setup slack, shift, SS
-     - 3.626 ns
+     - 3.625 ns
    * - hold slack, func, FF
-     - 0.008826 ns
+     - 0.004258 ns
    * - hold slack, shift, FF
-     - 0.008826 ns
+     - 0.004258 ns
    * - die width
      - 160.1 um
    * - die height
@@ -219,23 +219,23 @@ Figures
    * - core height
      - 182.2 um
    * - utilization
-     - 79.82 %
+     - 76.64 %
    * - cells after synthesis
      - 86230
    * - placed cells
-     - 123959
+     - 112090
    * - cells of all levels
      - 85905
    * - clock latency
-     - 0.3969 ns
+     - 0.3954 ns
    * - clock skew
-     - 0.07268 ns
+     - 0.07738 ns
    * - port register skew
-     - 0.03071 ns
+     - 0.03452 ns
    * - power
-     - 22.72 mW
+     - 22.52 mW
    * - worst static drop
-     - 0.5779 %
+     - 0.4386 %
    * - router violations
      - 0
    * - DRC violations

@@ -98,7 +98,7 @@ $(foreach level,$(LEVELS),scan-$(level)): scan-%: pdn-%
 
 $(foreach level,$(LEVELS),place-$(level)): place-%: scan-%
 	$(call run_stage,$*,place,$(call layout_stage,$*,place,INPUT=$(call stage_dir,$*,scan)/scan.odb SDC=constraints/$*_func.sdc),\
-		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/place.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
+		$(call stage_hash,$*,scan) $(LEVEL_INPUTS_$*) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/$*.cfg.tcl $(call sdc_files,$*))
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	$(call run_stage,$*,cts,$(call route_stage,$*,cts,INPUT=$(call stage_dir,$*,place)/place.odb SDC=constraints/$*_func.sdc),\

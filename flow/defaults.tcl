@@ -20,3 +20,24 @@ set repair_config {-area_per_period 20 -close_reachable 1}
 
 # global route
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# spare cells: kind, master without its flavour, and count in one cluster; the kit has no
+# two-input mux, so a load enable takes an AO22 and an inverter
+set spare_mix {
+    dff SDFHx1 2
+    inv INVx1 2
+    buf BUFx2 1
+    nand2 NAND2xp5 2
+    nor2 NOR2xp33 2
+    and2 AND2x2 1
+    or2 OR2x2 1
+    ao21 AO21x1 1
+    aoi21 AOI21xp5 1
+    oai21 OAI21xp5 1
+    ao22 AO22x1 1
+    delay HB1xp67 1
+    tie TIELOx1 1
+}
+set spare_row_width 2.7
+# every spare cell's name starts so, and the chain checks pass over such flops
+set spare_prefix spare_

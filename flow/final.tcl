@@ -34,5 +34,6 @@ report_clock_latency -digits 1 > $out/latency.rpt
 report_design_area
 report_cell_usage > $out/cells.rpt
 
+write_db $out/final.odb
 write_def $out/$level.def
 write_verilog $out/$level.v

@@ -34,6 +34,8 @@ set chains {
 
 # placement
 set place_density 0.66
+# spare clusters of 1.8 um2 at about 1% of the cell area (doc/floorplan.rst, "Spare cells")
+set spare_pitch 15.4
 
 # power grid
 set strap_pitch 5.4

@@ -94,6 +94,10 @@ set chains {
 
 # placement
 set place_density 0.55
+# spare clusters in the fences, two more beside the ring and two beside the configuration logic
+set spare_pitch 26
+set spare_regions {west_end centre east_end}
+set spare_beside {u_ring.* 2 u_config.* 2}
 set repair_setup 1
 
 # power grid

@@ -17,6 +17,11 @@ assign_net_layers [ord::get_db_block]
 
 # placement
 global_placement -timing_driven -density $place_density
+
+# spare clusters, fixed before legalization
+source flow/spares.tcl
+insert_spares [ord::get_db_block]
+global_connect
 estimate_parasitics -placement
 
 # slew, load and fanout, also on scan_en and test_mode under case analysis

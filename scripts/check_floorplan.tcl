@@ -21,6 +21,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 set swap_area 0.0
+set spare_area 0.0
 set cells 0
 set slvt 0
 set macros {}
@@ -35,6 +36,10 @@ foreach inst [$block getInsts] {
     if {[string match TAPCELL* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match $spare_prefix* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
         set plain [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
@@ -43,25 +48,28 @@ foreach inst [$block getInsts] {
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 
-# The placed layout must stay near the floorplan's target, which the scan swap and the
-# placement repair then exceed. The swap is measured here, as the SDFH flops' area over their
-# DFFHQN twins: 0.097 of the core in the level engine and 0.033 in the slice at release 1.2.
-# The rest, mostly repair's buffers and inverters, came to 0.027 and 0.005, against an
-# allowance of 0.04. The tree and hold buffers come later, so the window holds at placement only.
+# The placed layout must stay near the floorplan's target, which the scan swap, the spare cells
+# and the placement repair then exceed. The swap is measured here, as the SDFH flops' area over
+# their DFFHQN twins: 0.097 of the core in the level engine and 0.033 in the slice at release
+# 1.2. The spare cells are measured too. The rest, mostly repair's buffers and inverters, came
+# to 0.027 and 0.005, against an allowance of 0.04. The tree and hold buffers come later, so the
+# window holds at placement only.
 set placement_allowance 0.04
 if {[info exists utilization] && $::env(STAGE) eq "place"} {
     set swap_growth [expr {$swap_area / $core_area}]
-    set placement_growth [expr {$placed_utilization - $utilization - $swap_growth}]
-    puts [format "utilization %.3f placed: target %.2f at the floorplan, scan swap %+.3f, placement %+.3f of %.2f allowed" \
-        $placed_utilization $utilization $swap_growth $placement_growth $placement_allowance]
+    set spare_growth [expr {$spare_area / $core_area}]
+    set placement_growth [expr {$placed_utilization - $utilization - $swap_growth - $spare_growth}]
+    puts [format "utilization %.3f placed: target %.2f at the floorplan, scan swap %+.3f, spare cells %+.3f, placement %+.3f of %.2f allowed" \
+        $placed_utilization $utilization $swap_growth $spare_growth $placement_growth $placement_allowance]
     if {$placed_utilization < $utilization - 0.02} {
         fault [format "placed utilization %.3f is under the target %.2f" $placed_utilization $utilization]
     }
     if {$placement_growth > $placement_allowance} {
-        fault [format "placed utilization %.3f is over the target %.2f, the scan swap %.3f and the allowance %.2f" \
-            $placed_utilization $utilization $swap_growth $placement_allowance]
+        fault [format "placed utilization %.3f is over the target %.2f, the scan swap %.3f, the spare cells %.3f and the allowance %.2f" \
+            $placed_utilization $utilization $swap_growth $spare_growth $placement_allowance]
     }
 }
+puts [format "spare cells %.1f um2, %.2f%% of the cell area" $spare_area [expr {100 * $spare_area / $cell_area}]]
 
 # threshold flavours
 set share [expr {$cells ? double($slvt) / $cells : 0}]
@@ -353,9 +361,15 @@ dict for {clock numbers} $chains {
     }
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
+        # spare flops are on no chain until an ECO connects them
+        if {[string match $spare_prefix* [$inst getName]] && ![dict exists $on_chain [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         incr flops
         if {![dict exists $on_chain [$inst getName]]} { fault "[$inst getName] is on no chain" }
     } elseif {[string match DFF* $master]} {
@@ -414,6 +428,7 @@ if {$ports != [llength $planned] + $into_partitions} {
     fault "$ports scan_in ports for [llength $planned] planned chains and $into_partitions partition chains"
 }
 puts "scan flops $flops"
+puts "spare flops on no chain $spare_flops"
 
 # top: channels and strips between the partitions, own cells inside their fences
 if {[info exists partition_places]} {

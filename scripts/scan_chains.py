@@ -13,6 +13,7 @@ INVERTER = re.compile(r"(INV|CKINVDC)x")
 VT = re.compile(r"(.*_ASAP7_75t_)(R|L|SL)$")
 
 ROOT = Path(__file__).resolve().parent.parent
+SPARE_PREFIX = re.search(r"^set spare_prefix (\S+)", (ROOT / "flow" / "defaults.tcl").read_text(), re.M).group(1)
 
 
 class Module:
@@ -247,6 +248,7 @@ class Trace:
         # chain loads and the nets they lead to
         loads = {}
         scan_flops = []
+        spare_flops = []
         plain_flops = []
         subs = []
         for index, item in enumerate(module.instances):
@@ -259,7 +261,7 @@ class Trace:
                     if bit is not None:
                         loads.setdefault(nets.find(bit), []).append(("sub", index, chain))
             elif SCAN_FLOP.match(item.master):
-                scan_flops.append(index)
+                (spare_flops if item.name.lstrip("\\").startswith(SPARE_PREFIX) else scan_flops).append(index)
                 if pins.get("SI"):
                     loads.setdefault(nets.find(pins["SI"][0]), []).append(("flop", index, 0))
             elif PLAIN_FLOP.match(item.master):
@@ -350,7 +352,10 @@ class Trace:
             results.append({"length": length, "invert": invert, "status": status, "order": order,
                             "steps": steps, "buffers": buffers, "inverters": inverters})
 
-        # every scan flop on a chain, plain flops only where the flow keeps them
+        # every scan flop on a chain, plain flops only where the flow keeps them; a spare flop
+        # counts once an ECO has put it on a chain
+        used_spares = [index for index in spare_flops if index in visited]
+        scan_flops += used_spares
         total = len(scan_flops) + sum(sub["scan_flops"] for _, sub in subs)
         on_chains = sum(result["length"] for result in results if result["status"] == "ok")
         missed = [module.instances[index].name for index in scan_flops if index not in visited]
@@ -369,8 +374,9 @@ class Trace:
         for item, sub in subs:
             errors += sub["errors"]
         plain = len(plain_flops) + sum(sub["plain_flops"] for _, sub in subs)
+        spares = len(spare_flops) - len(used_spares) + sum(sub["spare_flops"] for _, sub in subs)
         self.done[name] = {"chains": results, "scan_flops": total, "on_chains": on_chains, "plain_flops": plain,
-                           "errors": errors}
+                           "spare_flops": spares, "errors": errors}
         return self.done[name]
 
 
@@ -441,7 +447,7 @@ def report(level, result):
         print(f"structure chain {chain}: {item['length']} flops, {item['buffers']} buffers, "
               f"{item['inverters']} inverters, {polarity}, {item['status']}")
     print(f"structure {level}: {result['on_chains']} of {result['scan_flops']} scan flops on chains, "
-          f"{result['plain_flops']} synchronizer flops without scan")
+          f"{result['plain_flops']} synchronizer flops without scan, {result['spare_flops']} spare flops on no chain")
     for error in result["errors"]:
         print(f"structure error: {error}")
 

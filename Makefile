@@ -371,4 +371,5 @@ clean-flow:
 
 -include ci.mk
 -include handoff.mk
+include eco.mk
 include formal.mk

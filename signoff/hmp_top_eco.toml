@@ -1,0 +1,118 @@
+include = "signoff/hmp_top_eco.limits.toml"
+design = "designs/hmp_top_eco.json"
+patience = 3
+
+[files]
+synth = "build/hmp_top_eco/synth/hmp_top.v"
+def = "build/hmp_top_eco/final/hmp_top.def"
+gds = "build/hmp_top_eco/gds/hmp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hmp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hmp_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "hmp_slice"
+lef = "build/abstract/hmp_slice/hmp_slice.lef"
+gds = "build/hmp_slice/gds/hmp_slice.gds"
+lib = { slow = "build/abstract/hmp_slice/hmp_slice_slow.lib", typical = "build/abstract/hmp_slice/hmp_slice_typical.lib", fast = "build/abstract/hmp_slice/hmp_slice_fast.lib" }
+
+[[macro]]
+name = "hmp_level_engine"
+lef = "build/abstract/hmp_level_engine/hmp_level_engine.lef"
+gds = "build/hmp_level_engine/gds/hmp_level_engine.gds"
+lib = { slow = "build/abstract/hmp_level_engine/hmp_level_engine_slow.lib", typical = "build/abstract/hmp_level_engine/hmp_level_engine_typical.lib", fast = "build/abstract/hmp_level_engine/hmp_level_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through hmp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_config.ack"]
+reason = "four-phase update request and acknowledge between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow*", "u_config.status_frames*", "u_config.status_sof_err*"]
+reason = "shadow and captured status are held stable by the handshake while the other side copies them"
+
+# budgets of the modes that the specification leaves open; the chains keep 40% outside in func,
+# since the partitions take 45% inside and the top's wires to the south slices about 100 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "pd_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "depth_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# resets of each domain alone and together, ring updates and status reads
+[[extra_bench]]
+top = "hmp_reset_tb"
+files = ["build/hmp_top_eco/source/tests/hmp_reset_tb.sv"]
+plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6"]
+
+# the bench's design monitors: the quiet window's premise, port 1's wait, the merge requests
+# and the R2 read pairs, checked in every run of the main bench
+[[extra_bench]]
+top = "hmp_tb"
+files = ["build/hmp_top_eco/source/tb/hmp_tb.sv", "build/hmp_top_eco/source/tests/hmp_tb_monitors.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=staggered", "+test=idle", "+test=boundary", "+test=saturate", "+test=random +seed=3", "+test=random +seed=4", "+test=leader", "+test=r2"]
+
+# ECO 1 is a metal-only change on the routed top of the base: the spare cells it uses are
+# already placed, so no cell is added, removed or moved, and the supply straps above the
+# signal layers stay as they are
+[frozen]
+start = "build/hmp_top/final/hmp_top.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "ECO 1 connects spare cells of the base's routed top and reroutes only the nets it touches"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -45,6 +45,11 @@ set chains {
 set place_density 0.62
 # spare clusters of 1.8 um2 at about 1% of the cell area (doc/floorplan.rst, "Spare cells")
 set spare_pitch 27
+# the channel between the sram columns carries the banks' write and read data to the sram pins:
+# clusters placed in it moved that logic and added 133 hold buffers on the write data
+set spare_macro_clearance 10
+# a place in the busy band of the ingress or beside the channel costs as much as 40 um farther
+set spare_density_weight 40
 
 # power grid
 set strap_pitch 5.4

@@ -5,18 +5,22 @@ set spare_suffix [regsub {^TAPCELL} $::env(TAP_CELL) {}]
 set spare_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc spare_dbu {value} { expr {round($value * $::spare_dbu)} }
 
-# fixed objects that a cluster must not cover: macros with their halos, fixed cells and blockages
+# fixed objects that a cluster must not cover: macros with their halos and clearance, fixed cells
+# and blockages
 proc spare_obstacles {block} {
     set boxes {}
+    set clearance [expr {[info exists ::spare_macro_clearance] ? [spare_dbu $::spare_macro_clearance] : 0}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
         set box [$inst getBBox]
         set halo [$inst getHalo]
+        set margin [expr {[[$inst getMaster] isBlock] ? $clearance : 0}]
         if {$halo ne "NULL"} {
-            lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+            lappend boxes [list [expr {[$box xMin] - [$halo xMin] - $margin}] [expr {[$box yMin] - [$halo yMin] - $margin}] \
+                [expr {[$box xMax] + [$halo xMax] + $margin}] [expr {[$box yMax] + [$halo yMax] + $margin}]]
         } else {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
     foreach blockage [$block getBlockages] {
@@ -58,8 +62,37 @@ proc spare_layout {} {
     return $rows
 }
 
-# the first free place at or near a point: rows of the site, by rising distance, inside a box
-proc spare_place {block layout x y inside obstacles} {
+# placed cell area in bins of ten rows, from global placement
+proc spare_density_map {block} {
+    set bin [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set map [dict create bin $bin]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set key [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]]
+        dict set map $key [expr {([dict exists $map $key] ? [dict get $map $key] : 0) + double([$box dx]) * [$box dy]}]
+    }
+    return $map
+}
+
+# share of the bins around a box that placed cells cover
+proc spare_density {map box} {
+    set bin [dict get $map bin]
+    lassign $box x0 y0 x1 y1
+    set area 0.0
+    set bins 0
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin + 1} {incr i} {
+        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin + 1} {incr j} {
+            incr bins
+            if {[dict exists $map [list $i $j]]} { set area [expr {$area + [dict get $map [list $i $j]]}] }
+        }
+    }
+    return [expr {min(1.0, $area / ($bins * double($bin) * $bin))}]
+}
+
+# the best free place near a point: rows of the site, by distance plus a cost for the density of
+# placed cells around, inside a box
+proc spare_place {block layout x y inside obstacles density_map} {
     set core [$block getCoreArea]
     set width [tcl::mathfunc::max {*}[lmap entry $layout {lindex $entry 0}]]
     set height_rows [llength $layout]
@@ -85,8 +118,12 @@ proc spare_place {block layout x y inside obstacles} {
             lappend candidates [list $distance $row $left]
         }
     }
+    set weight [expr {[info exists ::spare_density_weight] ? [spare_dbu $::spare_density_weight] : 0}]
+    set best {}
+    set best_cost 0
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance row left
+        if {[llength $best] && $distance >= $best_cost} break
         set bottom [lindex [$row getOrigin] 1]
         set box [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height_rows * $row_height}]]
         lassign $box x0 y0 x1 y1
@@ -107,9 +144,14 @@ proc spare_place {block layout x y inside obstacles} {
         }
         if {!$rows_ok} continue
         if {[spare_overlaps $box $obstacles]} continue
-        return [list $box $row_by_y $row_height]
+        set cost [expr {$distance + ($weight ? $weight * [spare_density $density_map $box] : 0)}]
+        if {![llength $best] || $cost < $best_cost} {
+            set best [list $box $row_by_y $row_height]
+            set best_cost $cost
+        }
+        if {!$weight} break
     }
-    return {}
+    return $best
 }
 
 # one cluster: cells in rows from the box's lower left, the tie cell driving every input, gates
@@ -149,6 +191,7 @@ proc spare_cluster {block name layout place group} {
 proc insert_spares {block} {
     set layout [spare_layout]
     set obstacles [spare_obstacles $block]
+    set density_map [spare_density_map $block]
     set core [$block getCoreArea]
     set areas {}
     if {[info exists ::spare_regions]} {
@@ -209,7 +252,7 @@ proc insert_spares {block} {
     set cells 0
     foreach point $points {
         lassign $point x y area group
-        set place [spare_place $block $layout $x $y $area $obstacles]
+        set place [spare_place $block $layout $x $y $area $obstacles $density_map]
         if {![llength $place]} { stage_fail "no free rows for a spare cluster near [expr {$x / double($::spare_dbu)}] [expr {$y / double($::spare_dbu)}]" }
         set name [format %sc%03d $::spare_prefix $clusters]
         incr cells [spare_cluster $block $name $layout $place $group]

@@ -67,7 +67,7 @@ PDN_SCRIPT_hmp_top = top_pdn
 ECO_SCRIPT_hmp_top = top_eco
 SCAN_SCRIPT_hmp_top = top_scan
 
-.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),check-layout-$(level) hold-census-$(level) hold-estimate-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative groute-hmp_top picture-congestion rc-calibration rc-compare versions clean-flow \
+.PHONY: all signoff project-checks flat-paths $(foreach level,$(LEVELS),spare-report-$(level)) $(foreach level,$(LEVELS),check-layout-$(level) hold-census-$(level) hold-estimate-$(level)) flat-timing $(foreach level,$(LEVELS),scan-shift-$(level)) ci-place ci-equivalence check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-negative check-pins-negative check-outline-negative check-chains-negative check-dropped-flop-negative groute-hmp_top picture-congestion rc-calibration rc-compare versions clean-flow \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
 	$(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LEVELS),picture-$(level)) picture-readme
 
@@ -249,6 +249,19 @@ check-chains-negative: place-hmp_slice
 	grep -q "^FAIL chains on clk are unbalanced" $(BUILD)/hmp_slice/negative/chains_check.log || \
 	    { echo "check_floorplan missed the limit or the balance"; exit 1; }
 
+# spare flops on no chain pass, but the check must still fail on a slice flop taken off its chain
+check-dropped-flop-negative: place-hmp_slice
+	@mkdir -p $(BUILD)/hmp_slice/negative
+	PLACED=$(call stage_dir,hmp_slice,place)/place.odb BAD=$(BUILD)/hmp_slice/negative/dropped_flop.odb \
+		$(PNR_RUN) tests/negative/dropped_flop.tcl > $(BUILD)/hmp_slice/negative/dropped_flop.log 2>&1
+	@grep "^dropped" $(BUILD)/hmp_slice/negative/dropped_flop.log
+	@if LEVEL=hmp_slice STAGE=place CFG=flow/hmp_slice.cfg.tcl PLACED=$(BUILD)/hmp_slice/negative/dropped_flop.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hmp_slice/negative/dropped_check.log 2>&1; then \
+	    echo "check_floorplan passed a flop on no chain"; exit 1; \
+	fi; grep -E "^FAIL .* is on no chain|^spare flops" $(BUILD)/hmp_slice/negative/dropped_check.log; \
+	grep -q "^FAIL .* is on no chain" $(BUILD)/hmp_slice/negative/dropped_check.log || \
+	    { echo "check_floorplan failed, but not on the dropped flop"; exit 1; }
+
 # the same checks on the routed layout of each level
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%: route-%
 	$(call check_floorplan,$*,route)
@@ -280,7 +293,14 @@ $(foreach level,$(LEVELS),hold-estimate-$(level)): hold-estimate-%:
 	@if $(call hold_report,$*,estimate); then cat $(BUILD)/$*/hold/estimate.rpt; \
 	else tail -5 $(BUILD)/$*/hold/estimate.log; echo "$* hold estimate: failed"; exit 1; fi
 
-ci-place: place-hmp_slice check-floorplan check-pins-negative check-outline-negative check-chains-negative
+# spare cells of each level by cluster and kind, free and in use
+spare_report = LEVEL=$(1) INPUT=$(2) REPORT=$(BUILD)/$(1)/spares.rpt $(PNR_RUN) scripts/spare_report.tcl > $(BUILD)/$(1)/spares.log 2>&1 \
+	|| { tail -5 $(BUILD)/$(1)/spares.log; echo "$(1) spare report: failed"; exit 1; }
+$(foreach level,$(LEVELS),spare-report-$(level)): spare-report-%: final-%
+	@$(call spare_report,$*,$(call stage_dir,$*,final)/final.odb)
+	@cat $(BUILD)/$*/spares.rpt
+
+ci-place: place-hmp_slice check-floorplan check-pins-negative check-outline-negative check-chains-negative check-dropped-flop-negative
 
 EQ_DIR = $(realpath $(BUILD))/hmp_slice/equivalence
 ci-equivalence: place-hmp_slice

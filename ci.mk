@@ -47,8 +47,9 @@ $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level)): ci-coverage-%:
 # the level engine through placement, about a minute at 4 threads
 ci-place-engine: check-floorplan-engine
 
-# every chain of the placed slice shifts within the bound, a copy with two chains crossed fails, and
-# a copy with half of one chain moved into the other shifts but fails the bound
+# every chain of the placed slice shifts within the bound, a copy with two chains crossed fails, a
+# copy with half of one chain moved into the other shifts but fails the bound, and a copy with a
+# flop taken off its chain fails on that flop while the spare flops pass
 SCAN_BOUND_SLICE = --bound 1.2 --bound-chains 0:1
 ci-scan: ci-place
 	SIM_NETLIST='$(SIM_NETLIST)' scripts/scan_shift.sh $(SCAN_BOUND_SLICE) hmp_slice $(BUILD)/hmp_slice/place/hmp_slice.v
@@ -61,15 +62,22 @@ ci-scan: ci-place
 	cat $(BUILD)/scan_shift/hmp_slice_unbalance.log; \
 	grep -q "^structure bound: chain .* over " $(BUILD)/scan_shift/hmp_slice_unbalance.log || \
 	    { echo "ci-scan: the unbalanced chains failed, but not by the bound"; exit 1; }
+	@if SIM_NETLIST='$(SIM_NETLIST)' scripts/scan_shift.sh --drop hmp_slice $(BUILD)/hmp_slice/place/hmp_slice.v \
+		> $(BUILD)/scan_shift/hmp_slice_drop.log 2>&1; then \
+	    cat $(BUILD)/scan_shift/hmp_slice_drop.log; echo "ci-scan: the chain without its flop passed"; exit 1; fi; \
+	cat $(BUILD)/scan_shift/hmp_slice_drop.log; \
+	grep -q "^structure error: hmp_slice has 1 scan flops on no chain" $(BUILD)/scan_shift/hmp_slice_drop.log || \
+	    { echo "ci-scan: the chain without its flop failed, but not on that flop"; exit 1; }
 
-# placed slice, synthesized level engine and top
+# placed slice and level engine, synthesized top
 ci-early: $(foreach level,$(SIGNOFF_LEVELS),ci-early-$(level))
 
 ci-early-hmp_slice: place-hmp_slice
-ci-early-hmp_level_engine: synth-hmp_level_engine
+ci-early-hmp_level_engine: place-hmp_level_engine
 ci-early-hmp_top: synth-hmp_top
 
 EARLY_DATABASE_hmp_slice = $(BUILD)/hmp_slice/place/place.def
+EARLY_DATABASE_hmp_level_engine = $(BUILD)/hmp_level_engine/place/place.def
 early_database = $(or $(EARLY_DATABASE_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 
 $(foreach level,$(SIGNOFF_LEVELS),ci-early-$(level)): ci-early-%:

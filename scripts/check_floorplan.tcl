@@ -365,8 +365,11 @@ set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-        # spare flops are on no chain until an ECO connects them
-        if {[string match $spare_prefix* [$inst getName]] && ![dict exists $on_chain [$inst getName]]} {
+        # a spare flop is on no chain while its clock is still tied; an ECO that clocks it must
+        # also put it on a chain
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[string match $spare_prefix* [$inst getName]] && ![dict exists $on_chain [$inst getName]] &&
+            $clock_net ne "NULL" && [string match $spare_prefix*_tie [$clock_net getName]]} {
             incr spare_flops
             continue
         }

@@ -261,7 +261,10 @@ class Trace:
                     if bit is not None:
                         loads.setdefault(nets.find(bit), []).append(("sub", index, chain))
             elif SCAN_FLOP.match(item.master):
-                (spare_flops if item.name.lstrip("\\").startswith(SPARE_PREFIX) else scan_flops).append(index)
+                # a spare flop is on no chain while its clock is still tied
+                clock = (pins.get("CLK") or [""])[0]
+                spare = item.name.lstrip("\\").startswith(SPARE_PREFIX) and clock.startswith(SPARE_PREFIX) and clock.endswith("_tie")
+                (spare_flops if spare else scan_flops).append(index)
                 if pins.get("SI"):
                     loads.setdefault(nets.find(pins["SI"][0]), []).append(("flop", index, 0))
             elif PLAIN_FLOP.match(item.master):
@@ -353,7 +356,7 @@ class Trace:
                             "steps": steps, "buffers": buffers, "inverters": inverters})
 
         # every scan flop on a chain, plain flops only where the flow keeps them; a spare flop
-        # counts once an ECO has put it on a chain
+        # with its clock tied counts only if it is on a chain
         used_spares = [index for index in spare_flops if index in visited]
         scan_flops += used_spares
         total = len(scan_flops) + sum(sub["scan_flops"] for _, sub in subs)
@@ -465,6 +468,19 @@ def break_netlist(source, target, module, result):
     return first.name, second.name
 
 
+# a flop in the middle of chain 0 leaves it: the next flop takes its scan input, and its own is tied
+def drop_netlist(source, target, module, result):
+    order = result["chains"][0]["order"]
+    dropped, after = (module.instances[index] for index in order[len(order) // 2:len(order) // 2 + 2])
+    text = Path(source).read_text()
+    link = text[dropped.si_span[0]:dropped.si_span[1]]
+    swaps = [(dropped.si_span, "1'b0"), (after.si_span, link)]
+    for (start, end), net in sorted(swaps, reverse=True):
+        text = text[:start] + net + text[end:]
+    Path(target).write_text(text)
+    return dropped.name
+
+
 # own flops of a chain in runs that no partition interrupts
 def flop_runs(chain):
     runs, current = [], []
@@ -542,6 +558,7 @@ def main():
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--break", dest="broken", action="store_true")
     mode.add_argument("--unbalance", action="store_true")
+    mode.add_argument("--drop", action="store_true")
     parser.add_argument("--bound", type=float)
     parser.add_argument("--bound-chains")
     parser.add_argument("netlists", nargs="+")
@@ -581,6 +598,13 @@ def main():
         broken = Trace(load(simulated), synchronizer_patterns).run(args.level)
         report(args.level, broken)
         result = broken
+    if args.drop:
+        simulated[0] = str(out / f"{args.level}_dropped.v")
+        dropped = drop_netlist(args.netlists[0], simulated[0], modules[args.level], result)
+        print(f"dropped copy: {dropped} is taken off chain 0")
+        result = Trace(load(simulated), synchronizer_patterns).run(args.level)
+        report(args.level, result)
+        (out / "scan_shift_chains.svh").write_text(chains_text(result))
     if args.unbalance:
         simulated[0] = str(out / f"{args.level}_unbalanced.v")
         candidates = range(span[0], span[1] + 1) if span else range(len(result["chains"]))

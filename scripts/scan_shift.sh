@@ -8,12 +8,12 @@ mode=()
 bound=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --break|--unbalance) mode=("$1"); shift ;;
+    --break|--unbalance|--drop) mode=("$1"); shift ;;
     --bound|--bound-chains) [ $# -ge 2 ] || fail "$1 needs a value"; bound+=("$1" "$2"); shift 2 ;;
     *) break ;;
   esac
 done
-[ $# -ge 2 ] || fail "usage: scripts/scan_shift.sh [--break|--unbalance] [--bound RATIO --bound-chains FIRST:LAST] LEVEL NETLIST [PARTITION_NETLISTS...]"
+[ $# -ge 2 ] || fail "usage: scripts/scan_shift.sh [--break|--unbalance|--drop] [--bound RATIO --bound-chains FIRST:LAST] LEVEL NETLIST [PARTITION_NETLISTS...]"
 level=$1
 shift
 for netlist in "$@"; do
@@ -32,7 +32,7 @@ start=$(date +%s)
 /usr/bin/python3 scripts/scan_chains.py --level "$level" --out "$out" --kit "$kit" $(printf -- "--model %s " $models) "${mode[@]}" "${bound[@]}" "$@" \
   > "$out/structure.log" 2>&1
 structure=$?
-grep -E "^(structure|broken|unbalanced)" "$out/structure.log"
+grep -E "^(structure|broken|unbalanced|dropped)" "$out/structure.log"
 [ -f "$out/netlists.f" ] || fail "netlist trace failed, see $out/structure.log"
 
 # shift

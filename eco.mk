@@ -7,17 +7,60 @@ ECO_TREES = rtl tb tests model
 ECO_INPUTS = $(sort $(shell find $(ECO_TREES) -type f)) $(ECO_PATCHES)
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 
-.PHONY: eco-source synth-$(ECO)
+.PHONY: eco-source synth-$(ECO) eco-plan eco-$(ECO) final-$(ECO) gds-$(ECO) spare-report-$(ECO)
 
 eco-source:
 	$(call run_stage,$(ECO),source,rm -rf $(addprefix $(ECO_SOURCE)/,$(ECO_TREES)) && cp -r $(ECO_TREES) $(ECO_SOURCE)/ && \
 		for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done,\
 		$(ECO_INPUTS))
 
-# the patched top, synthesized as the frozen one was
+
+# the patched top again, onto the spare cells' kinds alone, so that its changed cones map onto
+# spares; this netlist is also the one that the ECO's equivalence proves
+spare_masters = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/defaults.tcl | \
+	awk 'NF == 3 && $$1 != "dff" && $$1 != "delay" && $$1 != "tie" {print $$2 "_ASAP7_75t_$(PRIMARY_VT_TAG)"}')
+library_cells = $(shell zcat -f $(SLOW_LIBS) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p')
+eco_dont_use = $(filter-out $(spare_masters) $(filter DFFHQN% DFFASRHQN% TIEHI% TIELO%,$(1)),$(1))
+
 synth-$(ECO): eco-source
 	$(call run_stage,$(ECO),synth,$(SYNTH_RUN) hmp_top $(call stage_dir,$(ECO),synth) \
 		rtl '$(ECO_RTL)' libs '$(SLOW_LIBS)' macro_libs '$(MACRO_LIBS)' \
-		sdc constraints/hmp_top_func.sdc blackboxes '$(BLACKBOXES_hmp_top)' dont_use '$(DONT_USE)' \
+		sdc constraints/hmp_top_func.sdc blackboxes '$(BLACKBOXES_hmp_top)' dont_use '$(call eco_dont_use,$(library_cells))' \
 		tie_high '$(TIE_HIGH)' tie_low '$(TIE_LOW)' threads $(THREADS),\
-		$(call stage_hash,$(ECO),source) $(SYNTH_SCRIPT) $(call sdc_files,hmp_top))
+		$(call stage_hash,$(ECO),source) $(SYNTH_SCRIPT) $(call sdc_files,hmp_top) flow/defaults.tcl)
+
+# the plan: the cones that differ from the routed base, cut at the base's nets of the same
+# function and mapped onto the nearest spares; the new shadow bit follows bit 4 in its chain
+ECO_NEIGHBOURS = --neighbour 'u_ring.shadow[5]$$_DFFE_PP_=u_ring.shadow[4]$$_DFFE_PP_'
+ECO_BASE = $(call stage_dir,hmp_top,final)
+ECO_PLAN = $(call stage_dir,$(ECO),plan)
+eco-plan: synth-$(ECO) final-hmp_top
+	$(call run_stage,$(ECO),plan,$(SYSTEM_PYTHON) scripts/eco_cones.py --top hmp_top \
+		--base $(ECO_BASE)/hmp_top.v --base-def $(ECO_BASE)/hmp_top.def --patched $(call stage_dir,$(ECO),synth)/hmp_top.v \
+		$(addprefix --lib ,$(SLOW_LIBS)) --spare-prefix spare_ $(ECO_NEIGHBOURS) \
+		--plan $(ECO_PLAN)/plan.tcl --report $(ECO_PLAN)/mapping.rpt,\
+		$(call stage_hash,$(ECO),synth) $(call stage_hash,hmp_top,final) scripts/eco_cones.py scripts/scan_chains.py)
+
+# the plan on the routed base: spares connected, touched nets routed again
+eco_env = $(LAYOUT_ENV) $(LEVEL_ENV_hmp_top) LEVEL=hmp_top CFG=flow/hmp_top.cfg.tcl STAGE_DIR=$(call stage_dir,$(ECO),$(1)) \
+	CORNERS='slow fast' RCX_RULES=$(RCX_RULES) SDC=constraints/hmp_top_func.sdc
+eco-$(ECO): eco-plan
+	$(call run_stage,$(ECO),eco,$(call eco_env,eco) INPUT=$(ECO_BASE)/final.odb PLAN=$(ECO_PLAN)/plan.tcl \
+		$(PNR_RUN_WIDE) flow/spare_eco.tcl,\
+		$(call stage_hash,$(ECO),plan) $(FLOW_COMMON) flow/spare_eco.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+
+final-$(ECO): eco-$(ECO)
+	$(call run_stage,$(ECO),final,$(call eco_env,final) INPUT=$(call stage_dir,$(ECO),eco)/eco.odb $(PNR_RUN_WIDE) flow/final.tcl,\
+		$(call stage_hash,$(ECO),eco) $(FLOW_COMMON) flow/final.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
+
+gds-$(ECO): final-$(ECO) $(foreach level,$(PARTITIONS),gds-$(level))
+	$(call run_stage,$(ECO),gds,TOP=hmp_top LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF=$(call stage_dir,$(ECO),final)/hmp_top.def \
+		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)' \
+		CELL_GDS='$(CELL_GDS)' PARTITION_GDS='$(GDS_FILES_hmp_top)' ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' OUT=$(call stage_dir,$(ECO),gds)/hmp_top.gds \
+		$(KLAYOUT_PYTHON) flow/gds.py,\
+		$(call stage_hash,$(ECO),final) $(GDS_INPUTS_hmp_top) flow/gds.py)
+
+spare-report-$(ECO): final-$(ECO)
+	@mkdir -p $(BUILD)/$(ECO)
+	@$(call spare_report,$(ECO),$(call stage_dir,$(ECO),final)/final.odb)
+	@cat $(BUILD)/$(ECO)/spares.rpt

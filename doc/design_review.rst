@@ -290,3 +290,116 @@ worked the cases below.
      - minor
      - Its pins moved to the west third.
      - The floorplan check and the scan shift simulation.
+
+Review of spare cells and ECO 1
+-------------------------------
+
+Release 1.4 places spare cells in every level and then clears the framing
+flags through ring bit 5 as a metal-only change at the top
+(``interface.rst``, ``floorplan.rst``, "Spare cells"). The plan's review of
+that change gave E1 to E4. A second reading by a reviewer given only the
+requirements, the plan, the ring and configuration RTL and the RTL patch
+worked the cases again in a simulation of the patched ring and
+configuration logic and gave E5 to E10. Cases that held: a framing error in
+the cycle before, in or after the capture; the copy repeated after ``rst_n``;
+a core reset during the handshake; a ring reset before the update; the
+crossing of the new shadow bit, which can change only while the capture is
+blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Bits 7:5 were reserved and never required to be 0, and the top's and
+       the reset testbenches write them at random. A host that writes a new
+       rows code with bit 5 set by chance clears a flag it never read.
+     - serious
+     - From ECO 1 on the reserved bits 7:6 are written as 0 and bit 5 only
+       to clear. The integration notes flag the change, and the patched
+       testbenches keep bit 5 at 0 outside their clearing runs.
+     - Runs of the patched top testbench in which a flag stays set across
+       updates with bit 5 clear, and the clearing runs.
+   * - E2
+     - A flag is set, an update with bit 5 set is captured (flags cleared)
+       and ``ring_rst_n`` is asserted before the ring loads the status. The
+       next update captures 0, so the error is never reported.
+     - minor
+     - The reset table states that such a ring reset discards the status
+       and the flags it cleared. Write-one-to-clear of bits 27:24 was set
+       aside because it needs four more ``ring_clk`` registers.
+     - The patched reset testbench, with a flag set and ``ring_rst_n`` in
+       each cycle between the capture and the load.
+   * - E3
+     - Spare scan flops with tied inputs are on no chain, so the floorplan
+       check and the scan shift test fail at every level.
+     - serious
+     - Every spare cell has the prefix ``spare_``, and the scan rule and
+       both checks exempt such flops.
+     - The floorplan check and the scan shift test on the layouts with
+       spares. ``make check-dropped-flop-negative`` and the dropped copy of
+       ``ci-scan`` take a slice flop off its chain, and both fail on it.
+   * - E4
+     - The shadow bit's load enable, the clear term and four flags' next
+       state take about 13 gates, and the kit has no two-input mux. A plan
+       of eight gates would leave the ECO short of spares.
+     - serious
+     - The cluster holds AND2, OR2, AO21 and AO22 besides NOR2, NAND2 and
+       INV, and the top has two clusters beside the ring and two beside the
+       configuration logic.
+     - The ECO's spare report, with each new gate's cluster and wire length
+       (``runs/r19_eco1.rst``).
+   * - E5
+     - The first ECO set-up patched the RTL alone. No run set bit 5, so the
+       clear and the set-wins cycle went unchecked, and a mutant that drops
+       the clear survived.
+     - serious
+     - Patches of the top and reset testbenches and of the model in
+       ``eco/``.
+     - Sign-off of ``hmp_top_eco`` (bench and mutants on the patched RTL).
+   * - E6
+     - A ring reset after the status load but before bits 27:24 are shifted
+       out also loses the cleared flags, at least 35 ring cycles after the
+       update, not only the 3 to 4 before the load.
+     - minor
+     - The reset table gives the whole window, from the clearing update
+       until bit 27 is shifted out, and the integration notes tell hosts not
+       to reset the ring during a clearing access.
+     - The patched reset testbench.
+   * - E7
+     - ``ring_rst_n`` falling inside the setup window of an update edge can
+       leave ``request`` set with an old ``shadow[5]`` of 1, so the core
+       clears the flags and the ring, in reset, never loads them.
+     - minor
+     - Host rule: ``cfg_update`` is low in the ``ring_clk`` cycle in which
+       ``ring_rst_n`` falls.
+     - Specification text alone. No test drives a reset inside a setup
+       window.
+   * - E8
+     - A used spare flop keeps its ``spare_`` name, so an exemption by
+       prefix alone would pass the new shadow bit left off its chain.
+     - minor
+     - The checks exempt only spare flops whose clock is still on the
+       cluster's tie net. A clocked spare flop must be on a chain.
+     - The floorplan check and the scan shift test of ``hmp_top_eco``, with
+       chain 23 one flop longer.
+   * - E9
+     - A row of the plan's ECO table has bits 7:5 written as 0 after the
+       change, although bit 5 is then ``sof_clear``.
+     - minor
+     - ``interface.rst`` gives bits 7:6 as reserved and bit 5 its own row.
+     - Reading.
+   * - E10
+     - The kit's scan flops have only QN, so a load enable needs an AO22 and
+       two inverters, or an inverted select, unless the existing polarities
+       serve.
+     - minor
+     - The ECO maps the resynthesized cones with the nets' real polarities
+       onto the spare kinds.
+     - The ECO's mapping report and equivalence of the ECO's netlist with
+       the patched RTL.

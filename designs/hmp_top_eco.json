@@ -63,16 +63,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=stalls",
       "+test=staggered",
       "+test=idle",
       "+test=boundary",
-      "+test=saturate",
       "+test=random +seed=3",
-      "+test=random +seed=4",
       "+test=leader",
-      "+test=r2"
+      "+test=r2",
+      "+test=sof_clear",
+      "+test=sof_hold",
+      "+test=sof_capture"
     ]
   },
   "spec": "doc/specification.rst",

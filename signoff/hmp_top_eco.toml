@@ -87,7 +87,7 @@ output_pct = [0, 45]
 [[extra_bench]]
 top = "hmp_reset_tb"
 files = ["build/hmp_top_eco/source/tests/hmp_reset_tb.sv"]
-plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6"]
+plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6", "+test=clear_ring +seed=7"]
 
 # the bench's design monitors: the quiet window's premise, port 1's wait, the merge requests
 # and the R2 read pairs, checked in every run of the main bench

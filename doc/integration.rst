@@ -218,6 +218,10 @@ reset held for exactly its minimum length at a random phase:
   it and accepts either outcome where the two are possible.
 - ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
   across every reset.
+- On the top of release 1.4, ``ring_rst_n`` asserted in any ``clk`` cycle
+  from a clearing capture to the status load leaves the ring at 0 and the
+  cleared flag lost, and the same update without a ring reset reads the
+  flag and clears it (run ``clear_ring``).
 
 The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
 unknown state, holds both resets for their minimum lengths and finds no
@@ -260,6 +264,22 @@ constraints bound every crossing to 1,000 ps in both directions with
 ``set_max_delay -ignore_clock_latency`` and set no hold check there. The
 chip must keep the two clocks asynchronous and must not group them, since
 clock groups would remove that bound.
+
+Release 1.4 changes the ring's fields and no port (``interface.rst``,
+"Configuration ring"). Ring bit 5, reserved in earlier releases, is
+``sof_clear``. An update with it set clears the four framing flags at its
+status capture, after they are captured, so the status read after that
+update still shows them. A framing error reported in the capture cycle
+keeps its flag and is read at the next update. The host must write bit 5
+as 0 in every update that is not meant to clear the flags, and bits 7:6 as
+0 always. A host that wrote the reserved bits at random must be changed
+before it drives this release, because it would clear flags that it never
+read.
+
+A ring reset between a clearing capture and the status load discards that
+status, and the flags that the capture cleared are lost. The host should
+therefore not assert ``ring_rst_n`` after a clearing update until it has
+shifted out that update's status.
 
 Scan
 ----

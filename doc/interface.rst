@@ -114,17 +114,27 @@ first.
 bits  field         meaning
 ===== ============= ========================================================
 4:0   ``rows_code`` rows per frame is ``8*(rows_code+1)``
-7:5   reserved      kept in the ring, no effect
+5     ``sof_clear`` clear the framing flags at this update's status capture
+7:6   reserved      kept in the ring, no effect, written as 0
 23:8  ``frames``    frames completed (``pd_eof`` beats accepted), wraps
-27:24 ``sof_err``   framing error flag of lanes 3 to 0, sticky
+27:24 ``sof_err``   framing error flag of lanes 3 to 0, held until cleared
 31:28 reserved      read as 0
 ===== ============= ========================================================
 
+``sof_clear`` is new in release 1.4, and bit 5 was reserved before it. It
+is ECO 1, applied as a metal-only change to the frozen top of the base
+with spare cells, and the top handed over in release 1.4 is the changed
+one. From release 1.4 on, the host must write bits 7:5 as 0 in every
+update that is not meant to clear the flags. This holds for hosts written
+for earlier releases too, which may have left the reserved bits at any
+value and would now clear flags that they never read. Bits 7:6 must
+always be written as 0.
+
 An update is a four-phase request and acknowledge between the clocks. On a
 rising ``ring_clk`` edge with ``cfg_update`` high, ``cfg_shift`` low and the
-handshake idle, ring bits 4:0 are copied into the shadow register and the
-request rises. Bits 7:5 are not copied. The core copies the shadow into its
-configuration register and captures the status in the same cycle, then
+handshake idle, ring bits 5:0 are copied into the shadow register and the
+request rises. Bits 7:6 are not copied. The core copies shadow bits 4:0 into
+its configuration register and captures the status in the same cycle, then
 raises the acknowledge. When the ring sees the acknowledge it loads the
 captured status into ring bits 31:8 and drops the request, and the core
 drops the acknowledge when it sees the request low. Ring bits 7:0 keep their
@@ -134,6 +144,15 @@ is low. An update given while it is not idle, or with ``cfg_shift`` high, is
 ignored. The host waits 8 ``ring_clk`` cycles after ``cfg_update`` before it
 shifts or updates again. The status that it then shifts out was captured at
 that update.
+
+The framing flag of a lane is set when the lane's slice reports a framing
+error (``stat_sof_err``) and stays set until a status capture clears it.
+A capture whose shadow bit 5 (``sof_clear``) is set captures the flags and
+clears all four in the same cycle. An error reported in the capture cycle
+still sets its flag, so it is not in that status and is reported at the
+next update. With ``sof_clear`` at 0 the capture leaves the flags as they
+are. A host that reads and clears the flags therefore sets ``sof_clear``
+in the update whose status it reads, and misses no error.
 
 A new configuration takes effect at a frame start and is the same for all
 four quarters within a frame. It is chosen at the first beat of a frame on
@@ -147,20 +166,22 @@ The registers of the ring and the configuration:
 register                    clock        bits  reset          value contents
 =========================== ============ ===== ============== ===== ============================================
 ring                        ``ring_clk`` 32    ``ring_rst_n`` 0     the shift register above
-shadow                      ``ring_clk`` 5     none                 ring bits 4:0 of the last update
+shadow                      ``ring_clk`` 6     none                 ring bits 5:0 of the last update
 request                     ``ring_clk`` 1     ``ring_rst_n`` 0     update waiting for the core
 configuration register      ``clk``      5     ``rst_n``      31    rows code for the next frame start
 acknowledge                 ``clk``      1     ``rst_n``      0     the configuration register holds the shadow
 frame configuration         ``clk``      2x5   ``rst_n``      31    rows code of the frames of each parity
 ``ctl_rows`` of each slice  ``clk``      4x5   ``rst_n``      31    the entry of the slice's ``stat_frame``
 frames completed            ``clk``      16    ``rst_n``      0     ``pd_eof`` beats accepted at the top's port
-framing flags               ``clk``      4     ``rst_n``      0     set by the slice's ``stat_sof_err``, held
+framing flags               ``clk``      4     ``rst_n``      0     set by the slice's ``stat_sof_err``, held,
+                                                                    cleared at a capture with ``sof_clear``
 captured status             ``clk``      20    none                 frames completed and framing flags at the
                                                                     copy
 =========================== ============ ===== ============== ===== ============================================
 
 The status is captured once for each request. A copy that repeats a
-request after ``rst_n`` leaves the captured status as it was.
+request after ``rst_n`` leaves the captured status as it was and clears no
+flag.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -209,6 +230,12 @@ reset          effect
                core keeps its configuration, and a copy that has already
                happened stands. The core drops its acknowledge when it sees
                the request low.
+``ring_rst_n`` when asserted between a capture with ``sof_clear`` and the
+               status load, it discards the captured status, and the flags
+               that the capture cleared are lost. The core cannot tell a
+               status load from a ring reset, so it cannot keep them. A ring
+               reset after the load clears the loaded status in the ring
+               with the same outcome.
 both           both of the above
 ============== =============================================================
 
@@ -569,6 +596,10 @@ top request queues              a head whose bank had a request in the      wait
 ring                            a shift on the edge of a status load        the load is taken and the shift is lost
 ring                            an update while the handshake is busy, or   ignored
                                 with ``cfg_shift`` high
+framing flags                   an error reported in the capture cycle of   the flag is set, and the error is in the
+                                an update with ``sof_clear``                next update's status
+framing flags                   ``ring_rst_n`` between a capture with       the status and the cleared flags are lost
+                                ``sof_clear`` and the status load           ("Clocks and resets")
 resets                          an update near ``rst_n`` or                 "Clocks and resets"
                                 ``ring_rst_n``
 passing bus                     none                                        ``depth_out`` follows ``depth_in`` two

@@ -125,8 +125,8 @@
 +    sweep_count++;
 +  endtask
 +
-+  // an error taken before the capture's boundary is in that status and cleared, one taken from
-+  // the boundary on (reported in the capture cycle or later) is in the next status only
++  // the first error that misses its status was reported in the capture cycle; every error before
++  // it is in that status and cleared, and every error from it on is in the next status only
 +  task automatic sweep_check();
 +    int boundary = SWEEP_LAST + 1;
 +    int captured = 0;
@@ -137,7 +137,7 @@
 +    for (int i = 0; i < sweep_count; i++) begin
 +      q = sweep_lane[i];
 +      lead = int'(sof_cycle[sweep_event[i]] - sweep_update[i]);
-+      if (!sweep_preset[i] && sweep_status[i + 1][q] && lead < boundary)
++      if (!sweep_preset[i] && !sweep_status[i][q] && lead < boundary)
 +        boundary = lead;
 +    end
 +    $display("capture sweep: an error taken %0d cycles after the update edge is reported in the capture cycle", boundary);

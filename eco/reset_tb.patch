@@ -38,8 +38,8 @@
    endtask
  
 +  // a framing error early in a frame, then a clearing update with ring_rst_n asserted in one
-+  // cycle from the capture to the status load; the status and the flag that it cleared are lost,
-+  // and the case after the last cycle has no ring reset and reads the flag
++  // cycle from the capture to the status load, which loses the status and the cleared flag. The
++  // case after the last cycle has no ring reset and reads the flag
 +  task automatic test_clear_ring();
 +    int rows;
 +    int cases;

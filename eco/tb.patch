@@ -102,9 +102,9 @@
 +    add_sof_error(q, lane_frame[q], position / ROW_BEATS, position % ROW_BEATS);
 +  endtask
 +
-+  // a framing error on lane q taken lead cycles after the edge of a clearing update; with preset
-+  // the lane's flag is set long before
-+  task automatic sweep_point(int q, int lead, bit preset);
++  // a framing error on lane q, taken distance cycles after the edge of a clearing update. With
++  // preset the lane's flag is set long before
++  task automatic sweep_point(int q, int distance, bit preset);
 +    logic [31:0] value;
 +    if (preset)
 +      plan_sof_error(q, 10);
@@ -119,7 +119,7 @@
 +    sweep_lane[sweep_count] = q;
 +    sweep_event[sweep_count] = sof_count;
 +    sweep_preset[sweep_count] = preset;
-+    plan_sof_error(q, int'(5.0 * RING_HALF_PERIOD / period_ns) + lead);
++    plan_sof_error(q, int'(5.0 * RING_HALF_PERIOD / period_ns) + distance);
 +    ring_update();
 +    sweep_update[sweep_count] = update_cycle;
 +    sweep_count++;
@@ -132,30 +132,30 @@
 +    int captured = 0;
 +    int waited = 0;
 +    int q;
-+    int lead;
++    int distance;
 +    logic [3:0] mask;
 +    for (int i = 0; i < sweep_count; i++) begin
 +      q = sweep_lane[i];
-+      lead = int'(sof_cycle[sweep_event[i]] - sweep_update[i]);
-+      if (!sweep_preset[i] && !sweep_status[i][q] && lead < boundary)
-+        boundary = lead;
++      distance = int'(sof_cycle[sweep_event[i]] - sweep_update[i]);
++      if (!sweep_preset[i] && !sweep_status[i][q] && distance < boundary)
++        boundary = distance;
 +    end
 +    $display("capture sweep: an error taken %0d cycles after the update edge is reported in the capture cycle", boundary);
 +    for (int i = 0; i < sweep_count; i++) begin
 +      q = sweep_lane[i];
-+      lead = int'(sof_cycle[sweep_event[i]] - sweep_update[i]);
++      distance = int'(sof_cycle[sweep_event[i]] - sweep_update[i]);
 +      $display("capture sweep: lane %0d, flag %0d before, error reported %0d cycles from the capture: this status %b, next status %b",
-+               q, sweep_preset[i], lead - boundary, sweep_status[i][q], sweep_status[i + 1][q]);
-+      if (sweep_status[i][q] !== (sweep_preset[i] || lead < boundary) || sweep_status[i + 1][q] !== (lead >= boundary))
++               q, sweep_preset[i], distance - boundary, sweep_status[i][q], sweep_status[i + 1][q]);
++      if (sweep_status[i][q] !== (sweep_preset[i] || distance < boundary) || sweep_status[i + 1][q] !== (distance >= boundary))
 +        report_error($sformatf("capture sweep: lane %0d error reported %0d cycles from the capture shows %b in its status and %b in the next, expected %b and %b",
-+                               q, lead - boundary, sweep_status[i][q], sweep_status[i + 1][q], sweep_preset[i] || lead < boundary, lead >= boundary));
++                               q, distance - boundary, sweep_status[i][q], sweep_status[i + 1][q], sweep_preset[i] || distance < boundary, distance >= boundary));
 +      mask = 4'(1 << q);
 +      if (i > 0)
 +        mask[sweep_lane[i - 1]] = 1'b1;
 +      if ((sweep_status[i] & ~mask) != '0)
 +        report_error($sformatf("capture sweep: status %0d shows flags %b, expected none beyond %b", i, sweep_status[i], mask));
 +      if (!sweep_preset[i]) begin
-+        if (lead < boundary)
++        if (distance < boundary)
 +          captured++;
 +        else
 +          waited++;
@@ -204,8 +204,8 @@
 +        while (!lanes_past_row(0, 2))
 +          wait_cycles(1);
 +        for (int preset = 0; preset < 2; preset++)
-+          for (int lead = SWEEP_FIRST; lead <= SWEEP_LAST; lead++)
-+            sweep_point(sweep_count % LANES, lead, preset);
++          for (int distance = SWEEP_FIRST; distance <= SWEEP_LAST; distance++)
++            sweep_point(sweep_count % LANES, distance, preset);
 +        configure(config_rows);
 +        sweep_status[sweep_count - 1] = ring_seen[27:24];
 +        ring_access(ring_written);

@@ -294,7 +294,7 @@ $(foreach level,$(LEVELS),hold-estimate-$(level)): hold-estimate-%:
 	else tail -5 $(BUILD)/$*/hold/estimate.log; echo "$* hold estimate: failed"; exit 1; fi
 
 # spare cells of each level by cluster and kind, free and in use
-spare_report = LEVEL=$(1) INPUT=$(2) REPORT=$(BUILD)/$(1)/spares.rpt $(PNR_RUN) scripts/spare_report.tcl > $(BUILD)/$(1)/spares.log 2>&1 \
+spare_report = LEVEL=$(1) CFG=flow/$(or $(3),$(1)).cfg.tcl INPUT=$(2) REPORT=$(BUILD)/$(1)/spares.rpt $(PNR_RUN) scripts/spare_report.tcl > $(BUILD)/$(1)/spares.log 2>&1 \
 	|| { tail -5 $(BUILD)/$(1)/spares.log; echo "$(1) spare report: failed"; exit 1; }
 $(foreach level,$(LEVELS),spare-report-$(level)): spare-report-%: final-%
 	@$(call spare_report,$*,$(call stage_dir,$*,final)/final.odb)
@@ -320,9 +320,10 @@ scan-shift-hmp_top: $(foreach level,$(PARTITIONS),final-$(level))
 
 # flat timing across the levels, from each level's routed netlist and parasitics
 FLAT_DIR = $(BUILD)/flat
+FLAT_TOP = $(call stage_dir,hmp_top,final)
 flat_session = LIBS='$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)' \
-	NETLISTS='$(foreach level,$(LEVELS),$(call stage_dir,$(level),final)/$(level).v)' \
-	TOP_SPEF=$(call stage_dir,hmp_top,final)/hmp_top.spef \
+	NETLISTS='$(foreach level,$(PARTITIONS),$(call stage_dir,$(level),final)/$(level).v) $(FLAT_TOP)/hmp_top.v' \
+	TOP_SPEF=$(FLAT_TOP)/hmp_top.spef \
 	PARTITION_SPEFS='$(foreach slice,0 1 2 3,u_slice$(slice) $(call stage_dir,hmp_slice,final)/hmp_slice.spef) \
 		u_level $(call stage_dir,hmp_level_engine,final)/hmp_level_engine.spef' \
 	SDC=constraints/hmp_top_$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(FLAT_DIR) $(PNR_RUN) scripts/flat_timing.tcl \
@@ -343,18 +344,19 @@ flat-paths:
 SIGNOFF_OUT = $(BUILD)/signoff
 # --release for the release bars, --record to keep the figures in runs/signoff.csv
 SIGNOFF_FLAGS =
-signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
+signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level)) gds-$(ECO)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO); do \
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
-project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing
+project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing eco-checks
 	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)
+	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT) $(ECO)
 	scripts/latency_check.sh
 
 # wire values fitted to the extraction of the routed partitions, and the estimates by them against

@@ -62,5 +62,28 @@ gds-$(ECO): final-$(ECO) $(foreach level,$(PARTITIONS),gds-$(level))
 
 spare-report-$(ECO): final-$(ECO)
 	@mkdir -p $(BUILD)/$(ECO)
-	@$(call spare_report,$(ECO),$(call stage_dir,$(ECO),final)/final.odb)
+	@$(call spare_report,$(ECO),$(call stage_dir,$(ECO),final)/final.odb,hmp_top)
 	@cat $(BUILD)/$(ECO)/spares.rpt
+
+# the project's own checks of the ECO'd top: floorplan and chains, scan shift through all 24
+# chains with chain 23 one flop longer than the base's, and flat timing with the partitions
+.PHONY: eco-checks check-layout-$(ECO) scan-shift-$(ECO) flat-timing-eco
+eco-checks: check-layout-$(ECO) scan-shift-$(ECO) flat-timing-eco
+
+check-layout-$(ECO): final-$(ECO)
+	LEVEL=hmp_top STAGE=route CFG=flow/hmp_top.cfg.tcl PLACED=$(call stage_dir,$(ECO),final)/final.odb \
+		$(PNR_RUN) scripts/check_floorplan.tcl
+
+ECO_CHAIN = 23
+scan-shift-$(ECO): final-$(ECO) scan-shift-hmp_top
+	SIM_NETLIST='$(SIM_NETLIST)' SCAN_SHIFT_NAME=$(ECO) scripts/scan_shift.sh $(SCAN_BOUND_hmp_top) hmp_top \
+		$(call stage_dir,$(ECO),final)/hmp_top.v $(SCAN_SHIFT_PARTITIONS_hmp_top)
+	@base=$$(sed -n 's/^structure chain $(ECO_CHAIN): \([0-9]*\) flops.*/\1/p' $(BUILD)/scan_shift/hmp_top/structure.log); \
+	eco=$$(sed -n 's/^structure chain $(ECO_CHAIN): \([0-9]*\) flops.*/\1/p' $(BUILD)/scan_shift/$(ECO)/structure.log); \
+	echo "chain $(ECO_CHAIN): $$base flops in the base, $$eco after ECO 1"; \
+	[ -n "$$base" ] && [ "$$eco" = "$$((base + 1))" ] || { echo "SCAN FAIL: chain $(ECO_CHAIN) is not one flop longer"; exit 1; }
+
+flat-timing-eco: FLAT_TOP = $(call stage_dir,$(ECO),final)
+flat-timing-eco: FLAT_DIR = $(BUILD)/flat_eco
+flat-timing-eco: final-$(ECO)
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(FLAT_TOP) FLAT_DIR=$(FLAT_DIR)

@@ -247,6 +247,13 @@ figure covers the ring synchronizer (2) and the time the core needs to see
 the request fall and drop its acknowledge (under 5 ``clk`` cycles), so the
 handshake is idle at release.
 
+``cfg_update`` must be low in the ``ring_clk`` cycle in which ``ring_rst_n``
+falls. The reset reaches the request and the shadow register through the
+update term and is asynchronous to ``ring_clk``, so a reset inside the setup
+window of an update edge can set the request while ``sof_clear`` keeps an
+older 1. The core then clears the flags for a status that the ring, in
+reset, never loads.
+
 Scan and test
 ~~~~~~~~~~~~~
 

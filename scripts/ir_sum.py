@@ -25,11 +25,11 @@ def drops(rows, kind):
     return nominal, [(row, nominal - value if kind == "power" else value) for row, value in zip(rows, values)]
 
 
-def main(build):
+def main(build, top):
     failed = False
     for rail, kind in RAILS.items():
-        top_nominal, top_drops = drops(voltages(build / "hmp_top" / "ir" / f"{rail}.voltage.csv"), kind)
-        supply = top_nominal if kind == "power" else drops(voltages(build / "hmp_top" / "ir" / "VDD.voltage.csv"), "power")[0]
+        top_nominal, top_drops = drops(voltages(build / top / "ir" / f"{rail}.voltage.csv"), kind)
+        supply = top_nominal if kind == "power" else drops(voltages(build / top / "ir" / "VDD.voltage.csv"), "power")[0]
         for level, instances in PARTITIONS.items():
             own = max(drop for _, drop in drops(voltages(build / level / "ir" / f"{rail}.voltage.csv"), kind)[1])
             for instance in instances:
@@ -48,4 +48,4 @@ def main(build):
 
 
 if __name__ == "__main__":
-    sys.exit(main(Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff")))
+    sys.exit(main(Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff"), sys.argv[2] if len(sys.argv) > 2 else "hmp_top"))

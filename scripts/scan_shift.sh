@@ -21,7 +21,7 @@ for netlist in "$@"; do
 done
 [ -n "${SIM_NETLIST:-}" ] || fail "SIM_NETLIST names no simulator command"
 
-out=build/scan_shift/$level${mode:+/${mode#--}}
+out=build/scan_shift/${SCAN_SHIFT_NAME:-$level}${mode:+/${mode#--}}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.svh "$out"/*.v "$out/netlists.f"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell

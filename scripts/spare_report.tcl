@@ -1,4 +1,5 @@
 source flow/defaults.tcl
+if {[info exists ::env(CFG)]} { source $::env(CFG) }
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -97,6 +98,11 @@ set bins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match $spare_prefix* [$inst getName]]} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
+    # at the top, the logic of the fences that hold the clusters
+    if {[info exists spare_regions]} {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$group getName] ni $spare_regions} continue
+    }
     lassign [$inst getLocation] x y
     dict set bins [list [expr {$x / $bin}] [expr {$y / $bin}]] 1
 }

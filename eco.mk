@@ -41,11 +41,14 @@ eco-plan: synth-$(ECO) final-hmp_top
 		--plan $(ECO_PLAN)/plan.tcl --report $(ECO_PLAN)/mapping.rpt,\
 		$(call stage_hash,$(ECO),synth) $(call stage_hash,hmp_top,final) scripts/eco_cones.py scripts/scan_chains.py)
 
-# the plan on the routed base: spares connected, touched nets routed again
+# the plan on the routed base: spares connected, touched nets routed again, and 10 ps of hold
+# kept at the new ends in a session of the fast corner alone, as sign-off times it
+ECO_HOLD_MARGIN = 10
 eco_env = $(LAYOUT_ENV) $(LEVEL_ENV_hmp_top) LEVEL=hmp_top CFG=flow/hmp_top.cfg.tcl STAGE_DIR=$(call stage_dir,$(ECO),$(1)) \
 	CORNERS='slow fast' RCX_RULES=$(RCX_RULES) SDC=constraints/hmp_top_func.sdc
 eco-$(ECO): eco-plan
-	$(call run_stage,$(ECO),eco,$(call eco_env,eco) INPUT=$(ECO_BASE)/final.odb PLAN=$(ECO_PLAN)/plan.tcl \
+	$(call run_stage,$(ECO),eco,$(call eco_env,eco) CORNERS=fast INPUT=$(ECO_BASE)/final.odb PLAN=$(ECO_PLAN)/plan.tcl \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ROUNDS=4 \
 		$(PNR_RUN_WIDE) flow/spare_eco.tcl,\
 		$(call stage_hash,$(ECO),plan) $(FLOW_COMMON) flow/spare_eco.tcl flow/hmp_top.cfg.tcl $(call sdc_files,hmp_top))
 
@@ -68,7 +71,7 @@ spare-report-$(ECO): final-$(ECO)
 # the project's own checks of the ECO'd top: floorplan and chains, scan shift through all 24
 # chains with chain 23 one flop longer than the base's, and flat timing with the partitions
 .PHONY: eco-checks check-layout-$(ECO) scan-shift-$(ECO) flat-timing-eco
-eco-checks: check-layout-$(ECO) scan-shift-$(ECO) flat-timing-eco
+eco-checks: check-layout-$(ECO) scan-shift-$(ECO) flat-timing-eco eco-paths
 
 check-layout-$(ECO): final-$(ECO)
 	LEVEL=hmp_top STAGE=route CFG=flow/hmp_top.cfg.tcl PLACED=$(call stage_dir,$(ECO),final)/final.odb \
@@ -87,3 +90,18 @@ flat-timing-eco: FLAT_TOP = $(call stage_dir,$(ECO),final)
 flat-timing-eco: FLAT_DIR = $(BUILD)/flat_eco
 flat-timing-eco: final-$(ECO)
 	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(FLAT_TOP) FLAT_DIR=$(FLAT_DIR)
+
+# setup at SS and hold at FF through every spare that the ECO connected, by its extracted wires
+ECO_FINAL = $(call stage_dir,$(ECO),final)
+eco_paths = $(LAYOUT_ENV) $(LEVEL_ENV_hmp_top) LEVEL=hmp_top CFG=flow/hmp_top.cfg.tcl STAGE_DIR=$(ECO_FINAL) CORNER=$(1) \
+	INPUT=$(ECO_FINAL)/final.odb SPEF=$(ECO_FINAL)/hmp_top.spef SDC=constraints/hmp_top_$(2).sdc PLAN=$(ECO_PLAN)/plan.tcl \
+	REPORT=$(ECO_FINAL)/paths_$(2)_$(1).rpt $(PNR_RUN) scripts/eco_paths.tcl > $(ECO_FINAL)/paths_$(2)_$(1).log 2>&1 \
+	|| { tail -5 $(ECO_FINAL)/paths_$(2)_$(1).log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: final-$(ECO)
+	@$(call eco_paths,slow,func)
+	@$(call eco_paths,fast,func)
+	@$(call eco_paths,slow,shift)
+	@$(call eco_paths,fast,shift)
+	@tail -n 1 $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_FINAL)/paths_$(mode)_$(corner).rpt))

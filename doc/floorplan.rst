@@ -499,6 +499,91 @@ reads a block's hold up to 6 ps worse than the block alone. ``make
 hold-census-LEVEL`` counts the hold cells of the routed layout by class and
 by the stage that inserted them.
 
+Spare cells
+-----------
+
+Every level holds spare cells for late fixes in metal alone. They are
+placed after global placement in clusters, each fixed in three rows of
+2.7 um, so that legalization moves the design's cells around them. A
+cluster covers the fixes expected in this design: a register with a load
+enable (a scan flop, an AO22 and two inverters, because the scan flops have
+only QN), a few gates of control logic, a buffer for a longer wire and a
+hold delay. The kit has no two-input mux.
+
+======== ================= ===== ============
+kind     cell              count width (um)
+======== ================= ===== ============
+dff      ``SDFHx1``        2     1.350
+inv      ``INVx1``         2     0.162
+buf      ``BUFx2``         1     0.270
+nand2    ``NAND2xp5``      2     0.216
+nor2     ``NOR2xp33``      2     0.216
+and2     ``AND2x2``        1     0.324
+or2      ``OR2x2``         1     0.324
+ao21     ``AO21x1``        1     0.324
+aoi21    ``AOI21xp5``      1     0.270
+oai21    ``OAI21xp5``      1     0.270
+ao22     ``AO22x1``        1     0.486
+delay    ``HB1xp67``       1     0.216
+tie      ``TIELOx1``       1     0.162
+======== ================= ===== ============
+
+A cluster takes 1.81 um2 in the primary flavour. Its tie cell drives every
+input of the cluster, the clock pins of the flops too, and the outputs are
+left open. The gates, the tie cell and its net are dont_touch, so that no
+repair sizes, buffers or removes them. The flops are left free because a
+dont_touch flop stops the tree builder, and with their clocks tied no
+stage times or chains them. Every spare cell's name starts with
+``spare_``. The floorplan check and the scan shift test pass over a spare
+flop whose clock is still on its cluster's tie net, and fail on any other
+flop that is on no chain (``make check-dropped-flop-negative`` and the
+dropped copy in ``ci-scan`` show both failing on a slice flop taken off its
+chain).
+
+The grid pitch follows from the area and is held against the distance that
+an ECO wire can run. The weakest spare output, ``NOR2xp33``, rises at the
+slow corner by 14.5 ps for each fF of load (its Liberty table), and a wire
+of the platform's signal layers adds 0.173 fF/um, so each um of wire costs
+it 2.5 ps and 40 um cost 100 ps, a tenth of the period. With the clusters
+at the points of a square grid, no point lies more than one pitch
+(Manhattan) from a cluster. At about 1% of each level's cell area the
+pitch comes out under 40 um, so the spares cost no more area than 1% for
+that reach.
+
+==================== ======== ======== ========= ============= ==================
+level                pitch    clusters cells     area          reach of the logic
+==================== ======== ======== ========= ============= ==================
+``hmp_slice``        27 um    12       204       21.2 um2,     68.4 um (95%:
+                                                 1.02%         57.6 um)
+``hmp_level_engine`` 15.4 um  120      2,040     211.7 um2,    19.5 um (95%:
+                                                 1.03%         13.4 um)
+``hmp_top``          26 um    11       187       19.4 um2,     30.2 um (95%:
+                                                 1.06%         24.9 um)
+==================== ======== ======== ========= ============= ==================
+
+Reach is the longest Manhattan distance from a 5 um bin that holds logic
+to the nearest cluster (``make spare-report-LEVEL``, commit ``TBD``).
+
+A cluster goes to the free place nearest its grid point, within the core
+and outside macros, their halos, fixed cells and blockages. In the slice a
+cluster also keeps 10 um clear of the SRAMs, and a place costs 40 um of
+distance for a fully occupied neighbourhood by the placed density. The
+channel between the SRAM columns carries the banks' write and read data to
+the SRAM pins: in the first slice layout with spares, six clusters stood in
+it and 133 more hold cells went to the SRAM write-data pins (723 in all
+against 678). The slice's clusters now stand in its free south-west corner
+and along its north edge, so its reach is the longest of the three, still
+within two 40 um wires through a spare buffer.
+
+At the top the clusters stand in the fences, five across the centre and
+one in each end, and two more clusters stand beside the ring controller
+and two beside the configuration logic, at the mean place of their cells.
+ECO 1 needs one scan flop and 13 gates (5 NOR2, 4 AOI21, and one NAND2,
+OAI21, OR2 and AO21). The four extra clusters alone hold 8 flops, 8 NAND2,
+8 NOR2 and 4 of each other gate, so the change fits them, and the mapping
+takes each gate from the cluster nearest its inputs and loads
+(``runs/r19_eco1.rst``).
+
 Power grid
 ----------
 

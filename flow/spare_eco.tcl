@@ -120,12 +120,70 @@ foreach register $eco_registers {
 }
 
 # wires of every net whose pins changed
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc route_touched {touched} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+route_touched $touched
+set all_touched $touched
+
+# Hold of the new paths at the fast corner by the extracted wires. An end that misses the
+# margin gets the nearest free spare delay cell, or else buffer, in front of its pin, and the
+# nets are routed again, one cell an end a round. The new shadow bit's update term reads
+# cfg_update behind its port buffer alone, 32 ps short of hold.
+define_process_corner -ext_model_index 0 X
+set ends {}
+foreach rewire $eco_rewires { lappend ends [[$block findInst [lindex $rewire 0]] findITerm [lindex $rewire 1]] }
+foreach register $eco_registers { lappend ends [[$block findInst [lindex $register 1]] findITerm D] }
+set delays {}
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+    write_spef $out/eco.spef
+    read_spef $out/eco.spef
+    set short {}
+    foreach pin $ends {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set path [find_timing_paths -to [get_pins $name] -path_delay min -corner fast]
+        set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e9}]
+        puts [format "eco hold round %d: %s %.1f ps" $round $name $slack]
+        if {$slack < $::env(ECO_HOLD_MARGIN)} { lappend short $pin }
+    }
+    if {![llength $short]} break
+    global_route -start_incremental
+    set touched {}
+    foreach pin $short {
+        lassign [[$pin getInst] getLocation] x y
+        set best ""
+        foreach kind {delay buf} {
+            foreach inst [$block getInsts] {
+                if {![regexp "^${spare_prefix}c\\d+_${kind}_\\d+$" [$inst getName]] || [$inst getName] in $delays} continue
+                lassign [$inst getLocation] sx sy
+                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { stage_fail "no free spare delay or buffer for [[$pin getInst] getName]" }
+        set old [$pin getNet]
+        set net [odb::dbNet_create $block eco_hold_[llength $delays]]
+        move_pin $pin $net touched
+        move_pin [$best findITerm A] $old touched
+        move_pin [$best findITerm Y] $net touched
+        lappend delays [$best getName]
+        puts "eco hold round $round: [$best getName] in front of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    route_touched $touched
+    set all_touched [dict merge $all_touched $touched]
+}
+puts "spare delay cells for hold: [llength $delays] ([join $delays {, }])"
+if {[llength $short]} { stage_fail "hold of [llength $short] new ends short of $::env(ECO_HOLD_MARGIN) ps after $::env(ECO_HOLD_ROUNDS) rounds" }
 
 set drc_count 0
 if {[file exists $out/drc.rpt]} {
@@ -140,13 +198,13 @@ puts "router drc violations: $drc_count"
 # the touched nets and their routed lengths
 set report [open $out/nets.rpt w]
 set dbu [$block getDbUnitsPerMicron]
-foreach name [lsort [dict keys $touched]] {
+foreach name [lsort [dict keys $all_touched]] {
     set net [$block findNet $name]
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
     puts $report [format "%-60s %8.2f um %3d pins" $name $length [llength [$net getITerms]]]
 }
 close $report
-puts "nets touched: [dict size $touched], gates left unloaded: [llength [lsort -unique $dead]]"
+puts "nets touched: [dict size $all_touched], gates left unloaded: [llength [lsort -unique $dead]]"
 write_stage eco
 write_verilog $out/$::env(LEVEL).v

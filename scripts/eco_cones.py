@@ -287,6 +287,7 @@ def main():
 
     # base nets by signature, with the place of their driver
     by_signature = {}
+    net_of_key = {}
     for net, key in base.driver.items():
         if key[0] == "pin" and key[1].startswith(args.spare_prefix):
             continue
@@ -294,6 +295,31 @@ def main():
         if value in (0, MASK):
             continue
         by_signature.setdefault(value, []).append(key)
+        net_of_key[key] = net
+
+    # A signal is read where the base's own logic reads it: after the buffers, hold delays among
+    # them, that the base put between its driver and its functional loads. Scan inputs and
+    # buffers are no functional loads.
+    def buffered_depth(net, seen=()):
+        key = base.driver.get(net)
+        if not key or key[0] != "pin" or net in seen:
+            return 0
+        item = base.instances.get(key[1])
+        if item is None or not re.match(r"(BUF|HB)", item.master):
+            return 0
+        source = base.input_net(item, "A")
+        if source is None or base.value(source) != base.value(net):
+            return 0
+        return 1 + buffered_depth(source, seen + (net,))
+
+    def functional(net):
+        for key in base.loads.get(net, []):
+            if key[0] == "port":
+                return True
+            item = base.instances.get(key[1])
+            if key[2] != "SI" and item is not None and not re.match(r"(BUF|HB)", item.master):
+                return True
+        return False
 
     # the cones, cut at base nets of the same function; new registers are gates of the plan too
     gates = {}
@@ -396,10 +422,13 @@ def main():
         mapping[name] = best
         gate["distance"] = (abs(best[2] - x) + abs(best[3] - y)) / units
 
-    # base nets chosen by distance to the spare that reads them
+    # of the base nets of one function, the one that functional logic reads after the most buffers,
+    # then the nearest to the spare that reads it
     def base_ref(value, spare):
         keys = by_signature[value]
-        best = min(keys, key=lambda key: math.dist(location(key, places, pins) or (1e12, 1e12), spare[2:4]))
+        readable = [key for key in keys if functional(net_of_key[key])] or keys
+        best = min(readable, key=lambda key: (-buffered_depth(net_of_key[key]),
+                                              math.dist(location(key, places, pins) or (1e12, 1e12), spare[2:4])))
         return best
 
     def ref(source, spare):

@@ -6,6 +6,8 @@ include flow/asap7.mk
 BUILD = build
 PARTITIONS = hmp_slice hmp_level_engine
 LEVELS = $(PARTITIONS) hmp_top
+# ECO 1 on the routed top, from eco/ (eco.mk)
+ECO = hmp_top_eco
 STAGES = synth floorplan pdn scan place cts route eco final gds
 
 RTL_PACKAGE = rtl/hmp_pkg.sv
@@ -342,16 +344,19 @@ flat-paths:
 
 # every level to its GDS, the sign-off of each, then the project's own checks
 SIGNOFF_OUT = $(BUILD)/signoff
-# --release for the release bars, --record to keep the figures in runs/signoff.csv
+# --release for the release bars, --record to keep the figures in runs/signoff.csv; SIGNOFF_RUNS
+# and SIGNOFF_CHECKS split a release over two calls
 SIGNOFF_FLAGS =
+SIGNOFF_RUNS = $(LEVELS) $(ECO)
+SIGNOFF_CHECKS = project-checks
 signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level)) gds-$(ECO)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for level in $(LEVELS) $(ECO); do \
+	for level in $(SIGNOFF_RUNS); do \
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing eco-checks
@@ -392,6 +397,6 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 -include ci.mk
--include handoff.mk
 include eco.mk
+-include handoff.mk
 include formal.mk

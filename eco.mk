@@ -1,6 +1,5 @@
 # ECO 1 at the top: the frozen sources with eco/ applied, in a copy that make renews whenever a
 # source or a patch changes
-ECO = hmp_top_eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE = $(call stage_dir,$(ECO),source)
 ECO_TREES = rtl tb tests model

@@ -113,13 +113,15 @@ note "constraints/${level}_$mode.sdc: clocks $clocks"
 if {$spef} {
     read_spef $level.spef
     set nets [llength [get_nets -quiet *]]
-    with_output_to_variable report { report_parasitic_annotation }
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
         fail "no annotation report after reading $level.spef"
     }
-    # outputs on no net, such as an adder's unused CON, have no parasitics
-    if {$unannotated * 100 > $nets} { fail "$level.spef leaves $unannotated of $nets nets unannotated" }
-    note "$level.spef: $unannotated of $nets nets unannotated"
+    # outputs on no net, such as an adder's unused CON or a spare cell's, have no parasitics
+    set spares [regexp -all -line {^\s*spare_\S+} $report]
+    set unannotated [expr {$unannotated - $spares}]
+    if {$unannotated * 100 > $nets} { fail "$level.spef leaves $unannotated of $nets nets unannotated, spare cells aside" }
+    note "$level.spef: $unannotated of $nets nets unannotated, and $spares outputs of spare cells"
 }
 """
 

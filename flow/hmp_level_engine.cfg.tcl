@@ -43,12 +43,15 @@ set macro_strap_pitch 2.7
 set synchronizer_patterns {}
 
 # repair after the tree and at global route: extracted wires took 20 ps of setup from the
-# estimates at global route, on lreq0_ready into the shares' pending flags. The placement
+# estimates at global route, on lreq0_ready into the shares' pending flags. With the spare
+# clusters that path read 18 ps worse at global route, and a margin of 25 ps after the tree left
+# the repair at global route stuck at +1.5 ps (sign-off +8.8 ps); 35 ps after the tree gives it
+# +10.9 ps there and +15.9 ps at sign-off. The placement
 # estimate of hold at FF erred by 0.5 ps on scan links within one leaf at the 1st percentile,
 # and by 16 to 19 ps on links across leaves, functional and port paths; 10 ps covers 95% of
 # these, and the routed-layout repair takes the rest
 set hold_margin 10
-set setup_margin 25
+set setup_margin 35
 
 # repair of the routed layout, by its extracted wires: the gated word stores of the shares
 # miss hold at the fast corner by up to 9 ps once extracted, and flat timing costs a few more

@@ -50,8 +50,8 @@ reason = "four-phase update request and acknowledge between clk and ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.shadow*", "spare_c008_dff_1", "u_config.status_frames*", "u_config.status_sof_err*"]
-reason = "shadow and captured status are held stable by the handshake while the other side copies them; the spare flop spare_c008_dff_1 is the shadow's bit 5 (sof_clear) after ECO 1"
+from = ["u_ring.shadow*", "spare_c*_dff_*", "u_config.status_frames*", "u_config.status_sof_err*"]
+reason = "shadow and captured status are held stable by the handshake while the other side copies them; after ECO 1 the shadow's bit 5 (sof_clear) is the one spare flop that the ECO connects (its name in runs/r19_eco1.rst), and no other spare flop is clocked"
 
 # budgets of the modes that the specification leaves open; the chains keep 40% outside in func,
 # since the partitions take 45% inside and the top's wires to the south slices about 100 ps

@@ -312,6 +312,9 @@ def main():
             return 0
         return 1 + buffered_depth(source, seen + (net,))
 
+    def buffered_depth_of(key):
+        return buffered_depth(net_of_key[key])
+
     def functional(net):
         for key in base.loads.get(net, []):
             if key[0] == "port":
@@ -385,12 +388,24 @@ def main():
             if source[0] == "inverted":
                 gates[name]["inputs"][pin] = ("new", inverted[source[1]], "Y")
 
-    # the base net of each signature nearest to the gates that read it
+    # A gate's place: the sinks of its cone and, for each base signal that it reads, the mean
+    # place of the base logic that reads that signal, since the new gate takes over from it
+    def read_place(value):
+        keys = by_signature[value]
+        readable = [key for key in keys if functional(net_of_key[key])] or keys
+        key = max(readable, key=buffered_depth_of)
+        points = [location(load, places, pins) for load in base.loads.get(net_of_key[key], [])]
+        points = [point for point in points if point] or [location(key, places, pins)]
+        points = [point for point in points if point]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
     def place_of(name):
         points = list(gates[name]["sinks"])
         for source in gates[name]["inputs"].values():
             if source[0] == "base":
-                points += [location(key, places, pins) for key in by_signature[source[1]]][:1]
+                points.append(read_place(source[1]))
         points = [point for point in points if point]
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 

@@ -117,8 +117,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the plan touches 43 nets (runs/r19_eco1.rst), and the detailed router rips up and routes again
-# at most one neighbour for each of them
+# The plan touches 42 nets (runs/r19_eco1.rst): the spares' 14 outputs, the base nets that they
+# read, the changed registers' old inputs, the clusters' tie nets, and the new register's clock,
+# scan enable and chain links. The router loads the other wires as they are but moves some of
+# them to make way, 0.7 and 1.8 for each touched net on the two bases tried, so the bound allows
+# two for each.
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 126

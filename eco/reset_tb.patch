@@ -33,7 +33,7 @@
      return word;
    endfunction
  
-@@ -1085,6 +1089,103 @@
+@@ -1085,6 +1089,141 @@
        fail("frame count did not pass 0x0100");
    endtask
  
@@ -132,12 +132,50 @@
 +    $display("ring_rst_n in each of %0d cycles from the clearing capture to the status load", cases);
 +    if (cases < int'(3.0 * ring_period / clk_period) - 4)
 +      fail($sformatf("ring_rst_n in %0d cycles of the window, expected every cycle", cases));
++
++    // a ring reset after the status load, before the flags are shifted out, loses them as well
++    frame = next_frame;
++    next_frame++;
++    lane = 2;
++    error_frame = frame;
++    error_lane = lane;
++    error_beat = random_range(1, 255);
++    taken = accept_count[lane];
++    fork
++      send_rows(frame, 0, 8, 0, 0);
++      begin
++        wait (accept_count[lane] > taken + error_beat);
++        repeat (20) @(posedge clk);
++        ring_exchange(config_word(8), read);
++        ring_update();
++        ring_exchange(config_word(8, 1'b1), read);
++        if (read[27:24] !== 4'(1 << lane))
++          fail($sformatf("flags %b before the clearing update, expected lane %0d alone", read[27:24], lane));
++        ring_update();
++        reset_time = $realtime;
++        ring_rst_n = 1'b0;
++        release_ring();
++        repeat (3) @(posedge ring_clk);
++        ring_exchange(config_word(8), read);
++        if (read !== 32'h0)
++          fail($sformatf("ring read %h after ring_rst_n after the status load", read));
++        ring_update();
++        ring_exchange(config_word(8), read);
++        if (read[27:24] !== 4'b0000)
++          fail($sformatf("flags %b after ring_rst_n after the status load, expected the cleared flag lost", read[27:24]));
++      end
++    join
++    wait_frame_end(frame, 1200, ended);
++    if (!ended || frame_rows[frame] != 8)
++      fail($sformatf("frame %0d with a framing error did not end after 8 rows", frame));
++    error_frame = -1;
++    $display("ring_rst_n after the status load of a clearing update: the cleared flag is lost");
 +  endtask
 +
    initial begin
      for (int lane = 0; lane < 4; lane++) begin
        fe_data[lane] = '0;
-@@ -1110,6 +1211,7 @@
+@@ -1110,6 +1249,7 @@
        "writes": test_writes();
        "status": test_status(258);
        "status_short": test_status(17);

@@ -285,8 +285,10 @@ Scan
 ----
 
 There are 24 chains, and none mixes clocks. Every flop except the
-synchronizers is a scan flop, and every chain stage inverts, because the
-kit's scan flops have only an inverted output (``floorplan.rst``, "Scan").
+synchronizers is a scan flop on a chain. Spare flops are on none while
+their clocks are tied, and ECO 1 adds one spare flop to chain 23. Every
+chain stage inverts, because the kit's scan flops have only an inverted
+output (``floorplan.rst``, "Scan").
 
 ============ ==================== ============ ============================= ======================
 chains       level                clock        top ports                     partition ports

@@ -270,7 +270,9 @@ Chains 0 to 22 are on ``clk``. Each slice has two chains (``u_slice0`` 0
 and 1, ``u_slice1`` 4 and 5, ``u_slice2`` 8 and 9, ``u_slice3`` 12 and 13),
 the level engine fourteen (2, 3, 6, 7, 10, 11, 14 to 20 and 22) and the top
 chain 21. Chain 23 holds the ring registers and is on
-``ring_clk``. Every register except the synchronizers is on a chain. In
+``ring_clk``. Every register except the synchronizers is on a chain. Spare
+scan flops (``spare_``) whose clocks are tied are on none, and a spare flop
+that an ECO clocks joins a chain (ECO 1 puts one on chain 23). In
 functional use ``scan_en`` and ``test_mode`` are low.
 
 Throughput and latency

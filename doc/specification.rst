@@ -290,7 +290,9 @@ SRAMs and synchronizers stand behind the wrappers ``hmp_clock_gate``,
 Test
 ----
 
-Every register except the synchronizers is a scan flop. There are 24 chains:
+Every register except the synchronizers is a scan flop on a chain. Spare
+scan flops (``spare_``) are on no chain while their clocks are tied, and
+one that an ECO clocks joins a chain. There are 24 chains:
 two in each slice instance, fourteen in the level engine and two in the top,
 one of which holds the ring registers on ``ring_clk``. The chains of ``clk``
 are balanced so that the longest holds at most 1.2 times their mean flop

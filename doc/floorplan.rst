@@ -381,15 +381,18 @@ Placed utilization
 
 The floorplan's target utilization (52% in the slice, 58% in the level
 engine) no longer sizes the core, but it still bounds the placed layout.
-Two steps add area on purpose before placement ends. The scan stage
+Three steps add area on purpose before placement ends. The scan stage
 replaces every ``DFFHQN`` flop with its ``SDFH`` twin, a quarter larger,
-and placement repair adds buffers and inverters for slew, load and fanout.
-The floorplan check measures the swap in the placed layout, as the
-``SDFH`` flops' area over that of their twins, and allows 0.04 of the core
-for the repair. The placed utilization must therefore lie between the
-target less 0.02 and the target plus the swap plus 0.04. The clock tree and
-hold repair add more later, so the window applies to the placed layout
-only.
+placement adds the spare cells, and placement repair adds buffers and
+inverters for slew, load and fanout. The floorplan check measures the swap
+in the placed layout, as the ``SDFH`` flops' area over that of their twins,
+and the spare cells' area, and allows 0.04 of the core for the repair. The
+placed utilization must therefore lie between the target less 0.02 and the
+target plus the swap, the spares and 0.04. The clock tree and hold repair
+add more later, so the window applies to the placed layout only. With the
+spares of release 1.4 the level engine's bound is 0.724 (0.58, 0.097 for
+the swap, 0.007 for 211.7 um2 of spares and 0.04), and its placed layout
+stands at 0.711; the slice's bound is 0.595 and it stands at 0.561.
 
 ================================ ===================== ======================
 step (release 1.2)               ``hmp_slice``         ``hmp_level_engine``
@@ -555,14 +558,15 @@ level                pitch    clusters cells     area          reach of the logi
 ==================== ======== ======== ========= ============= ==================
 ``hmp_slice``        27 um    12       204       21.2 um2,     68.4 um (95%:
                                                  1.02%         57.6 um)
-``hmp_level_engine`` 15.4 um  120      2,040     211.7 um2,    19.5 um (95%:
+``hmp_level_engine`` 15.4 um  120      2,040     211.7 um2,    20.2 um (95%:
                                                  1.03%         13.4 um)
-``hmp_top``          26 um    11       187       19.4 um2,     30.2 um (95%:
-                                                 1.06%         24.9 um)
+``hmp_top``          26 um    11       187       19.4 um2,     30.1 um (95%:
+                                                 1.06%         25.4 um)
 ==================== ======== ======== ========= ============= ==================
 
 Reach is the longest Manhattan distance from a 5 um bin that holds logic
-to the nearest cluster (``make spare-report-LEVEL``, commit ``TBD``).
+to the nearest cluster (``make spare-report-LEVEL`` on the release build,
+every layout as built at commit ``7abd1b9``).
 
 A cluster goes to the free place nearest its grid point, within the core
 and outside macros, their halos, fixed cells and blockages. In the slice a

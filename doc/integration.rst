@@ -219,9 +219,10 @@ reset held for exactly its minimum length at a random phase:
 - ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
   across every reset.
 - On the top of release 1.4, ``ring_rst_n`` asserted in any ``clk`` cycle
-  from a clearing capture to the status load leaves the ring at 0 and the
-  cleared flag lost, and the same update without a ring reset reads the
-  flag and clears it (run ``clear_ring``).
+  from a clearing capture to the status load, or after the load before the
+  flags are shifted out, leaves the ring at 0 and the cleared flag lost,
+  and the same update without a ring reset reads the flag and clears it
+  (run ``clear_ring``).
 
 The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
 unknown state, holds both resets for their minimum lengths and finds no
@@ -279,7 +280,10 @@ read.
 A ring reset between a clearing capture and the status load discards that
 status, and the flags that the capture cleared are lost. The host should
 therefore not assert ``ring_rst_n`` after a clearing update until it has
-shifted out that update's status.
+shifted out that update's status. ``cfg_update`` must also be low in the
+``ring_clk`` cycle in which ``ring_rst_n`` falls, or the core may clear the
+flags for a status that the ring never loads (``interface.rst``, "Clocks
+and resets").
 
 Scan
 ----
@@ -304,9 +308,9 @@ chains       level                clock        top ports                     par
 ============ ==================== ============ ============================= ======================
 
 The chains of ``clk`` are balanced for test time (``floorplan.rst``,
-"Scan"): a slice's chains hold 1,984 and 2,002 flops, the level engine's
-2,738 to 2,753, the top's chain 21 its 1,903 own flops and chain 23 the
-ring's 38. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
+"Scan"): in release 1.4 a slice's chains hold 1,995 and 1,991 flops, the
+level engine's 2,738 to 2,753, the top's chain 21 its 1,903 own flops and
+chain 23 the ring's 38, and 39 after ECO 1. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
 100 MHz. Which flops a partition's chain holds may change from release to
 release, since the chains are cut along the leaf clusters of each new
 tree; the scan ports and pins do not. The

@@ -3,30 +3,30 @@ Flat timing
 
 ``make flat-timing`` times the three levels together, each with its routed
 netlist and extracted parasitics (``scripts/flat_timing.tcl``), in both
-modes at SS and FF. Figures from the layouts of release 1.3 in its fresh
-clone (the level engine of commit ``82f822f``, equal at ``24ab83f``, and
-the slice and the top of commit ``24ab83f``).
+modes at SS and FF. Figures from the layouts of release 1.4's base, with
+spare cells, in its fresh clone (commit ``9dcce88``; every level's layout
+as built at ``7abd1b9``).
 
 ====== ====== ============ ========== ============
 mode   corner setup        TNS        hold
 ====== ====== ============ ========== ============
-func   SS     +21.9 ps     0          +23.5 ps
-func   FF     +224.7 ps    0          +5.5 ps
-shift  SS     +745.5 ps    0          +23.5 ps
-shift  FF     +880.5 ps    0          +5.5 ps
+func   SS     +38.5 ps     0          +16.7 ps
+func   FF     +211.1 ps    0          +8.1 ps
+shift  SS     +746.5 ps    0          +16.7 ps
+shift  FF     +881.0 ps    0          +8.1 ps
 ====== ====== ============ ========== ============
 
-With the layouts of commit ``fa561c9`` (release 1.2) the figures were
-``func`` +35.8 ps at SS and +8.0 ps of hold at FF, ``shift`` +749.8 ps and
-+8.0 ps, and with those of commit ``045cb81`` (release 1.1) +12.3, +9.8,
-+738.2 and +9.8 ps. The worst hold path is now ``pd_data[242]``, from the
-level engine's formatter to the top's output, since the top repairs its
-outputs against its own constraints and no longer against an edge 30 ps
-early. The worst setup path is the same as in release 1.2, from
-``lreq0_ready`` into the level engine's shares. The sessions also write
-each level's mean clock arrival (``func_CORNER_arrivals.rpt``): at FF the
-top's registers at 308.9 ps, the slices' at 315.5 to 333.4 ps and the level
-engine's at 327.9 ps; at SS 541.9, 531.5 to 567.6 and 557.9 ps.
+With ECO 1's top in place of the base's (``make flat-timing-eco``) every
+figure is the same but ``shift``, +667.3 ps at SS and +835.0 ps at FF, on
+the new shadow bit into the framing flags, which ``shift`` times as a
+path of ``clk`` at 10 ns. With the layouts of release 1.3 the figures were
+``func`` +21.9 ps at SS and +5.5 ps of hold at FF, ``shift`` +745.5 ps and
++5.5 ps, and with those of release 1.2 +35.8, +8.0, +749.8 and +8.0 ps.
+The worst setup path now runs from ``pd_ready`` into the level engine's
+shares, the worst hold path inside a slice's aligner. The mean clock
+arrivals (``func_CORNER_arrivals.rpt``): at FF the top's registers at
+272.9 ps, the slices' at 283.7 to 300.5 ps and the level engine's at 292.2
+ps; at SS 479.7, 497.3 to 533.6 and 498.8 ps.
 
 The port budgets of the top's constraints count from a register at the
 mean clock arrival, which the constraints pick by the timing that they
@@ -54,7 +54,7 @@ cannot read.
 
 .. written by scripts/flat_paths.py from here to the end marker; edit the script, not this section
 
-Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``24ab83f``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
+Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``9dcce88``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
 
 The budget gives the launch clock's arrival at the start register, or the input delay and the arrival of the clock that it refers to, then the data path and the capture clock's arrival with the terms that the required time adds. A crossing is a step between the top and a partition (``u_slice0`` to ``u_slice3``, ``u_level``). The largest steps are the cells and wires of the data path with the largest delays.
 
@@ -74,38 +74,38 @@ The budget gives the launch clock's arrival at the start register, or the input 
    * - func
      - SS
      - setup
-     - +21.9
-     - ``u_level/u_picker.accepted[7]$_DFF_P_`` (u_level register, clk)
-     - ``u_level/g_quarter[3].u_share.pending[9]$_DFF_P_`` (u_level register, clk)
-     - launch clock 570.4, data path 885.5, capture clock 501.0, clock uncertainty -30.0, clock reconvergence pessimism 37.8, setup time -31.0, 29 cells
-     - data: none, all in u_level; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.6; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.2
-     - ``u_level/u_picker.accepted[7]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 95.1; ``u_level/_096329_`` (OA331x2_ASAP7_75t_SL) 43.4; ``u_level/_133482_`` (OA211x2_ASAP7_75t_SL) 39.4
+     - +38.5
+     - ``pd_ready`` (top input port, clk)
+     - ``u_level/g_quarter[3].u_share.used[2]$_DFFE_PP_`` (u_level register, clk)
+     - launch clock at ``u_level/g_quarter[0].u_share.g_store[3].g_word[5].stored[118]$_DFF_P_/CLK`` 536.4, input delay 500.0, data path 318.2, capture clock 446.1, clock uncertainty -30.0, setup time -23.0, 10 cells
+     - data: top to u_level at ``u_level/input15220/A``, wire 0.7; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 4.3; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 3.5
+     - ``port_buffer_pd_ready`` (BUFx4_ASAP7_75t_L) 40.3; ``rebuffer5725`` (BUFx2_ASAP7_75t_R) 40.3; ``u_level/_122030_`` (AO331x1_ASAP7_75t_SL) 37.4
    * - func
      - FF
-     - output hold
-     - +5.5
-     - ``u_level/u_formatter.data_inverted[242]$_DFFE_PP_`` (u_level register, clk)
-     - ``pd_data[242]`` (top output port, clk)
-     - launch clock 294.6, data path 66.2, clock uncertainty 8.0, output external delay 0.0, 3 cells
-     - data: u_level to top at ``port_buffer_pd_data_242_/A``, wire 0.1; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.3
-     - ``u_level/u_formatter.data_inverted[242]$_DFFE_PP_`` (SDFHx2_ASAP7_75t_SL) 29.4; ``port_buffer_pd_data_242_`` (BUFx4_ASAP7_75t_L) 19.7; ``u_level/output15700`` (BUFx2_ASAP7_75t_R) 15.6
+     - hold
+     - +8.1
+     - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (u_slice2 register, clk)
+     - ``u_slice2/u_align.history[0][103]$_DFF_P_`` (u_slice2 register, clk)
+     - launch clock 257.9, data path 38.3, capture clock 299.2, clock uncertainty 8.0, clock reconvergence pessimism -26.1, hold time 7.0, 1 cells
+     - data: none, all in u_slice2; launch clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 4.6; capture clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 5.5
+     - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 38.1; wire ``u_slice2/_01726_`` to ``u_slice2/u_align.history[0][103]$_DFF_P_/SI`` 0.2
    * - shift
      - SS
      - setup against set_max_delay
-     - +745.5
+     - +746.5
      - ``u_config.status_sof_err[3]$_DFFE_PP_`` (top register, clk)
      - ``u_ring.ring[27]$_DFFE_PP_`` (top register, ring_clk)
-     - launch clock 0.0, data path 216.7, max_delay 1000.0, setup time -37.8, 4 cells
+     - launch clock 0.0, data path 215.9, max_delay 1000.0, setup time -37.6, 4 cells
      - data: none, all in top
-     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 95.5; ``_10311_`` (AO32x1_ASAP7_75t_R) 45.1; ``_10313_`` (AO32x1_ASAP7_75t_R) 39.0
+     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 93.3; ``_10311_`` (AO32x1_ASAP7_75t_R) 45.8; ``_10313_`` (AO32x1_ASAP7_75t_R) 39.6
    * - shift
      - FF
-     - output hold
-     - +5.5
-     - ``u_level/u_formatter.data_inverted[242]$_DFFE_PP_`` (u_level register, clk)
-     - ``pd_data[242]`` (top output port, clk)
-     - launch clock 294.6, data path 66.2, clock uncertainty 8.0, output external delay 0.0, 3 cells
-     - data: u_level to top at ``port_buffer_pd_data_242_/A``, wire 0.1; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 1.3
-     - ``u_level/u_formatter.data_inverted[242]$_DFFE_PP_`` (SDFHx2_ASAP7_75t_SL) 29.4; ``port_buffer_pd_data_242_`` (BUFx4_ASAP7_75t_L) 19.7; ``u_level/output15700`` (BUFx2_ASAP7_75t_R) 15.6
+     - hold
+     - +8.1
+     - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (u_slice2 register, clk)
+     - ``u_slice2/u_align.history[0][103]$_DFF_P_`` (u_slice2 register, clk)
+     - launch clock 257.9, data path 38.3, capture clock 299.2, clock uncertainty 8.0, clock reconvergence pessimism -26.1, hold time 7.0, 1 cells
+     - data: none, all in u_slice2; launch clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 4.6; capture clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 5.5
+     - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 38.1; wire ``u_slice2/_01726_`` to ``u_slice2/u_align.history[0][103]$_DFF_P_/SI`` 0.2
 
 .. end of the section written by scripts/flat_paths.py

@@ -152,7 +152,7 @@ def sha256(path):
 def rtl_hierarchy(report):
     # instances of each module, from the RTL that the run read
     sources = {name: digest for name, digest in report.get("inputs", {}).items()
-               if re.match(r"^rtl/.*\.s?v$", name)}
+               if re.search(r"(^|/)rtl/[^/]*\.s?v$", name)}
     if not sources:
         raise Gap("report.json lists no RTL among its inputs, so a mutant's module can't be found")
     changed = [name for name, digest in sources.items() if not Path(name).is_file() or sha256(Path(name)) != digest]

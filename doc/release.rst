@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into every level and carries ECO 1 on the top
+as a metal-only change. The base is release 1.3's design with clusters of
+spare cells placed after global placement, about 1% of each level's cell
+area (``doc/floorplan.rst``, "Spare cells"), and every outline and pin of
+release 1.2 held. ECO 1 makes ring bit 5 (``sof_clear``) clear the framing
+flags at a status capture (``doc/interface.rst``). Its RTL, testbench and
+model changes are patches in ``eco/``, and make maps the changed cones onto
+14 spare cells of the base's routed top and routes again only the nets
+they touch (``runs/r19_eco1.rst``). The RTL of ``rtl/`` is that of release
+1.3 and frozen.
+
+It was recorded from a fresh clone with an empty build folder. ``make
+signoff SIGNOFF_RUNS=hmp_level_engine SIGNOFF_CHECKS= SIGNOFF_FLAGS=--record``
+at commit ``7abd1b9`` built every stage and ran the level engine's whole
+sign-off (PASS, 27 checks). While its timing audit ran, the clone moved to
+commit ``5a16330`` and then ``9dcce88``, whose changes touch the ECO's plan,
+its reset bench and the pending list alone, so every level's layout stayed
+as built, and ``make signoff SIGNOFF_RUNS="hmp_slice hmp_top hmp_top_eco"
+SIGNOFF_FLAGS=--record`` ran the rest and ``make project-checks``. The top's
+and the ECO's runs then failed their ``levels`` check, because the level
+engine's own run had not yet ended; both were recorded again once it had.
+``signoff run --release`` then ran at every level and for the ECO, and
+``make handoff`` read back 11 views a level, the top's from the ECO.
+
+The design is **not signed off**. The slice and the level engine pass
+their whole sign-off and their release runs. The base top's and the ECO's
+sign-off are OPEN on the mutant figure alone, and their release runs fail
+on that item. The top's global-route overflow after the tree, 3 tracks
+against 2, misses this release's target and is listed in
+``signoff/pending``. From the first step to the hand-off the sequence took
+11,317 s.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)       none
+``hmp_level_engine`` PASS (27) PASS (28)       none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+``hmp_top_eco``      OPEN (29) FAIL (30)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ==================== ====================
+figure                          ``hmp_slice``     ``hmp_level_engine`` ``hmp_top``, ECO'd
+=============================== ================= ==================== ====================
+spare cells, clusters           204, 12           2,040, 120           187, 11 (14 in use)
+hold cells (release 1.3)        514 (678)         4,128 (4,698)        276 (308)
+placed cells (release 1.3)      11,976 (11,767)   113,698 (112,090)    11,789 (11,752)
+cell area (release 1.3)         2,212.2 (2,195.8) 22,226.2 (22,115.2)  1,642.1 (1,627.7)
+                                um2               um2                  um2, own cells
+power (release 1.3)             27.71 (27.72) mW  22.52 (22.52) mW     144.51 mW (144.64)
+setup, SS ``func``              +57.2 ps          +15.9 ps             +64.5 ps
+hold, FF ``func``               +6.6 ps           +4.9 ps              +11.5 ps
+static drop, worst rail         0.30%             0.50%                1.82%
+global-route overflow           476 (486)         2,710 (3,470)        3 (2)
+lines and branches covered      100%, 100%        100%, 100%           98.9%, 98.0%
+mutants, all                    93.3%             86.7%                83.3%
+=============================== ================= ==================== ====================
+
+The top's power counts its partitions. Flat timing across the three levels
+(``make flat-timing``, and ``flat-timing-eco`` with the ECO'd top):
+``func`` +38.5 ps at SS and +8.1 ps of hold at FF, ``shift`` +746.5 ps
+(+667.3 ps with the ECO) and +8.1 ps. The drop of each partition added to
+the top's at its pins is at most 2.12% of the supply. The scan shift
+passes through all 24 chains of the base's and the ECO's netlists, chain 23
+holding 38 and 39 flops. CI from an empty build folder passed in 1,458 s at
+commit ``33abb9b``, beside sign-off runs.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the ports, pins, outlines or supply pins changed. Ring bit 5 is
+``sof_clear``, and from this release on the host writes ring bits 7:5 as 0
+in every update that is not meant to clear the flags; a ring reset between
+a clearing update and the read-out of its status loses the cleared flags,
+and ``cfg_update`` must be low when ``ring_rst_n`` falls
+(``doc/integration.rst``). Every level's timing views, netlists and
+parasitics are new, since the spare cells moved the placement, and the
+chains hold other flops, so the tester's patterns must be made again from
+the new netlists. The hand-off's top is the ECO'd one.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare clusters in every level (``flow/spares.tcl``); the chain checks
+  pass over spare flops whose clocks are tied and fail on any other flop
+  off its chain; ``make spare-report-LEVEL``.
+- The level engine's setup margin after the tree is 35 ps (25).
+- ECO 1 at the top, with ``eco/``, ``eco.mk``, ``scripts/eco_cones.py``,
+  ``flow/spare_eco.tcl`` and ``signoff/hmp_top_eco.toml``.
+- The top's global-route overflow after the tree is 3 (2), a missed target
+  in ``signoff/pending``.
+
 Release 1.3
 -----------
 

@@ -368,7 +368,106 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 
      - 24ab83f
+   * - r18
+     - ``hmp_slice``
+     - routed, spares at the nearest free place
+     - +98.2
+     - 0
+     - +5.1 ps (FF)
+     - 453
+     - 0
+     - slack, power, ir only; 723 hold cells
+     - 8,888 die
+     - 5ea09ee
+   * - r18
+     - ``hmp_slice``
+     - routed, spares 10 um clear of the SRAMs
+     - +21.8 (flow)
+     - 0
+     - +8.1 ps (FF, flow)
+     - 420
+     - 0
+     - not run; 1,514 hold cells
+     - 8,888 die
+     - 392d757 without the density cost
+   * - r18
+     - ``hmp_level_engine``
+     - routed, setup margin 25 ps
+     - +8.8
+     - 0
+     - +6.4 ps (FF)
+     - 2,507
+     - 0
+     - slack, power, ir only; 4,101 hold cells
+     - 29,353 die
+     - 392d757
+   * - r18
+     - ``hmp_level_engine``
+     - routed, -area_per_period 30
+     - -1.6 (global route)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 29,353 die
+     - 392d757 with that setting
+   * - r18
+     - ``hmp_slice``
+     - routed, signed off
+     - +57.2
+     - 0
+     - +6.6 ps (FF)
+     - 476
+     - 0
+     - PASS, release PASS
+     - 8,888 die
+     - 7abd1b9
+   * - r18
+     - ``hmp_level_engine``
+     - routed, signed off
+     - +15.9
+     - 0
+     - +4.9 ps (FF)
+     - 2,710
+     - 0
+     - PASS, release PASS
+     - 29,353 die
+     - 7abd1b9
+   * - r18
+     - ``hmp_top``
+     - routed, signed off
+     - +64.3
+     - 0
+     - +11.5 ps (FF)
+     - 3
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,282 die
+     - 7abd1b9
+   * - r18
+     - all levels
+     - flat timing, func
+     - +38.5
+     - 0
+     - +8.1 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 9dcce88
+   * - r19
+     - ``hmp_top_eco``
+     - ECO 1 routed, signed off
+     - +64.5
+     - 0
+     - +11.5 ps (FF)
+     - 
+     - 0
+     - OPEN (mutants), release FAIL (mutants); 118 nets rerouted
+     - 83,282 die
+     - 9dcce88
 
-Records: ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r19_eco1.rst``, ``r18_spare_cells.rst``, ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``82f822f`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``7abd1b9`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -201,13 +201,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.01818 ns
+     - 0.0159 ns
    * - setup slack, shift, SS
-     - 3.625 ns
+     - 3.638 ns
    * - hold slack, func, FF
-     - 0.004258 ns
+     - 0.004915 ns
    * - hold slack, shift, FF
-     - 0.004258 ns
+     - 0.004915 ns
    * - die width
      - 160.1 um
    * - die height
@@ -219,23 +219,23 @@ Figures
    * - core height
      - 182.2 um
    * - utilization
-     - 76.64 %
+     - 77.03 %
    * - cells after synthesis
      - 86230
    * - placed cells
-     - 112090
+     - 113698
    * - cells of all levels
      - 85905
    * - clock latency
-     - 0.3954 ns
+     - 0.3873 ns
    * - clock skew
-     - 0.07738 ns
+     - 0.08667 ns
    * - port register skew
-     - 0.03452 ns
+     - 0.02578 ns
    * - power
      - 22.52 mW
    * - worst static drop
-     - 0.4386 %
+     - 0.5003 %
    * - router violations
      - 0
    * - DRC violations

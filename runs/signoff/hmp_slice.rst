@@ -1,7 +1,7 @@
 Sign-off of hmp_slice
 =====================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``24ab83f`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_slice/report.json``, a whole sign-off run, with commit ``9dcce88`` checked out. Verdict: **PASS**.
 
 Checks
 ------
@@ -189,13 +189,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.05329 ns
+     - 0.0572 ns
    * - setup slack, shift, SS
-     - 3.723 ns
+     - 3.714 ns
    * - hold slack, func, FF
-     - 0.006467 ns
+     - 0.006585 ns
    * - hold slack, shift, FF
-     - 0.006467 ns
+     - 0.006585 ns
    * - die width
      - 84.4 um
    * - die height
@@ -207,23 +207,23 @@ Figures
    * - core height
      - 104.2 um
    * - utilization
-     - 58.2 %
+     - 58.38 %
    * - cells after synthesis
      - 9651
    * - placed cells
-     - 11767
+     - 11976
    * - cells of all levels
      - 9648
    * - clock latency
-     - 0.2975 ns
+     - 0.2133 ns
    * - clock skew
-     - 0.08196 ns
+     - 0.08832 ns
    * - port register skew
-     - 0.0178 ns
+     - 0.04183 ns
    * - power
-     - 27.72 mW
+     - 27.71 mW
    * - worst static drop
-     - 0.3327 %
+     - 0.3021 %
    * - router violations
      - 0
    * - DRC violations

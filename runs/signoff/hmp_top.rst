@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``24ab83f`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``9dcce88`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -227,13 +227,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.07813 ns
+     - 0.06433 ns
    * - setup slack, shift, SS
-     - 0.749 ns
+     - 0.751 ns
    * - hold slack, func, FF
-     - 0.01302 ns
+     - 0.0115 ns
    * - hold slack, shift, FF
-     - 0.01302 ns
+     - 0.0115 ns
    * - die width
      - 360.3 um
    * - die height
@@ -245,21 +245,21 @@ Figures
    * - core height
      - 229 um
    * - utilization
-     - 81.38 %
+     - 81.39 %
    * - cells after synthesis
      - 5916
    * - placed cells
-     - 11752
+     - 11789
    * - cells of all levels
      - 130409
    * - clock latency
-     - 0.5386 ns
+     - 0.478 ns
    * - clock skew
-     - 0.02726 ns
+     - 0.008108 ns
    * - port register skew
-     - 0.01404 ns
+     - 0.004347 ns
    * - power
-     - 144.6 mW
+     - 144.5 mW
    * - worst static drop
      - 1.819 %
    * - router violations

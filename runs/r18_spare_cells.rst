@@ -30,8 +30,8 @@ columns, where the banks' write and read data run to the SRAM pins. The
 routed slice then held 723 hold cells against 678 in release 1.3 (limit
 712), 133 more of them on the SRAMs' write-data pins. Keeping the clusters
 10 um clear of the SRAMs alone moved them into the ingress band along the
-north edge, and the slice took 1,514 hold cells and lost 30 ps of setup by
-the flow's estimate. A cost for the placed density around each candidate
+north edge, and the slice took 1,514 hold cells, its setup by the flow's
+estimate down to +21.8 ps. A cost for the placed density around each candidate
 place, worth 40 um of distance for a full neighbourhood, moved them to the
 free south-west corner and to the north rows instead: 514 hold cells, setup
 +57.2 ps at sign-off. A weight of 15 um gave the 1,514 again.
@@ -43,8 +43,9 @@ stopped at +1.5 ps against its margin of 25 (sign-off +8.8 ps against a
 target of +10). The data arrival was the same as in release 1.3 (1,271.2
 ps); the capture flop's clock came 8 ps earlier. Letting repair trade more
 area for the last picoseconds (``-area_per_period`` 30) left global route at
--1.6 ps. A setup margin of 35 ps after the tree left the path 33 ps better
-at global route and +10.9 ps after its repair, and sign-off reads +15.9 ps.
+-1.6 ps. A setup margin of 35 ps after the tree left the path 32 ps better
+at global route (-36.7 ps) and +10.9 ps after its repair, and sign-off reads
++15.9 ps.
 
 Figures
 -------

@@ -39,7 +39,7 @@ in front of any new end under 10 ps.
     changed: pin u_ring.shadow[5]$_DFFE_PP_ D
     register u_ring.shadow[5]$_DFFE_PP_ is spare_c008_dff_1, clocked and chained
         after u_ring.shadow\[4\]$_DFFE_PP_, before u_ring.shadow\[3\]$_DFFE_PP_
-    eco hold round 0: spare_c008_dff_1/D 34.8 ps
+    eco hold round 0: spare_c008_dff_1/D 34.7 ps
     spare delay cells for hold: 0 ()
     router drc violations: 0
     nets touched: 42, gates left unloaded: 4
@@ -73,7 +73,7 @@ NOR2, lane 3 flag                ``spare_c009_nor2_1``  configuration  3.5 um
 
 One scan flop and 13 gates, as the plan counted: 5 NOR2, 4 AOI21 and one
 each of NAND2, AO21, OAI21 and OR2. The 42 touched nets take 662.9 um of
-routed wire, the longest 89.7 um (a lane's error flag, which gains a load
+routed wire, the longest 89.7 um (slice 2's framing-error output, which gains a load
 at the configuration logic), and ``eco_spare_c010_or2_0_Y`` (the clear
 term, five pins) 34.0 um.
 
@@ -128,7 +128,7 @@ On the way
   -32.3 ps at the fast corner, on ``cfg_update`` through its port buffer
   into the load-enable gates. It had read the constraints as before the
   clock tree, with ideal port budgets. With the tree built, as the flow and
-  the sign-off read them, the path holds by +34.8 ps, and no spare delay
+  the sign-off read them, the path holds by +34.7 ps, and no spare delay
   cell was needed.
 - The crossing check listed the spare flop that now holds ``sof_clear``,
   whose name is not the shadow's: ``signoff/hmp_top_eco.toml`` lists the

@@ -74,8 +74,9 @@ The top's power counts its partitions. Flat timing across the three levels
 (+667.3 ps with the ECO) and +8.1 ps. The drop of each partition added to
 the top's at its pins is at most 2.12% of the supply. The scan shift
 passes through all 24 chains of the base's and the ECO's netlists, chain 23
-holding 38 and 39 flops. CI from an empty build folder passed in 1,458 s at
-commit ``33abb9b``, beside sign-off runs.
+holding 38 and 39 flops. CI from an empty build folder passed in 942 s at
+commit ``92c2854`` (1,458 s at ``33abb9b`` beside the release's sign-off
+runs).
 
 Changes for chip integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

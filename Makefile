@@ -6,8 +6,6 @@ include flow/asap7.mk
 BUILD = build
 PARTITIONS = hmp_slice hmp_level_engine
 LEVELS = $(PARTITIONS) hmp_top
-# ECO 1 on the routed top, from eco/ (eco.mk)
-ECO = hmp_top_eco
 STAGES = synth floorplan pdn scan place cts route eco final gds
 
 RTL_PACKAGE = rtl/hmp_pkg.sv
@@ -75,13 +73,18 @@ SCAN_SCRIPT_hmp_top = top_scan
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
-# synthesis
+# synthesis; a partition reads and hashes only the files of its design file, so that a change of
+# the top's own RTL leaves the partitions' layouts as they are
+design_files = $(shell sed -n '/"files"/,/]/s/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/$(1).json)
+RTL_hmp_slice = $(call design_files,hmp_slice)
+RTL_hmp_level_engine = $(call design_files,hmp_level_engine)
+RTL_hmp_top = $(RTL)
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 	$(call run_stage,$*,synth,$(SYNTH_RUN) $* $(call stage_dir,$*,synth) \
-		rtl '$(RTL)' libs '$(SLOW_LIBS)' macro_libs '$(MACRO_LIBS)' \
+		rtl '$(RTL_$*)' libs '$(SLOW_LIBS)' macro_libs '$(MACRO_LIBS)' \
 		sdc constraints/$*_func.sdc blackboxes '$(BLACKBOXES_$*)' dont_use '$(DONT_USE)' \
 		tie_high '$(TIE_HIGH)' tie_low '$(TIE_LOW)' threads $(THREADS),\
-		$(RTL) $(SYNTH_SCRIPT) $(call sdc_files,$*))
+		$(RTL_$*) $(SYNTH_SCRIPT) $(call sdc_files,$*))
 
 # layout stages
 outline = $(wildcard flow/$(1).outline.tcl)
@@ -347,9 +350,9 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # --release for the release bars, --record to keep the figures in runs/signoff.csv; SIGNOFF_RUNS
 # and SIGNOFF_CHECKS split a release over two calls
 SIGNOFF_FLAGS =
-SIGNOFF_RUNS = $(LEVELS) $(ECO)
+SIGNOFF_RUNS = $(LEVELS)
 SIGNOFF_CHECKS = project-checks
-signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level)) gds-$(ECO)
+signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(SIGNOFF_RUNS); do \
@@ -359,9 +362,8 @@ signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),a
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
-project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing eco-checks
+project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing
 	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)
-	$(SYSTEM_PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT) $(ECO)
 	scripts/latency_check.sh
 
 # wire values fitted to the extraction of the routed partitions, and the estimates by them against
@@ -397,6 +399,5 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 -include ci.mk
-include eco.mk
 -include handoff.mk
 include formal.mk

@@ -13,11 +13,11 @@ WIDE_FUNCTION = hmp_level_engine hmp_top
 function_cores = $(if $(filter $(1),$(WIDE_FUNCTION)),$(CI_WIDE_CORES),$(CI_CORES))
 
 CI_CHECKS = $(foreach level,$(WIDE_FUNCTION),ci-function-$(level)) \
-	ci-lock ci-model ci-eco $(foreach level,$(filter-out $(WIDE_FUNCTION),$(SIGNOFF_LEVELS)),ci-function-$(level)) \
+	ci-lock ci-model $(foreach level,$(filter-out $(WIDE_FUNCTION),$(SIGNOFF_LEVELS)),ci-function-$(level)) \
 	ci-place ci-place-engine ci-scan ci-equivalence $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level) ci-early-$(level)) \
 	ci-latency ci-xprop
 
-.PHONY: ci ci-checks ci-lock ci-model ci-eco ci-function ci-coverage ci-place-engine ci-scan ci-early ci-latency ci-xprop \
+.PHONY: ci ci-checks ci-lock ci-model ci-function ci-coverage ci-place-engine ci-scan ci-early ci-latency ci-xprop \
 	$(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level) ci-coverage-$(level) ci-early-$(level))
 
 # each job's output is printed whole when it ends, and a failed job stops
@@ -33,12 +33,6 @@ ci-lock:
 
 ci-model:
 	$(SYSTEM_PYTHON) -m pytest -q tests/test_model.py tests/test_ir_sum.py
-
-# ECO 1: the patched copy of the sources, the design and bench of its top and the patched
-# model's tests
-ci-eco: eco-source
-	signoff run signoff/hmp_top_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci-eco
-	$(SYSTEM_PYTHON) -m pytest -q $(ECO_SOURCE)/tests/test_model.py
 
 ci-function: $(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level))
 

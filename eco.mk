@@ -1,3 +1,8 @@
+# ECO 1 on the routed top of release 1.4, as a metal-only change with spare cells. The Makefile
+# does not include this file: the RTL carries the change since release 1.5, so the patches in eco/
+# apply, and these rules run, at commit 3ece6ae, whose Makefile includes this file.
+ECO = hmp_top_eco
+
 # ECO 1 at the top: the frozen sources with eco/ applied, in a copy that make renews whenever a
 # source or a patch changes
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -104,3 +109,15 @@ eco-paths: final-$(ECO)
 	@$(call eco_paths,slow,shift)
 	@$(call eco_paths,fast,shift)
 	@tail -n 1 $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_FINAL)/paths_$(mode)_$(corner).rpt))
+
+# views of the ECO'd top, from its routed database and its extraction
+abstract-$(ECO): final-$(ECO) $(foreach level,$(PARTITIONS),abstract-$(level))
+	$(call run_stage,abstract,$(ECO),\
+		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV)) && \
+		$(call abstract_session,hmp_top,fast,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV)) && \
+		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV) VIEW=typical SLOW_LIBS='$(TYPICAL_LIBS)' \
+			PARTITION_LIBS_slow='$(call partition_libs,typical)') && \
+		cp $(call stage_dir,$(ECO),final)/hmp_top.v $(call stage_dir,$(ECO),final)/hmp_top.spef $(call sdc_files,hmp_top) \
+			$(call abstract_dir,$(ECO))/,\
+		$(call stage_hash,$(ECO),final) $(ABSTRACT_HASHES) flow/hmp_top.cfg.tcl $(FLOW_COMMON) flow/abstract.tcl $(call sdc_files,hmp_top))
+ECO_VIEW_ENV = STAGE_DIR=$(call abstract_dir,$(ECO)) INPUT=$(call stage_dir,$(ECO),eco)/eco.odb SPEF=$(call stage_dir,$(ECO),final)/hmp_top.spef

@@ -1,4 +1,4 @@
-.PHONY: abstract-hmp_top abstract-$(ECO) handoff handoff-check pin-order
+.PHONY: abstract-hmp_top handoff handoff-check pin-order
 
 # views of the top itself, made like the partitions' with their views loaded
 partition_libs = $(foreach level,$(PARTITIONS),$(call abstract_dir,$(level))/$(level)_$(1).lib)
@@ -13,18 +13,6 @@ abstract-hmp_top: final-hmp_top $(foreach level,$(PARTITIONS),abstract-$(level))
 		cp $(call stage_dir,hmp_top,final)/hmp_top.v $(call stage_dir,hmp_top,final)/hmp_top.spef $(call sdc_files,hmp_top) \
 			$(call abstract_dir,hmp_top)/,\
 		$(call stage_hash,hmp_top,final) $(ABSTRACT_HASHES) flow/hmp_top.cfg.tcl $(FLOW_COMMON) flow/abstract.tcl $(call sdc_files,hmp_top))
-
-# views of the ECO'd top, from its routed database and its extraction
-abstract-$(ECO): final-$(ECO) $(foreach level,$(PARTITIONS),abstract-$(level))
-	$(call run_stage,abstract,$(ECO),\
-		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV)) && \
-		$(call abstract_session,hmp_top,fast,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV)) && \
-		$(call abstract_session,hmp_top,slow,$(TOP_ABSTRACT_ENV) $(ECO_VIEW_ENV) VIEW=typical SLOW_LIBS='$(TYPICAL_LIBS)' \
-			PARTITION_LIBS_slow='$(call partition_libs,typical)') && \
-		cp $(call stage_dir,$(ECO),final)/hmp_top.v $(call stage_dir,$(ECO),final)/hmp_top.spef $(call sdc_files,hmp_top) \
-			$(call abstract_dir,$(ECO))/,\
-		$(call stage_hash,$(ECO),final) $(ABSTRACT_HASHES) flow/hmp_top.cfg.tcl $(FLOW_COMMON) flow/abstract.tcl $(call sdc_files,hmp_top))
-ECO_VIEW_ENV = STAGE_DIR=$(call abstract_dir,$(ECO)) INPUT=$(call stage_dir,$(ECO),eco)/eco.odb SPEF=$(call stage_dir,$(ECO),final)/hmp_top.spef
 
 # hand-off: the views of every level in one folder each, read back once
 HANDOFF_DIR = $(BUILD)/handoff
@@ -50,10 +38,8 @@ define check_handoff
 	exit $$status
 endef
 
-# the top hands over its views after ECO 1; the base's stay buildable (make abstract-hmp_top)
-handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-$(ECO) abstract-$(ECO)
-	$(foreach level,$(PARTITIONS),$(call gather_views,$(level)))
-	$(call gather_views,hmp_top,$(ECO))
+handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level))
+	$(foreach level,$(LEVELS),$(call gather_views,$(level)))
 	$(check_handoff)
 
 handoff-check:

@@ -11,6 +11,9 @@ LEVEL_2X2 = 0
 LEVEL_4X4 = 1
 LEVEL_8X8 = 2
 
+SOF_CLEAR_BIT = 5
+RESERVED_BITS = 0xC0
+
 
 def shift(bins, offset):
     if not 0 <= offset <= 15:
@@ -143,3 +146,21 @@ def histogram_words(bins):
             data |= bins[16 * j + i] << (16 * i)
         words.append(data)
     return words
+
+
+def framing_flags(flags, errors, update=None):
+    """One clk cycle of the framing flags, lane q in bit q.
+
+    update is ring bits 7:0 of the request whose status this cycle captures,
+    or None. Returns the flags after the edge and the captured flags (None
+    without a capture). A capture with sof_clear clears every flag, and an
+    error reported in the same cycle still sets its own, so it is reported by
+    the next capture.
+    """
+    if update is None:
+        return flags | errors, None
+    if update & RESERVED_BITS:
+        raise ValueError("ring bits 7:6 are reserved and must be written as 0")
+    if update >> SOF_CLEAR_BIT & 1:
+        return errors, flags
+    return flags | errors, flags

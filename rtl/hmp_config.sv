@@ -1,11 +1,12 @@
 module hmp_config
   import hmp_pkg::*;
+  import hmp_cfg_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
 
   input  logic                                  request,
-  input  logic [ROWS_CODE_W-1:0]                shadow,
+  input  logic [SHADOW_W-1:0]                   shadow,
   output logic                                  ack,
   output logic [15:0]                           status_frames,
   output logic [QUARTERS-1:0]                   status_sof_err,
@@ -31,6 +32,8 @@ module hmp_config
   logic [QUARTERS-1:0] frame_start;
   logic [15:0] frames;
   logic [QUARTERS-1:0] sof_err;
+  logic capture;
+  logic sof_clear;
 
   // the request synchronizer is never cleared, so that a core reset cannot hide a
   // request that is still high
@@ -50,7 +53,7 @@ module hmp_config
       rows_code <= ROWS_CODE_RESET;
     end else if (copy) begin
       ack <= 1'b1;
-      rows_code <= shadow;
+      rows_code <= shadow[ROWS_CODE_W-1:0];
     end else if (!request_sync) begin
       ack <= 1'b0;
     end
@@ -60,8 +63,11 @@ module hmp_config
   // the capture and its flag have no reset, because a core reset clears the acknowledge
   // and the copy after release must not rewrite a status that the ring may still be
   // loading for the same request
+  assign capture = reset_n & copy & ~status_held;
+  assign sof_clear = capture & shadow[SOF_CLEAR_BIT];
+
   always_ff @(posedge clk) begin
-    if (reset_n && copy && !status_held) begin
+    if (capture) begin
       status_frames <= frames;
       status_sof_err <= sof_err;
     end
@@ -119,7 +125,8 @@ module hmp_config
       if (pd_valid && pd_ready && pd_eof) begin
         frames <= frames + 16'd1;
       end
-      sof_err <= sof_err | stat_sof_err;
+      // an error reported in the clearing cycle still sets its flag
+      sof_err <= (sof_err & ~{QUARTERS{sof_clear}}) | stat_sof_err;
     end
   end
 

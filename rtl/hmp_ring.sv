@@ -1,5 +1,6 @@
 module hmp_ring
   import hmp_pkg::*;
+  import hmp_cfg_pkg::*;
 (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
@@ -9,7 +10,7 @@ module hmp_ring
   output logic                   cfg_out,
 
   output logic                   request,
-  output logic [ROWS_CODE_W-1:0] shadow,
+  output logic [SHADOW_W-1:0]    shadow,
   input  logic                   ack,
   input  logic [15:0]            status_frames,
   input  logic [QUARTERS-1:0]    status_sof_err
@@ -65,7 +66,7 @@ module hmp_ring
   // shadow keeps its value through a ring reset
   always_ff @(posedge ring_clk) begin
     if (update) begin
-      shadow <= ring[ROWS_CODE_W-1:0];
+      shadow <= ring[SHADOW_W-1:0];
     end
   end
 

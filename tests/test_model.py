@@ -1,6 +1,8 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
 import hmp_model as model
@@ -127,3 +129,30 @@ def test_beats_round_trip():
     assert beats[1][0] & 0xFFFF == 64
     assert (beats[2][0] >> 16) & 0xFFFF == 9
     assert model.pixels_from_beats([(data, offset) for data, offset, _ in beats]) == pixels
+
+
+def test_framing_flags_held_without_sof_clear():
+    flags, _ = model.framing_flags(0, 0b0101)
+    for rows_code in (0, 1, 31):
+        flags, status = model.framing_flags(flags, 0, update=rows_code)
+        assert (flags, status) == (0b0101, 0b0101)
+
+
+def test_framing_flags_cleared_at_capture():
+    flags, status = model.framing_flags(0b0011, 0, update=0x20 | 7)
+    assert (flags, status) == (0, 0b0011)
+    flags, status = model.framing_flags(flags, 0, update=7)
+    assert (flags, status) == (0, 0)
+
+
+def test_framing_error_in_clearing_cycle_sets_its_flag():
+    flags, status = model.framing_flags(0b0001, 0b1001, update=0x20)
+    assert (flags, status) == (0b1001, 0b0001)
+    flags, status = model.framing_flags(flags, 0, update=0)
+    assert status == 0b1001
+
+
+def test_reserved_ring_bits_written_as_zero():
+    for word in (0x40, 0x80, 0xE0):
+        with pytest.raises(ValueError):
+            model.framing_flags(0, 0, update=word)

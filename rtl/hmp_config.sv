@@ -27,8 +27,10 @@ module hmp_config
   logic [ROWS_CODE_W-1:0] rows_code_accept;
   logic [ROWS_CODE_W-1:0] rows_code_toggle;
   logic [1:0][ROWS_CODE_W-1:0] frame_rows;
-  logic lead_parity;
+  logic [QUARTERS-1:0][1:0] slice_starts;
+  logic [1:0] lead_starts;
   logic [QUARTERS-1:0] stat_frame_before;
+  logic [QUARTERS-1:0] slice_start;
   logic [QUARTERS-1:0] frame_start;
   logic [15:0] frames;
   logic [QUARTERS-1:0] sof_err;
@@ -80,10 +82,14 @@ module hmp_config
   // frame configurations by parity
   // a slice's stat_frame toggles one cycle after it accepts the first beat of a frame
   // and the change is seen here one cycle later, so the entry takes the configuration
-  // from two cycles back, as it stood when that beat was accepted
+  // from two cycles back, as it stood when that beat was accepted; the frame starts of
+  // each slice are counted modulo 4, and a start is a new frame only when that slice has
+  // started as many frames as the slice that leads, since a slice can be two frame starts
+  // behind the leader and a parity cannot tell frame N from frame N+2
   always_comb begin
     for (int slice = 0; slice < QUARTERS; slice++) begin
-      frame_start[slice] = (stat_frame[slice] != stat_frame_before[slice]) && (stat_frame[slice] != lead_parity);
+      slice_start[slice] = stat_frame[slice] != stat_frame_before[slice];
+      frame_start[slice] = slice_start[slice] && (slice_starts[slice] == lead_starts);
     end
   end
 
@@ -92,15 +98,21 @@ module hmp_config
       rows_code_accept <= ROWS_CODE_RESET;
       rows_code_toggle <= ROWS_CODE_RESET;
       stat_frame_before <= '0;
-      lead_parity <= 1'b0;
+      slice_starts <= '0;
+      lead_starts <= 2'd0;
       frame_rows <= {2{ROWS_CODE_RESET}};
     end else begin
       rows_code_accept <= rows_code;
       rows_code_toggle <= rows_code_accept;
       stat_frame_before <= stat_frame;
+      for (int slice = 0; slice < QUARTERS; slice++) begin
+        if (slice_start[slice]) begin
+          slice_starts[slice] <= slice_starts[slice] + 2'd1;
+        end
+      end
       if (|frame_start) begin
-        lead_parity <= ~lead_parity;
-        frame_rows[~lead_parity] <= rows_code_toggle;
+        lead_starts <= lead_starts + 2'd1;
+        frame_rows[~lead_starts[0]] <= rows_code_toggle;
       end
     end
   end

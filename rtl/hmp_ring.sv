@@ -16,6 +16,7 @@ module hmp_ring
   input  logic [QUARTERS-1:0]    status_sof_err
 );
 
+  logic ring_reset_sync_n;
   logic ring_reset_n;
   logic ack_sync;
   logic [RING_W-1:0] ring;
@@ -27,8 +28,15 @@ module hmp_ring
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .d(1'b1),
-    .q(ring_reset_n)
+    .q(ring_reset_sync_n)
   );
+
+  // ring_rst_n clears the synchronizer output at once, at any time in the cycle; the ring's logic
+  // takes its reset one register later, so that it changes only at a ring_clk edge and no update,
+  // shift or request term sees the asynchronous fall
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_reset_sync_n;
+  end
 
   // the acknowledge synchronizer is never cleared, so that the handshake cannot look
   // idle after a ring reset while the core still holds its acknowledge

@@ -69,7 +69,9 @@ port           dir   width meaning
 
 A histogram is four beats. Beat ``j`` carries bins ``16*j`` to ``16*j+15``.
 Beats of one histogram are never interleaved with another histogram. Valid may
-fall between beats of a histogram. ``pd_level``, ``pd_x`` and ``pd_y`` are
+fall between beats of a histogram. Once ``pd_valid`` is high, it and every
+``pd_`` output hold until the beat is accepted, except that ``rst_n`` forces
+``pd_valid`` low. ``pd_level``, ``pd_x`` and ``pd_y`` are
 the same on all four beats.
 
 Region coordinates count over the whole sensor. A 2x2 region ``(x, y)``
@@ -118,7 +120,7 @@ bits  field         meaning
 7:6   reserved      kept in the ring, no effect, written as 0
 23:8  ``frames``    frames completed (``pd_eof`` beats accepted), wraps
 27:24 ``sof_err``   framing error flag of lanes 3 to 0, held until cleared
-31:28 reserved      read as 0
+31:28 reserved      reserved, 0 after a status load
 ===== ============= ========================================================
 
 ``sof_clear`` is new in release 1.4, and bit 5 was reserved before it. It
@@ -134,23 +136,26 @@ An update is a four-phase request and acknowledge between the clocks. On a
 rising ``ring_clk`` edge with ``cfg_update`` high, ``cfg_shift`` low and the
 handshake idle, ring bits 5:0 are copied into the shadow register and the
 request rises. Bits 7:6 are not copied. The core copies shadow bits 4:0 into
-its configuration register and captures the status in the same cycle, then
-raises the acknowledge. When the ring sees the acknowledge it loads the
+its configuration register and captures the status in the same cycle, at the
+third rising ``clk`` edge after the ``ring_clk`` edge that raises the
+request, or the fourth when the synchronizer resolves late, then raises the
+acknowledge. When the ring sees the acknowledge it loads the
 captured status into ring bits 31:8 and drops the request, and the core
 drops the acknowledge when it sees the request low. Ring bits 7:0 keep their
 value at the load, and a shift on the edge of the load is lost. The
 handshake is idle when the request is low and the synchronized acknowledge
 is low. An update given while it is not idle, or with ``cfg_shift`` high, is
-ignored. The host waits 8 ``ring_clk`` cycles after ``cfg_update`` before it
-shifts or updates again. The status that it then shifts out was captured at
-that update.
+ignored. The host's next shift or update may come on the eighth rising
+``ring_clk`` edge after the update edge. The status that it then shifts out
+was captured at that update.
 
 The framing flag of a lane is set when the lane's slice reports a framing
 error (``stat_sof_err``) and stays set until a status capture clears it.
 A capture whose shadow bit 5 (``sof_clear``) is set captures the flags and
-clears all four in the same cycle. An error reported in the capture cycle
-still sets its flag, so it is not in that status and is reported at the
-next update. With ``sof_clear`` at 0 the capture leaves the flags as they
+clears all four in the same cycle. A beat whose ``sof`` disagrees, accepted
+at ``clk`` edge E, is in every status captured from edge E+3 on. An error
+reported in the capture cycle still sets its flag, so it is not in that
+status and is reported at the next update. With ``sof_clear`` at 0 the capture leaves the flags as they
 are. A host that reads and clears the flags therefore sets ``sof_clear``
 in the update whose status it reads, and misses no error.
 
@@ -221,9 +226,12 @@ reset          effect
                and the captured status are data and are kept, but are
                never used before being written. A frame in progress is
                dropped, and the next beat on each lane is the first beat
-               of a frame. An update whose request is still high when the
-               reset ends is applied after release, even if it had been
-               acknowledged before the reset.
+               of a frame. With edge 0 the first rising ``clk`` edge after
+               release, an update whose request is still high at edge 2
+               is applied at edge 4, even if it had been acknowledged
+               before the reset; one whose request fell before edge 2 is
+               not, and a request falling within the synchronizer's
+               window of edge 2 may get either outcome.
 ``ring_rst_n`` the ring register and the request clear. The shadow
                register keeps its value, and the acknowledge synchronizer
                keeps following the core's acknowledge. The
@@ -245,7 +253,9 @@ distribution (2), the port gate (1) and the deepest pipeline, which clears in
 one cycle because the reset is synchronous, with margin. The ``ring_rst_n``
 figure covers the ring synchronizer (2) and the time the core needs to see
 the request fall and drop its acknowledge (under 5 ``clk`` cycles), so the
-handshake is idle at release.
+handshake is idle at release. ``ring_clk`` must run through every ring
+reset, since its length is counted in ``ring_clk`` cycles, also where the
+ring is never used. It may stop while the handshake is idle.
 
 ``cfg_update`` must be low in the ``ring_clk`` cycle in which ``ring_rst_n``
 falls. The reset reaches the request and the shadow register through the
@@ -288,6 +298,9 @@ no word for 16 cycles, and only read-back histograms of the other quarters
 may pass it meanwhile. Otherwise it serves the quarters round robin from
 the one served last. The 4x4 and 8x8 histograms of a row band leave after
 the band's last add has returned.
+With lanes that offer a beat in every cycle but start apart, the first two
+frames can take more than 512 cycles per row, and from the third frame on a
+row takes 512 cycles.
 With lanes not in step the order within a quarter stays as given below, and
 the order between quarters is free.
 
@@ -297,9 +310,8 @@ Within a quarter the order is fixed:
 - for each 4x4 row band ``y4``, its 16 regions in column order; when ``y4``
   is odd (the band ends an 8x8 band), 8x8 region ``l`` follows 4x4 region
   ``2l+1``;
-- a 4x4 or 8x8 histogram leaves after the 2x2 histograms of the band's last
-  row only as far as the buffers require; it may come before or after any of
-  the later 2x2 histograms.
+- the order between a quarter's 2x2 histograms and its 4x4 and 8x8
+  histograms is free.
 
 After the last beat of a frame has been accepted on all lanes, every
 histogram of that frame and the ``pd_eof`` beat leave within 1,024 cycles

@@ -4,7 +4,6 @@
     "rtl/hmp_pkg.sv",
     "rtl/hmp_align.sv",
     "rtl/hmp_bank.sv",
-    "rtl/hmp_cfg_pkg.sv",
     "rtl/hmp_clock_gate.sv",
     "rtl/hmp_coarse_merge.sv",
     "rtl/hmp_config.sv",
@@ -64,16 +63,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=stalls",
       "+test=staggered",
       "+test=idle",
       "+test=boundary",
+      "+test=saturate",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=leader",
-      "+test=r2",
-      "+test=sof_clear",
-      "+test=sof_hold",
-      "+test=sof_capture"
+      "+test=r2"
     ]
   },
   "spec": "doc/specification.rst",

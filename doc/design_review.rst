@@ -191,8 +191,8 @@ Review of the revised floorplan
 The first full pass placed the level engine in the south gap at the slice
 height, which made it 280 um wide and the outline 1.99:1. The revised plan
 gives it the middle column below the top's region (``floorplan.rst``). The
-plan's own review of that layout (F1 to F3) and a second reading by a
-reviewer given only ``specification.rst`` and ``floorplan.rst`` (N1 to N9)
+plan's own review of that layout (F1 to F3) and a second reading given
+only ``specification.rst`` and ``floorplan.rst`` (N1 to N9)
 worked the cases below.
 
 .. list-table::
@@ -294,10 +294,11 @@ worked the cases below.
 Review of spare cells and ECO 1
 -------------------------------
 
-Release 1.4 places spare cells in every level and then clears the framing
-flags through ring bit 5 as a metal-only change at the top
+Release 1.4 placed spare cells in every level and then cleared the framing
+flags through ring bit 5 as a metal-only change at the top (ECO 1); since
+release 1.5 the top's RTL holds that change and the top is laid out from it
 (``interface.rst``, ``floorplan.rst``, "Spare cells"). The plan's review of
-that change gave E1 to E4. A second reading by a reviewer given only the
+that change gave E1 to E4. A second reading given only the
 requirements, the plan, the ring and configuration RTL and the RTL patch
 worked the cases again in a simulation of the patched ring and
 configuration logic and gave E5 to E10. Cases that held: a framing error in
@@ -320,10 +321,10 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
        the reset testbenches write them at random. A host that writes a new
        rows code with bit 5 set by chance clears a flag it never read.
      - serious
-     - From ECO 1 on the reserved bits 7:6 are written as 0 and bit 5 only
-       to clear. The integration notes flag the change, and the patched
+     - From release 1.4 on the reserved bits 7:6 are written as 0 and bit 5
+       only to clear. The integration notes flag the change, and the
        testbenches keep bit 5 at 0 outside their clearing runs.
-     - Runs of the patched top testbench in which a flag stays set across
+     - Runs of the top testbench in which a flag stays set across
        updates with bit 5 clear, and the clearing runs.
    * - E2
      - A flag is set, an update with bit 5 set is captured (flags cleared)
@@ -333,8 +334,8 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
      - The reset table states that such a ring reset discards the status
        and the flags it cleared. Write-one-to-clear of bits 27:24 was set
        aside because it needs four more ``ring_clk`` registers.
-     - The patched reset testbench, with a flag set and ``ring_rst_n`` in
-       each cycle between the capture and the load.
+     - The reset testbench's run ``clear_ring``, with a flag set and
+       ``ring_rst_n`` in each cycle between the capture and the load.
    * - E3
      - Spare scan flops with tied inputs are on no chain, so the floorplan
        check and the scan shift test fail at every level.
@@ -359,9 +360,10 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
        clear and the set-wins cycle went unchecked, and a mutant that drops
        the clear survived.
      - serious
-     - Patches of the top and reset testbenches and of the model in
-       ``eco/``.
-     - Sign-off of ``hmp_top_eco`` (bench and mutants on the patched RTL).
+     - Runs of the top and reset testbenches and tests of the model that
+       set bit 5 (``sof_clear``, ``sof_hold``, ``sof_capture``,
+       ``clear_ring``).
+     - The top's sign-off (bench and mutants).
    * - E6
      - A ring reset after the status load but before bits 27:24 are shifted
        out also loses the cleared flags, at least 35 ring cycles after the
@@ -370,16 +372,20 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
      - The reset table gives the whole window, from the clearing update
        until bit 27 is shifted out, and the integration notes tell hosts not
        to reset the ring during a clearing access.
-     - The patched reset testbench.
+     - The reset testbench's run ``clear_ring``.
    * - E7
      - ``ring_rst_n`` falling inside the setup window of an update edge can
-       leave ``request`` set with an old ``shadow[5]`` of 1, so the core
-       clears the flags and the ring, in reset, never loads them.
-     - minor
-     - Host rule: ``cfg_update`` is low in the ``ring_clk`` cycle in which
-       ``ring_rst_n`` falls.
-     - Specification text alone. No test drives a reset inside a setup
-       window.
+       leave ``request`` set with a shadow that mixes old and new bits, so
+       the core copies a rows code that was never written, or clears the
+       flags with an old ``shadow[5]`` of 1 for a status that the ring, in
+       reset, never loads.
+     - serious
+     - The ring's logic takes its reset from a register after the
+       synchronizer, so the update term changes only at ``ring_clk`` edges,
+       and the reset table gives the outcome of an update in each cycle of
+       a ring reset. The frame count likewise reads the port's valid
+       without the core's reset synchronizer output.
+     - RING_FALL_TEST
    * - E8
      - A used spare flop keeps its ``spare_`` name, so an exemption by
        prefix alone would pass the new shadow bit left off its chain.

@@ -218,7 +218,7 @@ reset held for exactly its minimum length at a random phase:
   it and accepts either outcome where the two are possible.
 - ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
   across every reset.
-- On the top of release 1.4, ``ring_rst_n`` asserted in any ``clk`` cycle
+- ``ring_rst_n`` asserted in any ``clk`` cycle
   from a clearing capture to the status load, or after the load before the
   flags are shifted out, leaves the ring at 0 and the cleared flag lost,
   and the same update without a ring reset reads the flag and clears it
@@ -266,9 +266,8 @@ constraints bound every crossing to 1,000 ps in both directions with
 chip must keep the two clocks asynchronous and must not group them, since
 clock groups would remove that bound.
 
-Release 1.4 changes the ring's fields and no port (``interface.rst``,
-"Configuration ring"). Ring bit 5, reserved in earlier releases, is
-``sof_clear``. An update with it set clears the four framing flags at its
+Ring bit 5, reserved before release 1.4, is ``sof_clear`` (``interface.rst``,
+"Configuration ring"). An update with it set clears the four framing flags at its
 status capture, after they are captured, so the status read after that
 update still shows them. A framing error reported in the capture cycle
 keeps its flag and is read at the next update. The host must write bit 5
@@ -280,19 +279,17 @@ read.
 A ring reset between a clearing capture and the status load discards that
 status, and the flags that the capture cleared are lost. The host should
 therefore not assert ``ring_rst_n`` after a clearing update until it has
-shifted out that update's status. ``cfg_update`` must also be low in the
-``ring_clk`` cycle in which ``ring_rst_n`` falls, or the core may clear the
-flags for a status that the ring never loads (``interface.rst``, "Clocks
-and resets").
+shifted out that update's status. An update in the ``ring_clk`` cycle in
+which ``ring_rst_n`` falls is applied whole or not at all, and the reset
+table of ``interface.rst`` ("Clocks and resets") gives which.
 
 Scan
 ----
 
 There are 24 chains, and none mixes clocks. Every flop except the
 synchronizers is a scan flop on a chain. Spare flops are on none while
-their clocks are tied, and ECO 1 adds one spare flop to chain 23. Every
-chain stage inverts, because the kit's scan flops have only an inverted
-output (``floorplan.rst``, "Scan").
+their clocks are tied. Every chain stage inverts, because the kit's scan
+flops have only an inverted output (``floorplan.rst``, "Scan").
 
 ============ ==================== ============ ============================= ======================
 chains       level                clock        top ports                     partition ports

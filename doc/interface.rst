@@ -123,11 +123,8 @@ bits  field         meaning
 31:28 reserved      reserved, 0 after a status load
 ===== ============= ========================================================
 
-``sof_clear`` is new in release 1.4, and bit 5 was reserved before it. It
-is ECO 1, applied as a metal-only change to the frozen top of the base
-with spare cells, and the top handed over in release 1.4 is the changed
-one. From release 1.4 on, the host must write bits 7:5 as 0 in every
-update that is not meant to clear the flags. This holds for hosts written
+Bit 5 was reserved before release 1.4. The host must write bits 7:5 as 0
+in every update that is not meant to clear the flags. This holds for hosts written
 for earlier releases too, which may have left the reserved bits at any
 value and would now clear flags that they never read. Bits 7:6 must
 always be written as 0.
@@ -173,9 +170,14 @@ register                    clock        bits  reset          value contents
 ring                        ``ring_clk`` 32    ``ring_rst_n`` 0     the shift register above
 shadow                      ``ring_clk`` 6     none                 ring bits 5:0 of the last update
 request                     ``ring_clk`` 1     ``ring_rst_n`` 0     update waiting for the core
+ring logic reset            ``ring_clk`` 1     none                 the ring reset synchronizer's output one
+                                                                    edge later, the reset of the three above
 configuration register      ``clk``      5     ``rst_n``      31    rows code for the next frame start
 acknowledge                 ``clk``      1     ``rst_n``      0     the configuration register holds the shadow
 frame configuration         ``clk``      2x5   ``rst_n``      31    rows code of the frames of each parity
+frame starts of each slice  ``clk``      4x2   ``rst_n``      0     changes of the slice's ``stat_frame``,
+                                                                    modulo 4
+frame starts of the leader  ``clk``      2     ``rst_n``      0     new frames started, modulo 4
 ``ctl_rows`` of each slice  ``clk``      4x5   ``rst_n``      31    the entry of the slice's ``stat_frame``
 frames completed            ``clk``      16    ``rst_n``      0     ``pd_eof`` beats accepted at the top's port
 framing flags               ``clk``      4     ``rst_n``      0     set by the slice's ``stat_sof_err``, held,
@@ -211,9 +213,15 @@ from a register that rises one cycle after every partition has left reset.
 With ``rst_n`` released before rising edge 0, the first beat can be accepted
 at rising edge 5.
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the same way, with depth
-two. The first shift after its release may come on the third rising
-``ring_clk`` edge after release. Shifts on the first two edges are ignored.
+``ring_rst_n`` clears a two-stage synchronizer on ``ring_clk`` at once, and
+the ring's logic takes its reset from a register after the synchronizer, so
+that this reset changes only at a ``ring_clk`` edge and no term of the ring's other registers sees the asynchronous fall. After ``ring_rst_n`` falls, a
+shift or update on the next rising ``ring_clk`` edge is still taken, and
+the ring and the request clear on the edge after it, or one edge later when
+the fall came within the setup window of the first. With edge 1 the first
+rising ``ring_clk`` edge after release, the first shift or update may come
+on edge 4, or edge 5 when the synchronizer resolves late. Shifts and
+updates on the earlier edges are ignored.
 
 What each reset does:
 
@@ -231,12 +239,24 @@ reset          effect
                is applied at edge 4, even if it had been acknowledged
                before the reset; one whose request fell before edge 2 is
                not, and a request falling within the synchronizer's
-               window of edge 2 may get either outcome.
-``ring_rst_n`` the ring register and the request clear. The shadow
-               register keeps its value, and the acknowledge synchronizer
-               keeps following the core's acknowledge. The
-               core keeps its configuration, and a copy that has already
-               happened stands. The core drops its acknowledge when it sees
+               window of edge 2 may get either outcome. The frame count
+               reads the port's valid without the synchronizer output, so
+               a frame whose last beat is offered with ``pd_ready`` high
+               in the ``clk`` cycle in which ``rst_n`` falls counts as
+               completed, although ``pd_valid`` falls at once.
+``ring_rst_n`` the ring register and the request clear. An update on the
+               first rising ``ring_clk`` edge after ``ring_rst_n`` falls
+               is applied whole: the shadow takes it, the request rises
+               and the core copies it and captures the status, which the
+               ring, in reset, does not load. An update on the second
+               edge is applied whole when the fall came within the setup
+               window of the first edge, and is ignored otherwise; later
+               ones are ignored until the reset ends. The shadow, the
+               request and the core's configuration never keep part of an
+               update. The shadow register keeps its value, and the
+               acknowledge synchronizer keeps following the core's
+               acknowledge. The core keeps its configuration, and a copy
+               that has already happened stands. The core drops its acknowledge when it sees
                the request low.
 ``ring_rst_n`` when asserted between a capture with ``sof_clear`` and the
                status load, it discards the captured status, and the flags
@@ -251,18 +271,14 @@ Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``ring_rst_n`` low for
 4 ``ring_clk`` cycles. The ``rst_n`` figure covers the synchronizer (2), the
 distribution (2), the port gate (1) and the deepest pipeline, which clears in
 one cycle because the reset is synchronous, with margin. The ``ring_rst_n``
-figure covers the ring synchronizer (2) and the time the core needs to see
-the request fall and drop its acknowledge (under 5 ``clk`` cycles), so the
-handshake is idle at release. ``ring_clk`` must run through every ring
+figure covers the ring logic's reset register (1, or 2 when the fall comes
+within a setup window), the clear of the request (1) and the time the core
+needs to see the request fall and drop its acknowledge (under 5 ``clk``
+cycles), so the handshake is idle when the ring's logic leaves reset. ``ring_clk`` must run through every ring
 reset, since its length is counted in ``ring_clk`` cycles, also where the
 ring is never used. It may stop while the handshake is idle.
 
-``cfg_update`` must be low in the ``ring_clk`` cycle in which ``ring_rst_n``
-falls. The reset reaches the request and the shadow register through the
-update term and is asynchronous to ``ring_clk``, so a reset inside the setup
-window of an update edge can set the request while ``sof_clear`` keeps an
-older 1. The core then clears the flags for a status that the ring, in
-reset, never loads.
+
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -282,8 +298,7 @@ the level engine fourteen (2, 3, 6, 7, 10, 11, 14 to 20 and 22) and the top
 chain 21. Chain 23 holds the ring registers and is on
 ``ring_clk``. Every register except the synchronizers is on a chain. Spare
 scan flops (``spare_``) whose clocks are tied are on none, and a spare flop
-that an ECO clocks joins a chain (ECO 1 puts one on chain 23). In
-functional use ``scan_en`` and ``test_mode`` are low.
+that an ECO clocks joins a chain. In functional use ``scan_en`` and ``test_mode`` are low.
 
 Throughput and latency
 ----------------------
@@ -565,9 +580,15 @@ return register                      6 or 7    top
 return in                            7 or 8    level engine
 ==================================== ========= ===================
 
-The top keeps two frame configurations, indexed by frame parity. When a
-slice's ``stat_frame`` changes to a parity that no slice has yet started, the
-top copies the configuration register into that parity's entry. Each slice's
+The top keeps two frame configurations, indexed by frame parity, and counts
+each slice's frame starts (changes of its ``stat_frame``) modulo 4. A start
+is a new frame when that slice has started as many frames as the slice that
+has started most; the top then copies the configuration register into the
+entry of the new frame's parity and counts the new frame. A slice is never
+more than two frame starts behind that slice, since a lane cannot finish
+frame ``N+1`` before frame ``N`` has left ("Throughput and latency"), so the
+count tells a later start of frame ``N`` from a start of frame ``N+2``, and
+only frames ``N`` and ``N+1`` are in use at a time. Each slice's
 ``ctl_rows`` is the entry of its own ``stat_frame``.
 
 Where requests meet

@@ -1,12 +1,11 @@
 module hmp_config
   import hmp_pkg::*;
-  import hmp_cfg_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
 
   input  logic                                  request,
-  input  logic [SHADOW_W-1:0]                   shadow,
+  input  logic [ROWS_CODE_W:0]                    shadow,
   output logic                                  ack,
   output logic [15:0]                           status_frames,
   output logic [QUARTERS-1:0]                   status_sof_err,
@@ -66,7 +65,8 @@ module hmp_config
   // and the copy after release must not rewrite a status that the ring may still be
   // loading for the same request
   assign capture = reset_n & copy & ~status_held;
-  assign sof_clear = capture & shadow[SOF_CLEAR_BIT];
+  // shadow bit 5, above the rows code, is sof_clear
+  assign sof_clear = capture & shadow[ROWS_CODE_W];
 
   always_ff @(posedge clk) begin
     if (capture) begin

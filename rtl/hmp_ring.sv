@@ -1,6 +1,5 @@
 module hmp_ring
   import hmp_pkg::*;
-  import hmp_cfg_pkg::*;
 (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
@@ -10,7 +9,7 @@ module hmp_ring
   output logic                   cfg_out,
 
   output logic                   request,
-  output logic [SHADOW_W-1:0]    shadow,
+  output logic [ROWS_CODE_W:0]    shadow,
   input  logic                   ack,
   input  logic [15:0]            status_frames,
   input  logic [QUARTERS-1:0]    status_sof_err
@@ -71,10 +70,11 @@ module hmp_ring
     end
   end
 
-  // shadow keeps its value through a ring reset
+  // the shadow holds ring bits 5:0, the rows code and sof_clear above it, and keeps its value
+  // through a ring reset
   always_ff @(posedge ring_clk) begin
     if (update) begin
-      shadow <= ring[SHADOW_W-1:0];
+      shadow <= ring[ROWS_CODE_W:0];
     end
   end
 

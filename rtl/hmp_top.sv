@@ -1,6 +1,5 @@
 module hmp_top
   import hmp_pkg::*;
-  import hmp_cfg_pkg::*;
 (
   input  logic                 fe0_valid,
   output logic                 fe0_ready,
@@ -109,7 +108,7 @@ module hmp_top
   logic [QUARTERS-1:0] stat_frame;
   logic [QUARTERS-1:0] stat_sof_err;
   logic ring_request;
-  logic [SHADOW_W-1:0] ring_shadow;
+  logic [ROWS_CODE_W:0] ring_shadow;
   logic core_ack;
   logic [15:0] status_frames;
   logic [QUARTERS-1:0] status_sof_err;

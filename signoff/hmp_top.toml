@@ -89,9 +89,9 @@ top = "hmp_reset_tb"
 files = ["tests/hmp_reset_tb.sv"]
 plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6", "+test=clear_ring +seed=7"]
 
-# the bench's design monitors: the quiet window's premise, port 1's wait, the merge requests
-# and the R2 read pairs, checked in every run of the main bench
+# the bench's design monitors: the quiet window's premise, port 1's wait, the merge requests,
+# the R2 read pairs and the frame starts' lead, checked in every run of the main bench
 [[extra_bench]]
 top = "hmp_tb"
-files = ["tb/hmp_tb.sv", "tests/hmp_tb_monitors.sv"]
-plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=staggered", "+test=idle", "+test=boundary", "+test=saturate", "+test=random +seed=3", "+test=random +seed=4", "+test=leader", "+test=r2", "+test=sof_clear", "+test=sof_hold", "+test=sof_capture"]
+files = ["tb/hmp_tb.sv", "tests/hmp_tb_monitors.sv", "tests/hmp_tb_frame_monitor.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=staggered", "+test=idle", "+test=boundary", "+test=saturate", "+test=random +seed=3", "+test=random +seed=4", "+test=leader", "+test=r2", "+test=sof_clear", "+test=sof_hold", "+test=sof_capture", "+test=ahead", "+test=ahead +ahead_lane=1"]

@@ -110,6 +110,7 @@ module hmp_tb;
   bit in_step = 1'b0;
   bit check_full_rate = 1'b0;
   longint max_cycles = 400000;
+  int ahead_lane = 0;
 
   // random numbers
   int unsigned random_state = 32'h2545_f491;
@@ -136,6 +137,9 @@ module hmp_tb;
 
   // lane state
   bit lane_enable [LANES] = '{default: 1'b0};
+  bit start_lanes [LANES] = '{default: 1'b1};
+  int pause_frame [LANES] = '{default: -1};
+  int pause_row [LANES] = '{default: -1};
   int lane_frame [LANES] = '{default: 0};
   int lane_row [LANES] = '{default: 0};
   int lane_beat [LANES] = '{default: 0};
@@ -225,6 +229,7 @@ module hmp_tb;
   int out_frame = 0;
   int out_beat = 0;
   int out_count = 0;
+  int level_count [LANES][3] = '{default: '{default: 0}};
   logic [1:0] out_level = '0;
   logic [6:0] out_x = '0;
   logic [6:0] out_y = '0;
@@ -244,6 +249,9 @@ module hmp_tb;
   int engine_monitors = 0;
   int picker_monitors = 0;
   int xbar_monitors = 0;
+  int frame_monitors = 0;
+  int start_lead_max = 0;
+  int start_bound = 2;
   string negative = "";
   longint quiet_bound = 480 + 16;
   longint quiet_gap_min = -1;
@@ -280,6 +288,8 @@ module hmp_tb;
   task automatic monitor_summary();
     if (engine_monitors > 0)
       $display("quiet window: shortest gap %0d cycles from a closed row to the next row's words, bound %0d", quiet_gap_min, quiet_bound);
+    if (frame_monitors > 0)
+      $display("frame starts: a lane at most %0d frames beyond those completed at the port, bound %0d", start_lead_max, start_bound);
     if (picker_monitors > 0)
       $display("picker port 1: longest wait %0d cycles from choice to take over %0d requests, bound %0d", port1_wait_max, port1_requests, wait_bound);
     if (r2_check && xbar_monitors == 0)
@@ -529,7 +539,8 @@ module hmp_tb;
       endcase
 
     frame_start = lane_row[q] == 0 && lane_beat[q] == 0 && !frame_started[lane_frame[q]];
-    offer = lane_enable[q] && lane_frame[q] < frames_to_send && cycle + 1 >= stall_until[q] && !(frame_start && config_hold) && !start_held(q);
+    offer = lane_enable[q] && lane_frame[q] < frames_to_send && cycle + 1 >= stall_until[q] && !(frame_start && config_hold) && !start_held(q)
+            && !(lane_frame[q] == pause_frame[q] && lane_row[q] == pause_row[q] && lane_beat[q] == 0);
     if (offer && valid_random)
       offer = random_below(100) < valid_percent[q];
 
@@ -657,6 +668,7 @@ module hmp_tb;
     delivered[key] = 1'b1;
     pending[out_frame]--;
     out_count++;
+    level_count[(out_level == 0) ? out_x / 32 : (out_level == 1) ? out_x / 16 : out_x / 8][out_level]++;
 
     total = histograms_in_frame(frame_rows[out_frame]);
     if (out_count == total && pd_eof !== 1'b1)
@@ -676,12 +688,23 @@ module hmp_tb;
                              out_frame, cycle - done, EOF_BOUND));
     if (done < 0)
       report_error($sformatf("pd_eof of frame %0d came before its last beat was accepted on all lanes", out_frame));
+    level_check();
     eof_count++;
     out_frame++;
     out_count = 0;
+    level_count = '{default: '{default: 0}};
     next_fine = '{default: 0};
     next_coarse = '{default: 0};
     next_in_step = 0;
+  endtask
+
+  // a quarter of a frame of R rows sends 16*R 2x2, 4*R 4x4 and R 8x8 histograms
+  task automatic level_check();
+    int rows = frame_rows[out_frame];
+    for (int q = 0; q < LANES; q++)
+      if (level_count[q][0] != 16 * rows || level_count[q][1] != 4 * rows || level_count[q][2] != rows)
+        report_error($sformatf("frame %0d of %0d rows ended with %0d 2x2, %0d 4x4 and %0d 8x8 histograms of quarter %0d, expected %0d, %0d and %0d",
+                               out_frame, rows, level_count[q][0], level_count[q][1], level_count[q][2], q, 16 * rows, 4 * rows, rows));
   endtask
 
   task automatic output_beat();
@@ -994,7 +1017,7 @@ module hmp_tb;
 
   task automatic enable_lanes();
     @(negedge clk);
-    lane_enable = '{default: 1'b1};
+    lane_enable = start_lanes;
   endtask
 
   task automatic wait_all_frames();
@@ -1090,6 +1113,8 @@ module hmp_tb;
     void'($value$plusargs("wait_bound=%d", wait_bound));
     void'($value$plusargs("r2_need=%d", r2_need));
     void'($value$plusargs("r2_check=%d", r2_check));
+    void'($value$plusargs("start_bound=%d", start_bound));
+    void'($value$plusargs("ahead_lane=%d", ahead_lane));
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
@@ -1188,6 +1213,16 @@ module hmp_tb;
         r2_check = 1'b1;
         add_stall(0, 0, 0, 0, 600);
         late_lane_check = 1'b1;
+      end
+      "ahead": begin
+        // one lane takes frame 0 and row 0 of frame 1 alone and waits there. An update then sets
+        // 16 rows, which apply from frame 2, and only after it do the other lanes start frame 0
+        first_rows = 8;
+        frames_to_send = 3;
+        start_lanes = '{default: 1'b0};
+        start_lanes[ahead_lane] = 1'b1;
+        pause_frame[ahead_lane] = 1;
+        pause_row[ahead_lane] = 1;
       end
       "sof_clear": begin
         // updates 1 and 4 clear flags that are set, update 6 finds none
@@ -1307,6 +1342,24 @@ module hmp_tb;
         idle_check(300);
         for (int frame = 1; frame < frames_to_send; frame += 2)
           if (frame_rows[frame] != ((frame % 4 == 1) ? 8 : 16))
+            report_error($sformatf("bench: frame %0d ran with %0d rows", frame, frame_rows[frame]));
+      end
+      "ahead": begin
+        while (lane_frame[ahead_lane] != 1 || lane_row[ahead_lane] != 1)
+          wait_cycles(1);
+        configure(16);
+        if (lane_frame[ahead_lane] != 1 || lane_row[ahead_lane] != 1 || lane_beat[ahead_lane] != 0)
+          report_error($sformatf("bench: lane %0d left row 0 of frame 1 before the update ended", ahead_lane));
+        for (int q = 0; q < LANES; q++)
+          if (q != ahead_lane && first_accept_cycle[q] >= 0)
+            report_error($sformatf("bench: lane %0d took a beat before the update", q));
+        @(negedge clk);
+        pause_frame[ahead_lane] = -1;
+        lane_enable = '{default: 1'b1};
+        wait_all_frames();
+        idle_check(300);
+        for (int frame = 0; frame < frames_to_send; frame++)
+          if (frame_rows[frame] != ((frame < 2) ? 8 : 16))
             report_error($sformatf("bench: frame %0d ran with %0d rows", frame, frame_rows[frame]));
       end
       "sof_clear", "sof_hold", "sof_capture": begin

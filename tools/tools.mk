@@ -20,5 +20,6 @@ EQUIVALENCE_WALL = 1800
 
 SIM = poppy
 SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1
+SIM_RTL = $(SIM) sim --threads $(THREADS) --seed 1
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version

@@ -15,9 +15,9 @@ function_cores = $(if $(filter $(1),$(WIDE_FUNCTION)),$(CI_WIDE_CORES),$(CI_CORE
 CI_CHECKS = $(foreach level,$(WIDE_FUNCTION),ci-function-$(level)) \
 	ci-lock ci-model $(foreach level,$(filter-out $(WIDE_FUNCTION),$(SIGNOFF_LEVELS)),ci-function-$(level)) \
 	ci-place ci-place-engine ci-scan ci-equivalence $(foreach level,$(SIGNOFF_LEVELS),ci-coverage-$(level) ci-early-$(level)) \
-	ci-latency ci-xprop
+	ci-latency ci-xprop ci-reset-window
 
-.PHONY: ci ci-checks ci-lock ci-model ci-function ci-coverage ci-place-engine ci-scan ci-early ci-latency ci-xprop \
+.PHONY: ci ci-checks ci-lock ci-model ci-function ci-coverage ci-place-engine ci-scan ci-early ci-latency ci-xprop ci-reset-window \
 	$(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level) ci-coverage-$(level) ci-early-$(level))
 
 # each job's output is printed whole when it ends, and a failed job stops
@@ -88,3 +88,8 @@ ci-latency:
 
 ci-xprop:
 	SIM="$(SIM)" scripts/xprop_reset.sh
+
+# ring_rst_n inside the setup window of an update edge and rst_n inside that of a pd_eof edge, in
+# four states: the ring's update and reset terms and the frame count's inputs stay known
+ci-reset-window:
+	SIM_RTL='$(SIM_RTL)' scripts/reset_window.sh

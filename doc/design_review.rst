@@ -385,7 +385,9 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
        and the reset table gives the outcome of an update in each cycle of
        a ring reset. The frame count likewise reads the port's valid
        without the core's reset synchronizer output.
-     - RING_FALL_TEST
+     - The four-state reset window runs (``tests/hmp_reset_window_tb.sv``,
+       ``make ci-reset-window``), which fail on the RTL without the
+       register.
    * - E8
      - A used spare flop keeps its ``spare_`` name, so an exemption by
        prefix alone would pass the new shadow bit left off its chain.

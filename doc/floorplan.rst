@@ -582,11 +582,12 @@ within two 40 um wires through a spare buffer.
 At the top the clusters stand in the fences, five across the centre and
 one in each end, and two more clusters stand beside the ring controller
 and two beside the configuration logic, at the mean place of their cells.
-ECO 1 needs one scan flop and 13 gates (5 NOR2, 4 AOI21, and one NAND2,
-OAI21, OR2 and AO21). The four extra clusters alone hold 8 flops, 8 NAND2,
-8 NOR2 and 4 of each other gate, so the change fits them, and the mapping
-takes each gate from the cluster nearest its inputs and loads
-(``runs/r19_eco1.rst``).
+ECO 1 of release 1.4 needed one scan flop and 13 gates (5 NOR2, 4 AOI21,
+and one NAND2, OAI21, OR2 and AO21). The four extra clusters alone hold 8
+flops, 8 NAND2, 8 NOR2 and 4 of each other gate, so the change fitted them,
+and the mapping took each gate from the cluster nearest its inputs and
+loads (``runs/r19_eco1.rst``). Since release 1.5 that change is in the RTL,
+and every spare of the top is free.
 
 Power grid
 ----------
@@ -628,8 +629,8 @@ buffer tree of ``scan_en``.
 The tester shifts the 24 chains together, so a pattern load takes as many
 shift cycles as the longest chain holds flops. The chains of ``clk`` are
 therefore shared among the levels by flop count. The 23 chains of ``clk``
-hold 56,304 flops: 3,986 in each slice, 38,457 in the level engine and
-1,903 of the top's own. Their mean is 2,448 flops, and the longest chain
+hold 56,313 flops: 3,986 in each slice, 38,457 in the level engine and
+1,912 of the top's own. Their mean is 2,448 flops, and the longest chain
 may hold at most 1.2 times that, 2,937 flops. The four slices take the same
 number of chains each, and the top needs at least one for its own flops, so
 with ``s`` chains a slice, ``e`` in the level engine and ``t`` at the top,
@@ -638,11 +639,11 @@ with ``s`` chains a slice, ``e`` in the level engine and ``t`` at the top,
 === === === ============ ============== =========== ============ =====
 s   e   t   slice chain  engine chain   top chain   longest      ratio
 === === === ============ ============== =========== ============ =====
-1   18  1   3,986        2,136          1,903       3,986        1.63
-2   12  3   1,993        3,205          634         3,205        1.31
-2   13  2   1,993        2,959          952         2,959        1.21
-2   14  1   1,993        2,747          1,903       2,747        1.12
-3   10  1   1,329        3,846          1,903       3,846        1.57
+1   18  1   3,986        2,136          1,912       3,986        1.63
+2   12  3   1,993        3,205          637         3,205        1.31
+2   13  2   1,993        2,959          956         2,959        1.21
+2   14  1   1,993        2,747          1,912       2,747        1.12
+3   10  1   1,329        3,846          1,912       3,846        1.57
 === === === ============ ============== =========== ============ =====
 
 Only two chains a slice, 14 in the level engine and one at the top stay
@@ -671,8 +672,8 @@ slice        0 and 1 on ``clk``   1,984, 2,002 ``u_slice0`` 0, 1; ``u_slice1`` 4
                                                ``u_slice2`` 8, 9; ``u_slice3`` 12, 13
 level engine 0 to 13 on ``clk``   2,738 to     2, 3, 6, 7, 20, 16 to 19, 10, 11,
                                   2,753        14, 15, 22
-top          21 on ``clk``        1,903        21
-top          23 on ``ring_clk``   38           23
+top          21 on ``clk``        1,912        21
+top          23 on ``ring_clk``   40           23
 ============ ==================== ============ ===================================
 
 The partitions' chains pass through the top from its ``scan_in`` and

@@ -210,8 +210,8 @@ reset held for exactly its minimum length at a random phase:
   beat offered across the release is taken at edge 5.
 - After ``rst_n`` alone the next frame runs at 256 rows, and a frame cut
   by the reset is dropped. The frame that follows is complete and exact.
-- After ``ring_rst_n`` the ring reads as 0, shifts on the first two edges
-  after release are lost, and a frame in progress keeps its rows.
+- After ``ring_rst_n`` the ring reads as 0, shifts on the first three
+  edges after release are lost, and a frame in progress keeps its rows.
 - An update given near either reset takes effect or not within the
   outcomes that ``interface.rst`` ("Clocks and resets") allows. The bench
   moves the reset from about 10 ns before the update edge to 25 ns after
@@ -226,7 +226,13 @@ reset held for exactly its minimum length at a random phase:
 
 The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
 unknown state, holds both resets for their minimum lengths and finds no
-unknown value on any control output afterward.
+unknown value on any control output afterward. The four-state reset window
+runs (``make ci-reset-window``) let ``ring_rst_n`` fall inside the setup
+window of an update edge and ``rst_n`` inside that of the edge that takes
+a ``pd_eof`` beat, modelled as an unknown at the synchronizer's output
+around the edge. No register but a reset's retiming register reads an
+unknown term, the update is applied whole, and the frame count stays
+known and counts the frame.
 
 What rests on reading of the RTL (``rtl/hmp_reset.sv``,
 ``rtl/hmp_ring.sv``, ``rtl/hmp_config.sv``):
@@ -305,9 +311,9 @@ chains       level                clock        top ports                     par
 ============ ==================== ============ ============================= ======================
 
 The chains of ``clk`` are balanced for test time (``floorplan.rst``,
-"Scan"): in release 1.4 a slice's chains hold 1,995 and 1,991 flops, the
-level engine's 2,738 to 2,753, the top's chain 21 its 1,903 own flops and
-chain 23 the ring's 38, and 39 after ECO 1. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
+"Scan"): in release 1.5 a slice's chains hold 1,995 and 1,991 flops, the
+level engine's 2,738 to 2,753, the top's chain 21 its 1,912 own flops and
+chain 23 the ring's 40. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
 100 MHz. Which flops a partition's chain holds may change from release to
 release, since the chains are cut along the leaf clusters of each new
 tree; the scan ports and pins do not. The

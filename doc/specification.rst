@@ -250,9 +250,11 @@ on.
 
 Histograms carry their frame's parity. A quarter's histograms of the next
 frame wait until the current frame's ``pd_eof`` beat has been accepted, so
-the quarter that runs ahead is held by its full share. The configuration is
-chosen once per frame, at the first lane's frame start, and each quarter
-takes it at its own first beat of that frame.
+the quarter that runs ahead is held by its full share. A lane therefore
+runs at most two frame starts ahead of another. The configuration is
+chosen once per frame, at the first lane's frame start, which the top tells
+by counting each slice's frame starts, and each quarter takes it at its own
+first beat of that frame.
 
 Clocks and resets
 -----------------
@@ -269,7 +271,9 @@ is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with minimum
 RC, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in the top. The core reset reaches every
+through a two-stage synchronizer in the top. Apart from the port gates
+below, the logic takes each reset from a register after its synchronizer,
+so the reset changes only at an edge of its clock. The core reset reaches every
 register as a synchronous reset at the same depth, because ASAP7 has no scan
 flop with an asynchronous reset. The lane ready and output valid ports are
 gated by the synchronizer output, and the gate opens one cycle after the

@@ -274,16 +274,41 @@ module hmp_reset_tb;
     end
   end
 
+  // a reset or request edge this close to a clock edge (ns) is taken as inside the
+  // synchronizer's window, where either outcome is accepted
+  real sync_window = 0.2;
+
+  function automatic real ring_edge_after(input real at);
+    return at - ring_phase(at) + ring_period;
+  endfunction
+
+  function automatic real clk_edge_after(input real at);
+    real since;
+    since = at - 0.5 * clk_period;
+    return at - (since - clk_period * $floor(since / clk_period)) + clk_period;
+  endfunction
+
+  // true when the first ring_clk edge after this time may take it or miss it
+  function automatic bit near_ring_edge(input real at);
+    return ring_edge_after(at + sync_window) > ring_edge_after(at - 0.0005) + 0.5 * ring_period;
+  endfunction
+
   // ring reset monitor
+  // a fall in the picosecond between a sample and its edge starts the count at one, because
+  // that sample has already passed
   int ring_edges_in_reset = 0;
+  int ring_clear_edges = 2;
+
+  always @(negedge ring_rst_n) begin
+    ring_edges_in_reset = ring_phase($realtime) > ring_period - 0.001 ? 1 : 0;
+    ring_clear_edges = near_ring_edge($realtime) ? 3 : 2;
+  end
 
   always @(posedge ring_sample) begin
     if (!ring_rst_n) begin
-      if (monitor_armed && ring_edges_in_reset >= 2 && cfg_out !== 1'b0)
-        fail("cfg_out not cleared while ring_rst_n is asserted");
+      if (monitor_armed && ring_edges_in_reset >= ring_clear_edges && cfg_out !== 1'b0)
+        fail($sformatf("cfg_out not cleared %0d ring_clk edges after ring_rst_n fell", ring_edges_in_reset));
       ring_edges_in_reset++;
-    end else begin
-      ring_edges_in_reset = 0;
     end
   end
 
@@ -662,9 +687,18 @@ module hmp_reset_tb;
     rst_n = 1'b1;
   endtask
 
+  real ring_release_time;
+
   task automatic release_ring();
     #(reset_time + 4.0 * ring_period - $realtime);
     ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+  endtask
+
+  // the host's first shift or update goes on edge 4 after release, or on edge 5 when the
+  // release came inside the synchronizer's window of edge 1
+  task automatic wait_ring_ready();
+    repeat (near_ring_edge(ring_release_time) ? 4 : 3) @(posedge ring_clk);
   endtask
 
   task automatic release_both();
@@ -684,6 +718,17 @@ module hmp_reset_tb;
     send_rows(frame, 0, rows, 0, 0);
     open_frame = frame;
     open_rows = rows;
+  endtask
+
+  // a reset swept against the update edge that would fall on a clk edge, or on the monitors'
+  // sample just before it, is moved 3 ps later so that every simulator orders it the same way
+  task automatic clear_of_clk_edge();
+    real since;
+    real phase;
+    since = $realtime - 0.5 * clk_period;
+    phase = since - clk_period * $floor(since / clk_period);
+    if (phase < 0.0005 || phase > clk_period - 0.0015)
+      #0.003;
   endtask
 
   task automatic idle_core_reset();
@@ -715,19 +760,28 @@ module hmp_reset_tb;
     join
   endtask
 
-  // shifts on release edges 1 and 2 must be ignored, the exchange starts on edge 3
+  // shifts on release edges 1 to 3 must be ignored and the exchange from edge 4 taken whole,
+  // with the release clear of the synchronizer's window
   task automatic ring_release_check(input int rows);
+    logic [31:0] probe;
     logic [31:0] word;
     logic [31:0] read;
     cfg_shift = 1'b1;
     cfg_in = 1'b1;
     release_ring();
-    @(posedge ring_clk);
-    @(posedge ring_clk);
+    if (near_ring_edge(ring_release_time))
+      $fatal(1, "bench timing: ring_rst_n released inside the window of edge 1");
+    repeat (3) @(posedge ring_clk);
+
+    // bit 0 of the probe is set, so that a lost shift on edge 4 shows in the read-back
+    probe = random32() | 32'h1;
+    ring_exchange(probe, read);
+    if (read !== 32'h0)
+      fail($sformatf("ring read %h after ring_rst_n, the ring was not cleared or a shift before edge 4 was taken", read));
     word = config_word(rows);
     ring_exchange(word, read);
-    if (read !== 32'h0)
-      fail($sformatf("ring read %h after ring_rst_n, the ring was not cleared or an early shift was taken", read));
+    if (read !== probe)
+      fail($sformatf("ring read %h after writing %h from release edge 4", read, probe));
     ring_update();
   endtask
 
@@ -740,7 +794,7 @@ module hmp_reset_tb;
     #0.001;
     monitor_armed = 1'b1;
     release_both();
-    repeat (3) @(posedge ring_clk);
+    wait_ring_ready();
   endtask
 
   // rst_n alone
@@ -783,6 +837,7 @@ module hmp_reset_tb;
         ring_update();
         begin
           #(update_lead(offsets[point] * clk_period));
+          clear_of_clk_edge();
           reset_time = $realtime;
           rst_n = 1'b0;
           epoch++;
@@ -800,20 +855,73 @@ module hmp_reset_tb;
     read_status(8);
   endtask
 
+  // outcomes of an update near a reset, bit 1 for the update applied and bit 0 for it lost
+  function automatic bit [1:0] ring_outcomes(input real fall, input real update_edge);
+    bit [1:0] outcomes;
+    outcomes[1] = ring_edge_after(fall + sync_window) > update_edge - 0.5 * ring_period;
+    outcomes[0] = ring_edge_after(fall - 0.0005) < update_edge - 0.5 * ring_period;
+    return outcomes;
+  endfunction
+
+  // both resets fall together. The update applies when its request is still high at edge 2
+  // after rst_n's release, and the request clears on the second ring_clk edge after the fall,
+  // or at the status load on the third edge after the update edge when that comes first
+  function automatic bit [1:0] both_outcomes(input real fall, input real update_edge);
+    bit [1:0] taken;
+    real first_early;
+    real first_late;
+    real request_early;
+    real request_late;
+    real release_time;
+    real edge_2_early;
+    real edge_2_late;
+    bit [1:0] outcomes;
+
+    taken = ring_outcomes(fall, update_edge);
+    outcomes = {1'b0, taken[0]};
+    if (taken[1]) begin
+      first_early = ring_edge_after(fall - 0.0005);
+      first_late = ring_edge_after(fall + sync_window);
+      // after a fall before edge U-1 the update applies only when the reset comes one edge late
+      if (first_early < update_edge - 0.5 * ring_period)
+        first_early = first_late;
+      request_early = first_early + ring_period;
+      request_late = first_late + ring_period;
+      if (request_early > update_edge + 3.0 * ring_period)
+        request_early = update_edge + 3.0 * ring_period;
+      if (request_late > update_edge + 3.0 * ring_period)
+        request_late = update_edge + 3.0 * ring_period;
+
+      release_time = fall + 16.0 * clk_period;
+      edge_2_early = clk_edge_after(release_time - 0.0005) + 2.0 * clk_period;
+      edge_2_late = clk_edge_after(release_time + sync_window) + 2.0 * clk_period;
+      outcomes[1] = request_late > edge_2_early - sync_window;
+      outcomes[0] = outcomes[0] | (request_early < edge_2_late + sync_window);
+    end
+    return outcomes;
+  endfunction
+
+  function automatic string outcome_name(input bit [1:0] outcomes);
+    return outcomes == 2'b10 ? "applied" : outcomes == 2'b01 ? "lost" : "either";
+  endfunction
+
   // ring_rst_n alone
   task automatic test_ring();
     int rows;
     int old_rows;
     int new_rows;
     bit ended;
-    real offsets [8] = '{-10.3, -0.3, 0.2, 1.2, 2.2, 3.2, 8.2, 25.2};
+    real offsets [10] = '{-13.3, -10.3, -9.7, -0.3, 0.2, 1.2, 2.2, 3.2, 8.2, 25.2};
+    int applied_points;
+    int lost_points;
+    logic [31:0] word;
     logic [31:0] read;
 
     write_config(8);
     run_frame(3'b001, 0, rows);
     old_rows = 8;
 
-    // third edge after release, during traffic
+    // fourth edge after release, during traffic
     for (int pass = 0; pass < 1; pass++) begin
       int frame;
       new_rows = old_rows == 8 ? 16 : 8;
@@ -834,35 +942,58 @@ module hmp_reset_tb;
       old_rows = new_rows;
     end
 
-    // across the update handshake, in clk steps and then ring steps (ns)
+    // shift on the edge after the fall
+    word = random32() | 32'h2;
+    ring_exchange(word, read);
+    @(negedge ring_clk);
+    cfg_shift = 1'b1;
+    cfg_in = 1'b0;
+    #(1.0 + 3.0 * random_fraction());
+    reset_time = $realtime;
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    cfg_shift = 1'b0;
+    if (cfg_out !== word[1])
+      fail($sformatf("cfg_out %b after a shift on the first edge of ring_rst_n, expected ring bit 1 (%b)", cfg_out, word[1]));
+    release_ring();
+    wait_ring_ready();
+    ring_exchange(random32(), read);
+    if (read !== 32'h0)
+      fail($sformatf("ring read %h after ring_rst_n with a shift on its first edge", read));
+
+    // across the update handshake, in ns from the update edge
+    applied_points = 0;
+    lost_points = 0;
     foreach (offsets[point]) begin
-      real offset;
-      offset = offsets[point] < 10.0 && offsets[point] > -1.0 ? offsets[point] * clk_period : offsets[point];
+      bit [1:0] outcomes;
       new_rows = old_rows == 8 ? 16 : 8;
       ring_exchange(config_word(new_rows), read);
       fork
         ring_update();
         begin
-          #(update_lead(offset));
+          #(update_lead(offsets[point]));
           reset_time = $realtime;
           ring_rst_n = 1'b0;
           release_ring();
         end
       join
-      repeat (3) @(posedge ring_clk);
-      if (offset < 0.0)
-        run_frame(rows_set(old_rows), 0, rows);
-      else if (offset >= 8.0 * clk_period)
-        run_frame(rows_set(new_rows), 0, rows);
-      else
-        run_frame(rows_set(old_rows) | rows_set(new_rows), 0, rows);
-      $display("ring_rst_n at %0.1f ns from the update edge: %0d rows (%0d before, %0d written)",
-               offset, rows, old_rows, new_rows);
+      outcomes = ring_outcomes(reset_time, update_edge_time);
+      applied_points += outcomes == 2'b10;
+      lost_points += outcomes == 2'b01;
+      wait_ring_ready();
+      ring_exchange(random32(), read);
+      if (read !== 32'h0)
+        fail($sformatf("ring read %h after ring_rst_n at %0.1f ns from the update edge", read, offsets[point]));
+      run_frame((outcomes[1] ? rows_set(new_rows) : 3'b000) | (outcomes[0] ? rows_set(old_rows) : 3'b000), 0, rows);
+      $display("ring_rst_n at %0.1f ns from the update edge: %0d rows (%0d before, %0d written, expected %s)",
+               offsets[point], rows, old_rows, new_rows, outcome_name(outcomes));
       new_rows = rows == 8 ? 16 : 8;
       write_config(new_rows);
       run_frame(rows_set(new_rows), 0, rows);
       old_rows = new_rows;
     end
+    if (applied_points == 0 || lost_points == 0)
+      $fatal(1, "bench timing: %0d offsets pin the update applied and %0d pin it lost", applied_points, lost_points);
     read_status(old_rows);
   endtask
 
@@ -871,7 +1002,9 @@ module hmp_reset_tb;
     int rows;
     bit ended;
     logic [31:0] read;
-    real offsets [6] = '{-3.3, 0.3, 1.3, 2.3, 4.3, 12.3};
+    real offsets [11] = '{-13.3, -10.3, -9.7, -3.3, 0.3, 1.3, 2.3, 4.3, 10.3, 12.3, 20.3};
+    int applied_points;
+    int lost_points;
 
     write_config(8);
     run_frame(3'b001, 0, rows);
@@ -894,14 +1027,17 @@ module hmp_reset_tb;
       $display("frame %0d: more than 8 rows after both resets", open_frame);
     end
 
-    // across the update handshake
+    // across the update handshake, in ns from the update edge
+    applied_points = 0;
+    lost_points = 0;
     foreach (offsets[point]) begin
-      int frame;
+      bit [1:0] outcomes;
       ring_exchange(config_word(8), read);
       fork
         ring_update();
         begin
-          #(update_lead(offsets[point] * clk_period));
+          #(update_lead(offsets[point]));
+          clear_of_clk_edge();
           reset_time = $realtime;
           rst_n = 1'b0;
           ring_rst_n = 1'b0;
@@ -910,18 +1046,21 @@ module hmp_reset_tb;
           release_both();
         end
       join
-      repeat (3) @(posedge ring_clk);
-      frame = next_frame;
-      next_frame++;
-      send_rows(frame, 0, 8, 0, 0);
-      open_frame = frame;
-      open_rows = 8;
-      wait_frame_end(frame, 1200, ended);
-      if (ended || out_count != 84 * 8)
-        fail($sformatf("both resets at %0.1f cycles from the update edge: frame ended (%0b) or has %0d histograms after 8 rows, expected 256 rows",
-                       offsets[point], ended, out_count));
-      $display("both resets at %0.1f cycles from the update edge: more than 8 rows", offsets[point]);
+      outcomes = both_outcomes(reset_time, update_edge_time);
+      applied_points += outcomes == 2'b10;
+      lost_points += outcomes == 2'b01;
+      wait_ring_ready();
+      ring_exchange(random32(), read);
+      if (read !== 32'h0)
+        fail($sformatf("ring read %h after both resets at %0.1f ns from the update edge", read, offsets[point]));
+      run_frame({outcomes[0], 1'b0, outcomes[1]}, 0, rows);
+      $display("both resets at %0.1f ns from the update edge: %0s rows, expected %s", offsets[point],
+               rows == 256 ? "more than 16" : "8", outcome_name(outcomes));
     end
+    // the update can outlast both resets only when edge 2 after rst_n's release, 18 or 19 clk
+    // cycles after the fall, comes before the request clears, at most two ring_clk cycles after it
+    if (lost_points == 0 || (applied_points == 0 && 19.0 * clk_period + sync_window < 2.0 * ring_period))
+      $fatal(1, "bench timing: %0d offsets pin the update applied and %0d pin it lost", applied_points, lost_points);
 
     idle_core_reset();
     write_config(16);
@@ -939,7 +1078,7 @@ module hmp_reset_tb;
         assert_resets(1'b1, 1'b1);
         release_both();
         lanes_idle();
-        repeat (3) @(posedge ring_clk);
+        wait_ring_ready();
         for (int update = 1; update <= updates; update++) begin
           last_rows = update % 2 == 1 ? 8 : 16;
           write_config(last_rows);
@@ -948,7 +1087,7 @@ module hmp_reset_tb;
           repeat (random_range(1, 20)) @(posedge clk);
           assert_resets(1'b0, 1'b1);
           release_ring();
-          repeat (3) @(posedge ring_clk);
+          wait_ring_ready();
           run_frame(rows_set(last_rows), 0, rows);
           read_status(last_rows);
           $display("ring_rst_n after %0d updates: %0d rows", updates, rows);
@@ -1150,7 +1289,7 @@ module hmp_reset_tb;
 
           if (!window_left) begin
             release_ring();
-            repeat (3) @(posedge ring_clk);
+            wait_ring_ready();
             ring_exchange(config_word(8), read);
             if (read !== 32'h0)
               fail($sformatf("ring read %h after ring_rst_n, %0d cycles after the clearing capture", read, point));
@@ -1207,7 +1346,7 @@ module hmp_reset_tb;
         reset_time = $realtime;
         ring_rst_n = 1'b0;
         release_ring();
-        repeat (3) @(posedge ring_clk);
+        wait_ring_ready();
         ring_exchange(config_word(8), read);
         if (read !== 32'h0)
           fail($sformatf("ring read %h after ring_rst_n after the status load", read));

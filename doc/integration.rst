@@ -195,10 +195,13 @@ reset          minimum length   alone, it                         first accepted
                                 frame count and framing flags,
                                 and keeps the ring, the shadow
                                 and the captured status
-``ring_rst_n`` 4 ``ring_clk``   clears the ring and its update    a shift at rising ``ring_clk``
-               cycles           request, and keeps the shadow,    edge 2 after release. The first
-                                the core's configuration and the  update is taken once the core has
-                                frame in progress                 dropped its acknowledge.
+``ring_rst_n`` 4 ``ring_clk``   clears the ring and its update    a shift or update at rising
+               cycles           request, and keeps the shadow,    ``ring_clk`` edge 4, edge 1 being
+                                the core's configuration and the  the first after release (edge 5
+                                frame in progress                 when the synchronizer resolves
+                                                                  late). The first update is taken
+                                                                  once the core has dropped its
+                                                                  acknowledge.
 both           both lengths     both of the above                 both of the above
 ============== ================ ================================= ===================================
 
@@ -212,10 +215,13 @@ reset held for exactly its minimum length at a random phase:
   by the reset is dropped. The frame that follows is complete and exact.
 - After ``ring_rst_n`` the ring reads as 0, shifts on the first three
   edges after release are lost, and a frame in progress keeps its rows.
-- An update given near either reset takes effect or not within the
-  outcomes that ``interface.rst`` ("Clocks and resets") allows. The bench
-  moves the reset from about 10 ns before the update edge to 25 ns after
-  it and accepts either outcome where the two are possible.
+- An update given near either reset takes effect or not as
+  ``interface.rst`` ("Clocks and resets") gives. The bench moves a ring
+  reset from 13.3 ns before the update edge to 25.2 ns after it, and both
+  resets together from 13.3 ns before to 20.3 ns after, expects the outcome
+  that the reset table gives at each point, and accepts either only within
+  0.2 ns of an edge. A shift on the first edge after ``ring_rst_n`` falls
+  is taken, and the ring reads 0 after every point.
 - ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
   across every reset.
 - ``ring_rst_n`` asserted in any ``clk`` cycle

@@ -394,8 +394,10 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
      - minor
      - The checks exempt only spare flops whose clock is still on the
        cluster's tie net. A clocked spare flop must be on a chain.
-     - The floorplan check and the scan shift test of ``hmp_top_eco``, with
-       chain 23 one flop longer.
+     - The floorplan check and the scan shift test of ``hmp_top_eco`` in
+       release 1.4, with chain 23 one flop longer (``runs/r19_eco1.rst``),
+       and ``make check-dropped-flop-negative`` and the dropped copy of
+       ``ci-scan``.
    * - E9
      - A row of the plan's ECO table has bits 7:5 written as 0 after the
        change, although bit 5 is then ``sof_clear``.

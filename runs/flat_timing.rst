@@ -3,30 +3,30 @@ Flat timing
 
 ``make flat-timing`` times the three levels together, each with its routed
 netlist and extracted parasitics (``scripts/flat_timing.tcl``), in both
-modes at SS and FF. Figures from the layouts of release 1.4's base, with
-spare cells, in its fresh clone (commit ``9dcce88``; every level's layout
-as built at ``7abd1b9``).
+modes at SS and FF. Figures from the layouts of release 1.5 (commit
+``6cbc10f``), whose top is laid out from its RTL with ECO 1's change and
+the mends of the frame configuration and of the ring reset.
 
 ====== ====== ============ ========== ============
 mode   corner setup        TNS        hold
 ====== ====== ============ ========== ============
-func   SS     +38.5 ps     0          +16.7 ps
-func   FF     +211.1 ps    0          +8.1 ps
-shift  SS     +746.5 ps    0          +16.7 ps
-shift  FF     +881.0 ps    0          +8.1 ps
+func   SS     +46.3 ps     0          +16.7 ps
+func   FF     +224.9 ps    0          +8.1 ps
+shift  SS     +747.4 ps    0          +16.7 ps
+shift  FF     +881.2 ps    0          +8.1 ps
 ====== ====== ============ ========== ============
 
-With ECO 1's top in place of the base's (``make flat-timing-eco``) every
-figure is the same but ``shift``, +667.3 ps at SS and +835.0 ps at FF, on
-the new shadow bit into the framing flags, which ``shift`` times as a
-path of ``clk`` at 10 ns. With the layouts of release 1.3 the figures were
+With the layouts of release 1.4 the figures were ``func`` +38.5 ps at SS
+and +8.1 ps of hold at FF, ``shift`` +746.5 ps and +8.1 ps, and with ECO 1's
+top in place of its base's ``shift`` read +667.3 ps at SS, on the ECO's
+shadow bit into the framing flags. With the layouts of release 1.3 the figures were
 ``func`` +21.9 ps at SS and +5.5 ps of hold at FF, ``shift`` +745.5 ps and
 +5.5 ps, and with those of release 1.2 +35.8, +8.0, +749.8 and +8.0 ps.
-The worst setup path now runs from ``pd_ready`` into the level engine's
-shares, the worst hold path inside a slice's aligner. The mean clock
-arrivals (``func_CORNER_arrivals.rpt``): at FF the top's registers at
-272.9 ps, the slices' at 283.7 to 300.5 ps and the level engine's at 292.2
-ps; at SS 479.7, 497.3 to 533.6 and 498.8 ps.
+The worst setup path now runs inside slice 1, from its aligner into its
+pair adder, and the worst hold path inside slice 2's aligner. The mean
+clock arrivals (``func_CORNER_arrivals.rpt``): at FF the top's registers at
+268.5 ps, the slices' at 276.4 to 291.5 ps and the level engine's at 290.7
+ps; at SS 471.7, 488.0 to 513.3 and 494.2 ps.
 
 The port budgets of the top's constraints count from a register at the
 mean clock arrival, which the constraints pick by the timing that they
@@ -54,7 +54,7 @@ cannot read.
 
 .. written by scripts/flat_paths.py from here to the end marker; edit the script, not this section
 
-Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``9dcce88``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
+Written by ``scripts/flat_paths.py`` from the worst-path reports in ``build/flat``, on the layouts of commit ``6cbc10f``. Each flat timing session reports its worst setup path at SS or its worst hold path at FF in full, with the clock paths expanded. Times are in ps.
 
 The budget gives the launch clock's arrival at the start register, or the input delay and the arrival of the clock that it refers to, then the data path and the capture clock's arrival with the terms that the required time adds. A crossing is a step between the top and a partition (``u_slice0`` to ``u_slice3``, ``u_level``). The largest steps are the cells and wires of the data path with the largest delays.
 
@@ -74,37 +74,37 @@ The budget gives the launch clock's arrival at the start register, or the input 
    * - func
      - SS
      - setup
-     - +38.5
-     - ``pd_ready`` (top input port, clk)
-     - ``u_level/g_quarter[3].u_share.used[2]$_DFFE_PP_`` (u_level register, clk)
-     - launch clock at ``u_level/g_quarter[0].u_share.g_store[3].g_word[5].stored[118]$_DFF_P_/CLK`` 536.4, input delay 500.0, data path 318.2, capture clock 446.1, clock uncertainty -30.0, setup time -23.0, 10 cells
-     - data: top to u_level at ``u_level/input15220/A``, wire 0.7; launch clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 4.3; capture clock: top to u_level at ``u_level/clkbuf_0_clk/A``, wire 3.5
-     - ``port_buffer_pd_ready`` (BUFx4_ASAP7_75t_L) 40.3; ``rebuffer5725`` (BUFx2_ASAP7_75t_R) 40.3; ``u_level/_122030_`` (AO331x1_ASAP7_75t_SL) 37.4
+     - +46.3
+     - ``u_slice1/u_align.out_data[80]$_DFF_P_`` (u_slice1 register, clk)
+     - ``u_slice1/u_pair_adder.word_data[80]$_DFF_P_`` (u_slice1 register, clk)
+     - launch clock 591.8, data path 843.1, capture clock 501.3, clock uncertainty -30.0, clock reconvergence pessimism 43.9, setup time -34.1, 20 cells
+     - data: none, all in u_slice1; launch clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 5.8; capture clock: top to u_slice1 at ``u_slice1/clkbuf_0_clk/A``, wire 4.8
+     - ``u_slice1/u_align.out_data[80]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 107.0; ``u_slice1/_11182_`` (MAJx3_ASAP7_75t_L) 55.6; ``u_slice1/_11183_`` (AO32x1_ASAP7_75t_L) 48.9
    * - func
      - FF
      - hold
      - +8.1
      - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (u_slice2 register, clk)
      - ``u_slice2/u_align.history[0][103]$_DFF_P_`` (u_slice2 register, clk)
-     - launch clock 257.9, data path 38.3, capture clock 299.2, clock uncertainty 8.0, clock reconvergence pessimism -26.1, hold time 7.0, 1 cells
+     - launch clock 250.5, data path 38.3, capture clock 291.1, clock uncertainty 8.0, clock reconvergence pessimism -25.4, hold time 7.0, 1 cells
      - data: none, all in u_slice2; launch clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 4.6; capture clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 5.5
      - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 38.1; wire ``u_slice2/_01726_`` to ``u_slice2/u_align.history[0][103]$_DFF_P_/SI`` 0.2
    * - shift
      - SS
      - setup against set_max_delay
-     - +746.5
+     - +747.4
      - ``u_config.status_sof_err[3]$_DFFE_PP_`` (top register, clk)
      - ``u_ring.ring[27]$_DFFE_PP_`` (top register, ring_clk)
-     - launch clock 0.0, data path 215.9, max_delay 1000.0, setup time -37.6, 4 cells
+     - launch clock 0.0, data path 215.2, max_delay 1000.0, setup time -37.3, 4 cells
      - data: none, all in top
-     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 93.3; ``_10311_`` (AO32x1_ASAP7_75t_R) 45.8; ``_10313_`` (AO32x1_ASAP7_75t_R) 39.6
+     - ``u_config.status_sof_err[3]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R) 93.5; ``_10355_`` (AO32x1_ASAP7_75t_R) 45.4; ``_10357_`` (AO32x1_ASAP7_75t_R) 39.6
    * - shift
      - FF
      - hold
      - +8.1
      - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (u_slice2 register, clk)
      - ``u_slice2/u_align.history[0][103]$_DFF_P_`` (u_slice2 register, clk)
-     - launch clock 257.9, data path 38.3, capture clock 299.2, clock uncertainty 8.0, clock reconvergence pessimism -26.1, hold time 7.0, 1 cells
+     - launch clock 250.5, data path 38.3, capture clock 291.1, clock uncertainty 8.0, clock reconvergence pessimism -25.4, hold time 7.0, 1 cells
      - data: none, all in u_slice2; launch clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 4.6; capture clock: top to u_slice2 at ``u_slice2/clkbuf_0_clk/A``, wire 5.5
      - ``u_slice2/u_align.fine_q[1]$_DFF_P_`` (SDFHx1_ASAP7_75t_R) 38.1; wire ``u_slice2/_01726_`` to ``u_slice2/u_align.history[0][103]$_DFF_P_/SI`` 0.2
 

@@ -374,14 +374,14 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.33%         ``signoff run`` (ir), release 1.3
-``hmp_level_engine``        1.0%   0.44%         ``signoff run`` (ir), release 1.3
-``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.3
-summed, top and partition   3%     2.08%         ``scripts/ir_sum.py``, release 1.3
+``hmp_slice``               1.0%   0.30%         ``signoff run`` (ir), release 1.5
+``hmp_level_engine``        1.0%   0.50%         ``signoff run`` (ir), release 1.5
+``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.5
+summed, top and partition   3%     2.12%         ``scripts/ir_sum.py``, release 1.5
 =========================== ====== ============= ======================================
 
-The figures are from the recorded sign-off runs of release 1.3, made from
-a fresh clone (``release.rst``, "Release 1.3"). The summed figure is at
+The figures are from the recorded sign-off runs of release 1.5, made from
+an empty build folder (``release.rst``, "Release 1.5"). The summed figure is at
 ``u_slice3`` on ``VDD``.
 
 Estimates
@@ -404,7 +404,7 @@ view or on an abstract.
   they use but for the bands in front of their pins and the layers left
   open to the top.
 - The top's drop analysis counts each partition with the power of its own
-  run (28.11 mW for a slice, 22.72 mW for the level engine), spread over
+  run (27.71 mW for a slice, 22.52 mW for the level engine), spread over
   its supply pins, not with its own current map.
 - The flat timing (``make flat-timing``) uses the routed netlists and
   parasitics of every level and does not rest on the views, but it shares
@@ -413,7 +413,8 @@ view or on an abstract.
 Open items
 ----------
 
-The items of ``signoff/pending`` at commit ``fa561c9``:
+The items of ``signoff/pending`` that name a sign-off check, at release
+1.5:
 
 ============================================ ===========================================================
 item                                         state

@@ -467,7 +467,29 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - OPEN (mutants), release FAIL (mutants); 118 nets rerouted
      - 83,282 die
      - 9dcce88
+   * - r20
+     - ``hmp_top``
+     - laid out anew from the mended RTL, signed off
+     - +80.9
+     - 0
+     - +8.5 ps (FF)
+     - 1
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,282 die
+     - 749e754
+   * - r20
+     - all levels
+     - flat timing, func
+     - +46.3
+     - 0
+     - +8.1 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 6cbc10f
 
-Records: ``r19_eco1.rst``, ``r18_spare_cells.rst``, ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r20_frames_and_ring_reset.rst``, ``r19_eco1.rst``, ``r18_spare_cells.rst``, ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``9dcce88`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``749e754`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -159,12 +159,12 @@ The benches below ran against every mutant. A survivor is a mutant that every ru
      - extra
      - ``hmp_reset_tb``
      - ``tests/hmp_reset_tb.sv``
-     - ``test=both,seed=3``, ``test=core,seed=1``, ``test=ring,seed=2``, ``test=status_short,seed=6``, ``test=updates,seed=4``, ``test=writes,seed=5``
+     - ``test=both,seed=3``, ``test=clear_ring,seed=7``, ``test=core,seed=1``, ``test=ring,seed=2``, ``test=status_short,seed=6``, ``test=updates,seed=4``, ``test=writes,seed=5``
    * - bench2
      - extra
      - ``hmp_tb``
-     - ``tb/hmp_tb.sv``, ``tests/hmp_tb_monitors.sv``
-     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=boundary``, ``test=idle``, ``test=leader``, ``test=r2``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=saturate``, ``test=staggered``, ``test=stalls``, ``test=workload``
+     - ``tb/hmp_tb.sv``, ``tests/hmp_tb_monitors.sv``, ``tests/hmp_tb_frame_monitor.sv``
+     - ``test=ahead``, ``test=ahead,ahead_lane=1``, ``test=backpressure,seed=1``, ``test=backpressure,seed=2``, ``test=boundary``, ``test=idle``, ``test=leader``, ``test=r2``, ``test=random,seed=3``, ``test=random,seed=4``, ``test=saturate``, ``test=sof_capture``, ``test=sof_clear``, ``test=sof_hold``, ``test=staggered``, ``test=stalls``, ``test=workload``
 
 Notes of the mutants check:
 
@@ -227,13 +227,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.06433 ns
+     - 0.08088 ns
    * - setup slack, shift, SS
-     - 0.751 ns
+     - 0.7532 ns
    * - hold slack, func, FF
-     - 0.0115 ns
+     - 0.00851 ns
    * - hold slack, shift, FF
-     - 0.0115 ns
+     - 0.00851 ns
    * - die width
      - 360.3 um
    * - die height
@@ -245,21 +245,21 @@ Figures
    * - core height
      - 229 um
    * - utilization
-     - 81.39 %
+     - 81.45 %
    * - cells after synthesis
-     - 5916
+     - 5955
    * - placed cells
-     - 11789
+     - 12265
    * - cells of all levels
-     - 130409
+     - 130448
    * - clock latency
-     - 0.478 ns
+     - 0.4679 ns
    * - clock skew
-     - 0.008108 ns
+     - 0.0183 ns
    * - port register skew
-     - 0.004347 ns
+     - 0.0119 ns
    * - power
-     - 144.5 mW
+     - 144.6 mW
    * - worst static drop
      - 1.819 %
    * - router violations
@@ -267,9 +267,9 @@ Figures
    * - DRC violations
      - 0
    * - line coverage
-     - 98.86 %
+     - 98.87 %
    * - branch coverage
-     - 97.99 %
+     - 98 %
    * - mutants caught
      - 83.33 %
 

@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 lays the top out anew from RTL that holds ECO 1's change and
+two mends of the top's configuration logic, with the partitions of release
+1.4 unchanged (``runs/r20_frames_and_ring_reset.rst``). The top counts each
+slice's frame starts modulo 4 and takes a start as a new frame only when
+that slice has started as many frames as the leader, so a lane that runs
+two frame starts ahead no longer gives a frame still running on the other
+lanes a new configuration. The ring's logic takes its reset from a register
+after its synchronizer, so a ring reset in any cycle of an update leaves the
+shadow, the request and the core's configuration whole, and the frame count
+reads the port's valid without the core's reset synchronizer output. ECO 1's
+patches and scripts stay in the tree outside the build and CI, and run at
+commit ``3ece6ae``.
+
+It was recorded from an empty build folder on a new machine. ``make``
+built every stage from the sources of commit ``6cbc10f``; the slice's and
+the level engine's layouts came out as those of release 1.4, with the same
+figures. The slice's and the level engine's whole sign-off ran with
+``--record`` at commit ``6cbc10f``. While the level engine's timing audit
+ran, the checkout moved to commit ``749e754``, whose changes touch the top's
+benches and their CI job, documents, the pending list and
+``tools/README.rst`` alone, and
+the top's whole sign-off ran there with ``--record`` once the level
+engine's run had ended, followed by ``make project-checks`` and ``make
+handoff``, which read back 11 views a level. ``signoff run --release`` then
+ran at every level at commit ``749e754``.
+
+The design is **not signed off**. The slice and the level engine pass
+their whole sign-off and their release runs. The top's sign-off is OPEN
+on the mutant figure alone, and its release run fails on that item. The
+top's global-route overflow after the tree, missed in release 1.4, is met
+(1 track against at most 2.1).
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)   none
+``hmp_level_engine`` PASS (27) PASS (28)   none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ==================== ====================
+figure                          ``hmp_slice``     ``hmp_level_engine`` ``hmp_top``
+=============================== ================= ==================== ====================
+hold cells (release 1.4)        514 (514)         4,128 (4,128)        291 (276)
+placed cells (release 1.4)      11,976 (11,976)   113,698 (113,698)    12,265 (11,789)
+cell area (release 1.4)         2,212.2 (2,212.2) 22,226.2 (22,226.2)  1,688.3 (1,642.1)
+                                um2               um2                  um2, own cells
+power (release 1.4)             27.71 (27.71) mW  22.52 (22.52) mW     144.58 (144.51) mW
+setup, SS ``func``              +57.2 ps          +15.9 ps             +80.9 ps
+hold, FF ``func``               +6.6 ps           +4.9 ps              +8.5 ps
+static drop, worst rail         0.30%             0.50%                1.82%
+global-route overflow           476 (476)         2,710 (2,710)        1 (3)
+lines and branches covered      100%, 100%        100%, 100%           98.9%, 98.0%
+mutants, all                    93.3%             86.7%                83.3%
+=============================== ================= ==================== ====================
+
+The top's power counts its partitions. Flat timing across the three levels
+(``make flat-timing``): ``func`` +46.3 ps at SS and +8.1 ps of hold at FF,
+``shift`` +747.4 ps and +8.1 ps. The drop of each partition added to the
+top's at its pins is at most 2.12% of the supply. The scan shift passes
+through all 24 chains, chain 23 holding 40 flops (the ring's retiming
+register and shadow bit 5 beside release 1.4's 38) and the top's chain 21
+1,912. CI from an empty build folder passed in 938 s at commit ``2dd539c``,
+on a machine shared with the level engine's sign-off run.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the ports, pins, outlines or supply pins changed, and ring bit 5 is
+``sof_clear`` as in release 1.4. An update in the cycle of a ring reset is
+applied whole or not at all (``doc/interface.rst``, "Clocks and resets").
+The first shift or update after a ring reset's release comes on the fourth
+rising ``ring_clk`` edge (third before), and ``ring_clk`` must run through
+every ring reset. The top's timing views, netlist and parasitics are new,
+and its chains 21 and 23 hold other flops, so the tester's patterns of the
+top must be made again; the partitions' views are those of release 1.4.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ECO 1's change in the RTL, benches and model; the top laid out from it.
+- Frame starts counted per slice in ``rtl/hmp_config.sv``; run ``ahead``
+  and the frame-start monitor ``tests/hmp_tb_frame_monitor.sv`` in the
+  top's extra bench.
+- The ring logic's reset register in ``rtl/hmp_ring.sv`` and the frame
+  count's valid in ``rtl/hmp_reset.sv``; the four-state reset window runs
+  (``make ci-reset-window``) and the reset bench on the new timing.
+- A partition's synthesis reads and hashes only the files of its design
+  file, so a change of the top's RTL leaves the partitions as they are.
+- The interface states nine more rules that verification from the ports
+  needs (bits 31:28, the host's wait, the copy edge, a framing error's
+  first status, an update across ``rst_n``, ``ring_clk`` in a ring reset,
+  the held output beat, the order between a quarter's levels, the start-up
+  of lanes that start apart).
+
 Release 1.4
 -----------
 
@@ -84,8 +188,7 @@ Changes for chip integration
 None of the ports, pins, outlines or supply pins changed. Ring bit 5 is
 ``sof_clear``, and from this release on the host writes ring bits 7:5 as 0
 in every update that is not meant to clear the flags; a ring reset between
-a clearing update and the read-out of its status loses the cleared flags,
-and ``cfg_update`` must be low when ``ring_rst_n`` falls
+a clearing update and the read-out of its status loses the cleared flags
 (``doc/integration.rst``). Every level's timing views, netlists and
 parasitics are new, since the spare cells moved the placement, and the
 chains hold other flops, so the tester's patterns must be made again from

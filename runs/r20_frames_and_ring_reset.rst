@@ -79,14 +79,15 @@ The new layout of the top
 The top was built again from synthesis, with the flow, outline, pins and
 fences of release 1.4 and the partitions' views unchanged (their stage
 hashes held, since a partition's synthesis now reads only its own design
-file's RTL). It carries nine more registers for the frame counts (eight bits of the
-slices' counts and two of the leader's, where one parity bit stood), the
-ring logic's reset register and shadow bit 5. Every spare of the top is free.
+file's RTL). It carries nine more registers for the frame counts (eight
+bits of the slices' counts and two of the leader's, where one parity bit
+stood), the ring logic's reset register and shadow bit 5. Every spare of
+the top is free. Global routing after the tree leaves one gcell edge one
+track over its capacity, with free tracks.
 
 ::
 
     hold buffers in each database: cts 291 groute 291 route 291 eco 291
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     chains on clk: 1 of 1 planned, lengths 1912, longest 1912 of at most 2937
     chains on ring_clk: 1 of 1 planned, lengths 40, longest 40
     SHIFT PASS 24 chains, 3009 cycles
@@ -112,7 +113,8 @@ mutants, all                         83.3%             83.3%
 
 The overflow target missed in release 1.4 (3 against 2) is met with the
 new placement, so its pending row is gone. The mutants leave the same five
-survivors as in release 1.4, none in the changed logic, so the top stays open on that figure alone.
+survivors as in release 1.4, none in the changed logic, so the top stays
+open on that figure alone.
 
 Not run or not shown: a reset inside a synchronizer's window goes either
 way only in the four-state runs' model, never in the zero-delay reset

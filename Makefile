@@ -352,6 +352,9 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
 SIGNOFF_RUNS = $(LEVELS)
 SIGNOFF_CHECKS = project-checks
+# the checks' make is named through another variable, so that make -n signoff prints the runs
+# and does not start them
+SIGNOFF_SUBMAKE = $(MAKE)
 signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
@@ -359,7 +362,7 @@ signoff: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),a
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_SUBMAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 project-checks: $(foreach level,$(LEVELS),check-layout-$(level) scan-shift-$(level)) flat-timing

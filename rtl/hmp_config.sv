@@ -31,7 +31,9 @@ module hmp_config
   logic [QUARTERS-1:0] stat_frame_before;
   logic [QUARTERS-1:0] slice_start;
   logic [QUARTERS-1:0] frame_start;
+  logic eof_taken;
   logic [15:0] frames;
+  logic [15:0] frames_next;
   logic [QUARTERS-1:0] sof_err;
   logic capture;
   logic sof_clear;
@@ -70,7 +72,7 @@ module hmp_config
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      status_frames <= frames;
+      status_frames <= frames_next;
       status_sof_err <= sof_err;
     end
   end
@@ -129,14 +131,20 @@ module hmp_config
   end
 
   // frames completed and framing errors
+  // a pd_eof beat accepted by the port is taken into one register, because the port's pd_valid
+  // falls with rst_n at any time in the cycle; a fall inside the setup window of an edge leaves
+  // the beat counted whole or not at all. The count adds it one edge later and the capture adds
+  // it at once, so that a status holds every pd_eof beat accepted before the capture edge
+  assign frames_next = frames + 16'(eof_taken);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      eof_taken <= 1'b0;
       frames <= '0;
       sof_err <= '0;
     end else begin
-      if (pd_valid && pd_ready && pd_eof) begin
-        frames <= frames + 16'd1;
-      end
+      eof_taken <= pd_valid & pd_ready & pd_eof;
+      frames <= frames_next;
       // an error reported in the clearing cycle still sets its flag
       sof_err <= (sof_err & ~{QUARTERS{sof_clear}}) | stat_sof_err;
     end

@@ -8,8 +8,7 @@ module hmp_reset
   input  logic [QUARTERS-1:0] slice_fe_ready,
   output logic [QUARTERS-1:0] fe_ready,
   input  logic                level_pd_valid,
-  output logic                pd_valid,
-  output logic                count_pd_valid
+  output logic                pd_valid
 );
 
   logic reset_sync_n;
@@ -36,10 +35,5 @@ module hmp_reset
   // the synchronizer output closes the ports at once, before the registered reset arrives
   assign fe_ready = slice_fe_ready & {QUARTERS{port_open & reset_sync_n}};
   assign pd_valid = level_pd_valid & port_open & reset_sync_n;
-
-  // the frame count takes the port's valid without the synchronizer output, which falls at any time
-  // in the cycle, so that the counter changes whole; it differs from pd_valid only in the cycle in
-  // which rst_n falls
-  assign count_pd_valid = level_pd_valid & port_open;
 
 endmodule

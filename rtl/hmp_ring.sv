@@ -30,9 +30,9 @@ module hmp_ring
     .q(ring_reset_sync_n)
   );
 
-  // ring_rst_n clears the synchronizer output at once, at any time in the cycle; the ring's logic
-  // takes its reset one register later, so that it changes only at a ring_clk edge and no update,
-  // shift or request term sees the asynchronous fall
+  // ring_rst_n clears the synchronizer output at once, at any time in the cycle; the ring register
+  // and the update term take the reset one register later, so that it changes only at a ring_clk
+  // edge and neither they nor the shadow see the asynchronous fall
   always_ff @(posedge ring_clk) begin
     ring_reset_n <= ring_reset_sync_n;
   end
@@ -51,22 +51,30 @@ module hmp_ring
   assign update = ring_reset_n & cfg_update & ~cfg_shift & idle;
   assign status_load = request & ack_sync;
 
-  // ring and request
+  // ring
   // a status load wins over a shift, which the host must not give in that window
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       ring <= '0;
-      request <= 1'b0;
     end else if (status_load) begin
       ring[RING_W-1:8] <= {4'b0000, status_sof_err, status_frames};
+    end else if (cfg_shift) begin
+      ring <= {cfg_in, ring[RING_W-1:1]};
+    end
+  end
+
+  // request
+  // the request clears on the first ring_clk edge after ring_rst_n falls, reading the synchronizer
+  // output itself, so that a request left high by power-up or by an update in flight is low before
+  // a core reset of minimum length that falls with the ring reset ends. The request is a single
+  // register, so a fall inside the setup window of that edge leaves it whole, cleared or still
+  // high, and the next edge clears it. An update on that edge still sets it, because the update
+  // term reads the registered reset alone, and the edge after clears it
+  always_ff @(posedge ring_clk) begin
+    if (update) begin
+      request <= 1'b1;
+    end else if (!ring_reset_n || !ring_reset_sync_n || status_load) begin
       request <= 1'b0;
-    end else begin
-      if (cfg_shift) begin
-        ring <= {cfg_in, ring[RING_W-1:1]};
-      end
-      if (update) begin
-        request <= 1'b1;
-      end
     end
   end
 

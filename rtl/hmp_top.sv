@@ -61,7 +61,6 @@ module hmp_top
   logic [QUARTERS-1:0] slice_fe_ready;
   logic [QUARTERS-1:0] fe_ready;
   logic level_pd_valid;
-  logic count_pd_valid;
 
   // slice requests and returns
   logic [QUARTERS-1:0] sreq_valid;
@@ -132,8 +131,7 @@ module hmp_top
     .slice_fe_ready(slice_fe_ready),
     .fe_ready(fe_ready),
     .level_pd_valid(level_pd_valid),
-    .pd_valid(pd_valid),
-    .count_pd_valid(count_pd_valid)
+    .pd_valid(pd_valid)
   );
 
   assign fe0_ready = fe_ready[0];
@@ -396,7 +394,7 @@ module hmp_top
     .stat_frame(stat_frame),
     .stat_sof_err(stat_sof_err),
     .ctl_rows(ctl_rows),
-    .pd_valid(count_pd_valid),
+    .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_eof(pd_eof)
   );

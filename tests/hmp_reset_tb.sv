@@ -864,8 +864,9 @@ module hmp_reset_tb;
   endfunction
 
   // both resets fall together. The update applies when its request is still high at edge 2
-  // after rst_n's release, and the request clears on the second ring_clk edge after the fall,
-  // or at the status load on the third edge after the update edge when that comes first
+  // after rst_n's release. The request clears on the first ring_clk edge after the fall, but an
+  // update taken on that edge keeps it one edge longer, and the status load on the third edge
+  // after the update edge clears it when that comes first
   function automatic bit [1:0] both_outcomes(input real fall, input real update_edge);
     bit [1:0] taken;
     real first_early;
@@ -882,11 +883,15 @@ module hmp_reset_tb;
     if (taken[1]) begin
       first_early = ring_edge_after(fall - 0.0005);
       first_late = ring_edge_after(fall + sync_window);
-      // after a fall before edge U-1 the update applies only when the reset comes one edge late
+      // after a fall before edge U-1 the update is taken only when the reset comes one edge late
       if (first_early < update_edge - 0.5 * ring_period)
         first_early = first_late;
-      request_early = first_early + ring_period;
-      request_late = first_late + ring_period;
+      request_early = first_early;
+      request_late = first_late;
+      if (request_early < update_edge + ring_period)
+        request_early = update_edge + ring_period;
+      if (request_late < update_edge + ring_period)
+        request_late = update_edge + ring_period;
       if (request_early > update_edge + 3.0 * ring_period)
         request_early = update_edge + 3.0 * ring_period;
       if (request_late > update_edge + 3.0 * ring_period)
@@ -1057,8 +1062,9 @@ module hmp_reset_tb;
       $display("both resets at %0.1f ns from the update edge: %0s rows, expected %s", offsets[point],
                rows == 256 ? "more than 16" : "8", outcome_name(outcomes));
     end
-    // the update can outlast both resets only when edge 2 after rst_n's release, 18 or 19 clk
-    // cycles after the fall, comes before the request clears, at most two ring_clk cycles after it
+    // the update can outlast both resets only when it is taken on the first ring_clk edge after
+    // the fall and edge 2 after rst_n's release, 18 or 19 clk cycles after the fall, comes before
+    // the edge after that one, at most two ring_clk cycles after the fall
     if (lost_points == 0 || (applied_points == 0 && 19.0 * clk_period + sync_window < 2.0 * ring_period))
       $fatal(1, "bench timing: %0d offsets pin the update applied and %0d pin it lost", applied_points, lost_points);
 

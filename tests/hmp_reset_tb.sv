@@ -282,10 +282,14 @@ module hmp_reset_tb;
     return at - ring_phase(at) + ring_period;
   endfunction
 
-  function automatic real clk_edge_after(input real at);
+  function automatic real clk_phase(input real at);
     real since;
     since = at - 0.5 * clk_period;
-    return at - (since - clk_period * $floor(since / clk_period)) + clk_period;
+    return since - clk_period * $floor(since / clk_period);
+  endfunction
+
+  function automatic real clk_edge_after(input real at);
+    return at - clk_phase(at) + clk_period;
   endfunction
 
   // true when the first ring_clk edge after this time may take it or miss it
@@ -723,10 +727,8 @@ module hmp_reset_tb;
   // a reset swept against the update edge that would fall on a clk edge, or on the monitors'
   // sample just before it, is moved 3 ps later so that every simulator orders it the same way
   task automatic clear_of_clk_edge();
-    real since;
     real phase;
-    since = $realtime - 0.5 * clk_period;
-    phase = since - clk_period * $floor(since / clk_period);
+    phase = clk_phase($realtime);
     if (phase < 0.0005 || phase > clk_period - 0.0015)
       #0.003;
   endtask
@@ -1369,6 +1371,195 @@ module hmp_reset_tb;
     $display("ring_rst_n after the status load of a clearing update: the cleared flag is lost");
   endtask
 
+  // power-up state of the ring with an update waiting: the request and the ring logic's reset
+  // register at 1, and a shadow of 8 or 16 rows, so that a copy of it ends the next frame early
+  task automatic deposit_ring_state(output logic [5:0] shadow);
+    shadow = {1'(random32()), 4'b0000, 1'(random32())};
+    force dut.u_ring.request = 1'b1;
+    force dut.u_ring.ring_reset_n = 1'b1;
+    force dut.u_ring.shadow = shadow;
+    #0.001;
+    release dut.u_ring.request;
+    release dut.u_ring.ring_reset_n;
+    release dut.u_ring.shadow;
+    #0.001;
+    if (dut.u_ring.request !== 1'b1 || dut.u_ring.ring_reset_n !== 1'b1 || dut.u_ring.shadow !== shadow)
+      $fatal(1, "bench: the ring holds request %b, ring_reset_n %b and shadow %b after depositing 1, 1 and %b",
+             dut.u_ring.request, dut.u_ring.ring_reset_n, dut.u_ring.shadow, shadow);
+  endtask
+
+  // rst_n, then ring_rst_n 0.5 ns later, from the deposited state. At power-up the state is
+  // deposited before rst_n falls, and otherwise just after it, so that the core cannot copy the
+  // shadow before its reset takes hold
+  task automatic powerup_point(input bit at_power_up, input real ring_fall_phase);
+    logic [5:0] shadow;
+    logic [31:0] read;
+    real ring_fall;
+    real second_edge;
+    real edge_2;
+    bit ended;
+
+    lanes_idle();
+    if (at_power_up) begin
+      deposit_ring_state(shadow);
+      #(0.2 - $realtime);
+    end else begin
+      @(posedge ring_clk);
+      #(ring_period + ring_fall_phase - 0.5);
+      clear_of_clk_edge();
+    end
+    reset_time = $realtime;
+    rst_n = 1'b0;
+    epoch++;
+    open_frame = -1;
+    if (at_power_up) begin
+      #0.001;
+      monitor_armed = 1'b1;
+    end else begin
+      deposit_ring_state(shadow);
+    end
+    #(reset_time + 0.5 - $realtime);
+    ring_rst_n = 1'b0;
+    ring_fall = $realtime;
+    second_edge = ring_edge_after(ring_fall) + ring_period;
+    edge_2 = clk_edge_after(reset_time + 16.0 * clk_period) + 2.0 * clk_period;
+
+    fork
+      restart_lanes(8);
+      release_core();
+      begin
+        #(ring_fall + 4.0 * ring_period - $realtime);
+        ring_rst_n = 1'b1;
+        ring_release_time = $realtime;
+      end
+    join
+    wait_frame_end(open_frame, 1200, ended);
+    if (!ended && out_count == 84 * 8) begin
+      send_rows(open_frame, 8, 8, 0, 0);
+      open_rows = 16;
+      wait_frame_end(open_frame, 1200, ended);
+    end
+    if (ended)
+      fail($sformatf("frame %0d ended after %0d rows after both resets from a waiting request and shadow %b, expected 256 rows",
+                     open_frame, frame_rows[open_frame], shadow));
+    if (out_count != 84 * open_rows)
+      fail($sformatf("frame %0d has %0d histograms after %0d rows, expected %0d", open_frame, out_count, open_rows,
+                     84 * open_rows));
+
+    ring_exchange(random32(), read);
+    if (read !== 32'h0)
+      fail($sformatf("ring read %h after both resets from a waiting request", read));
+    $display("ring_rst_n %0.2f ns after a ring_clk edge, its second edge %0.2f ns from clk edge 2 after rst_n: shadow %b, frame %0d more than 16 rows, ring read 0",
+             ring_phase(ring_fall), second_edge - edge_2, shadow, open_frame);
+  endtask
+
+  // the ring_clk phase of ring_rst_n's fall swept over one cycle, after true power-up
+  task automatic test_powerup();
+    powerup_point(1'b1, 0.0);
+    for (int point = 0; point < 12; point++)
+      powerup_point(1'b0, ring_period * (real'(point) + 0.5) / 12.0);
+  endtask
+
+  // pd_eof beats accepted at the port, and their number when rst_n last fell
+  int port_eofs = 0;
+  int reset_eofs = 0;
+
+  always @(posedge clk_sample)
+    if (pd_valid === 1'b1 && pd_ready === 1'b1 && pd_eof === 1'b1)
+      port_eofs++;
+
+  always @(negedge rst_n)
+    reset_eofs = port_eofs;
+
+  function automatic string capture_edge(input int offset);
+    if (offset == 0)
+      return "C";
+    return $sformatf("C%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  // the held pd_eof beat of an 8-row frame is let go for edge C-1, where C is the capture edge
+  // of an update (the third clk edge after its ring_clk edge), and rst_n falls in the cycle
+  // before edge C-2 to C+1. The status read after the reset counts the beat only when it was
+  // accepted before C
+  task automatic test_eof_reset();
+    int shifts [4] = '{-1, 0, 1, 2};
+    int frame;
+    int rows;
+    int start_eofs;
+    int expected;
+    int counted;
+    int uncounted;
+    real update_edge;
+    real capture;
+    real fall;
+    logic [31:0] word;
+    logic [31:0] read;
+
+    counted = 0;
+    uncounted = 0;
+    foreach (shifts[point]) begin
+      write_config(8);
+      frame = next_frame;
+      next_frame++;
+      start_eofs = reset_eofs;
+      hold_eof = 1'b1;
+      send_rows(frame, 0, 8, 0, 0);
+      for (int cycle = 0; cycle < 2000 && !eof_waiting; cycle++)
+        @(posedge clk);
+      if (!eof_waiting)
+        fail($sformatf("the pd_eof beat of frame %0d was not offered", frame));
+      word = config_word(8);
+      ring_exchange(word, read);
+
+      // an update edge within the window of a clk edge would make C uncertain
+      update_edge = $realtime + update_lead(0.0);
+      while (clk_phase(update_edge) < sync_window || clk_phase(update_edge) > clk_period - sync_window) begin
+        @(posedge ring_clk);
+        update_edge = $realtime + update_lead(0.0);
+      end
+      capture = clk_edge_after(update_edge) + 2.0 * clk_period;
+      fall = capture + real'(shifts[point] - 2) * clk_period + (0.25 + 0.5 * real'(random32() % 1000) / 1000.0) * clk_period;
+      fork
+        ring_update_edge();
+        begin
+          #(capture - 1.5 * clk_period - $realtime);
+          pd_ready = 1'b1;
+        end
+        begin
+          #(capture - 0.5 * clk_period - $realtime);
+          expected = port_eofs - start_eofs;
+        end
+        begin
+          #(fall - $realtime);
+          reset_time = $realtime;
+          rst_n = 1'b0;
+          epoch++;
+          open_frame = -1;
+          release_core();
+        end
+      join
+      hold_eof = 1'b0;
+      counted += expected > 0;
+      uncounted += expected == 0;
+
+      repeat (8) @(posedge ring_clk);
+      ring_exchange(word, read);
+      if (read[7:0] !== word[7:0] || read[31:24] !== 8'h00)
+        fail($sformatf("status word %h, expected configuration byte %h and zero flags", read, word[7:0]));
+      if (int'(read[23:8]) != expected)
+        fail($sformatf("frames completed read %0d after rst_n fell between clk edges %s and %s, expected the %0d pd_eof beats accepted before C",
+                       read[23:8], capture_edge(shifts[point] - 2), capture_edge(shifts[point] - 1), expected));
+      $display("rst_n between clk edges %s and %s of an update: frames completed %0d, as accepted before C",
+               capture_edge(shifts[point] - 2), capture_edge(shifts[point] - 1), read[23:8]);
+
+      // the request was still high after the release, so the update applies again
+      run_frame(3'b001, 0, rows);
+      idle_core_reset();
+    end
+    if (counted == 0 || uncounted == 0)
+      $fatal(1, "bench timing: %0d points with the pd_eof beat accepted before C and %0d without", counted, uncounted);
+  endtask
+
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
       fe_data[lane] = '0;
@@ -1385,7 +1576,8 @@ module hmp_reset_tb;
     setup_done = 1'b1;
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, clk_period, ring_period);
 
-    power_up();
+    if (test_name != "powerup")
+      power_up();
     case (test_name)
       "core": test_core();
       "ring": test_ring();
@@ -1395,6 +1587,8 @@ module hmp_reset_tb;
       "status": test_status(258);
       "status_short": test_status(17);
       "clear_ring": test_clear_ring();
+      "powerup": test_powerup();
+      "eof_reset": test_eof_reset();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);

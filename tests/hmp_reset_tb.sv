@@ -1395,7 +1395,7 @@ module hmp_reset_tb;
     logic [5:0] shadow;
     logic [31:0] read;
     real ring_fall;
-    real second_edge;
+    real first_edge;
     real edge_2;
     bit ended;
 
@@ -1421,7 +1421,9 @@ module hmp_reset_tb;
     #(reset_time + 0.5 - $realtime);
     ring_rst_n = 1'b0;
     ring_fall = $realtime;
-    second_edge = ring_edge_after(ring_fall) + ring_period;
+    first_edge = ring_edge_after(ring_fall);
+    if (first_edge < ring_start)
+      first_edge = ring_start;
     edge_2 = clk_edge_after(reset_time + 16.0 * clk_period) + 2.0 * clk_period;
 
     fork
@@ -1449,8 +1451,8 @@ module hmp_reset_tb;
     ring_exchange(random32(), read);
     if (read !== 32'h0)
       fail($sformatf("ring read %h after both resets from a waiting request", read));
-    $display("ring_rst_n %0.2f ns after a ring_clk edge, its second edge %0.2f ns from clk edge 2 after rst_n: shadow %b, frame %0d more than 16 rows, ring read 0",
-             ring_phase(ring_fall), second_edge - edge_2, shadow, open_frame);
+    $display("ring_rst_n %0.2f ns before a ring_clk edge, the edge after it %0.2f ns from clk edge 2 after rst_n: shadow %b, frame %0d more than 16 rows, ring read 0",
+             first_edge - ring_fall, first_edge + ring_period - edge_2, shadow, open_frame);
   endtask
 
   // the ring_clk phase of ring_rst_n's fall swept over one cycle, after true power-up

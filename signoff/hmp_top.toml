@@ -83,11 +83,12 @@ modes = ["shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 
-# resets of each domain alone and together, ring updates and status reads
+# resets of each domain alone and together, ring updates and status reads, a request left
+# high at power-up, and a held pd_eof beat against rst_n at the capture
 [[extra_bench]]
 top = "hmp_reset_tb"
 files = ["tests/hmp_reset_tb.sv"]
-plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6", "+test=clear_ring +seed=7"]
+plusargs = ["+test=core +seed=1", "+test=ring +seed=2", "+test=both +seed=3", "+test=updates +seed=4", "+test=writes +seed=5", "+test=status_short +seed=6", "+test=clear_ring +seed=7", "+test=eof_reset +seed=8", "+test=powerup +seed=9"]
 
 # the bench's design monitors: the quiet window's premise, port 1's wait, the merge requests,
 # the R2 read pairs and the frame starts' lead, checked in every run of the main bench

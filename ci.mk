@@ -89,7 +89,8 @@ ci-latency:
 ci-xprop:
 	SIM="$(SIM)" scripts/xprop_reset.sh
 
-# ring_rst_n inside the setup window of an update edge and rst_n inside that of a pd_eof edge, in
-# four states: the ring's update and reset terms and the frame count's inputs stay known
+# ring_rst_n inside the setup window of an update edge or of the edge after it, and rst_n inside
+# that of a pd_eof edge, in four states: the retiming stages, the request and the pd_eof register,
+# which read the unknown there, are resolved both ways, and every other ring and count term stays known
 ci-reset-window:
 	SIM_RTL='$(SIM_RTL)' scripts/reset_window.sh

@@ -157,13 +157,17 @@ module hmp_reset_window_tb;
   bit checking = 1'b0;
 
   always @(posedge ring_sample)
-    if (checking && $isunknown({dut.u_ring.update, dut.u_ring.ring_reset_n}))
-      fail($sformatf("the ring's registers read update %b and ring_reset_n %b", dut.u_ring.update, dut.u_ring.ring_reset_n));
+    if (checking && $isunknown({dut.u_ring.update, dut.u_ring.ring_reset_n, dut.u_ring.request}))
+      fail($sformatf("the ring's registers read update %b, ring_reset_n %b and request %b", dut.u_ring.update,
+                     dut.u_ring.ring_reset_n, dut.u_ring.request));
 
+  // the port's valid may be unknown in the window, where only the pd_eof register reads it
   always @(posedge clk_sample)
-    if (checking && $isunknown({dut.u_config.pd_valid, dut.u_config.pd_ready, dut.u_config.pd_eof, dut.u_config.reset_n}))
-      fail($sformatf("the frame count reads pd_valid %b, pd_ready %b, pd_eof %b and reset_n %b", dut.u_config.pd_valid,
-                     dut.u_config.pd_ready, dut.u_config.pd_eof, dut.u_config.reset_n));
+    if (checking && $isunknown({dut.u_config.frames, dut.u_config.eof_taken, dut.u_config.reset_n, dut.u_config.pd_ready,
+                                dut.u_config.pd_eof}))
+      fail($sformatf("the frame count reads frames %b, eof_taken %b and reset_n %b, and the pd_eof register pd_ready %b and pd_eof %b",
+                     dut.u_config.frames, dut.u_config.eof_taken, dut.u_config.reset_n, dut.u_config.pd_ready,
+                     dut.u_config.pd_eof));
 
   // every lane offers a beat in every cycle while it has beats left
   int beats_left [4] = '{default: 0};
@@ -282,7 +286,6 @@ module hmp_reset_window_tb;
   // settle within the cycle
   task automatic ring_window(input bit resolve);
     logic [31:0] read;
-    int code;
     real update_edge;
     bit sampled_unknown;
 
@@ -323,7 +326,13 @@ module hmp_reset_window_tb;
     if (dut.u_config.rows_code !== 5'(NEW_CODE))
       fail($sformatf("configuration %b after ring_rst_n at the update edge, expected %0d", dut.u_config.rows_code, NEW_CODE));
 
-    // a fresh update after the ring reset
+    fresh_update();
+  endtask
+
+  // after a ring reset the ring reads 0 and takes the next update whole
+  task automatic fresh_update();
+    logic [31:0] read;
+    int code;
     ring_exchange(config_word(0), read);
     if (read !== 32'h0)
       fail($sformatf("ring read %h after ring_rst_n", read));
@@ -333,11 +342,84 @@ module hmp_reset_window_tb;
       fail($sformatf("shadow %b and configuration %b after an update of %0d", dut.u_ring.shadow, dut.u_config.rows_code, code));
   endtask
 
+  // ring_rst_n falls inside the setup window of the edge after the update edge, while the
+  // request waits for the acknowledge. The request register reads the synchronizer's unknown
+  // output there, and is set to resolve just after the edge whatever value the simulator gave
+  // it, because an if on an unknown condition takes its else branch and hides the unknown
+  task automatic request_window(input bit request_resolve, input bit reset_resolve);
+    logic [31:0] read;
+    real update_edge;
+    logic request_simulated;
+    bit term_unknown;
+    bit reset_unknown;
+
+    write_config(OLD_CODE);
+    ring_exchange(config_word(NEW_CODE), read);
+    @(negedge ring_clk);
+    cfg_update = 1'b1;
+    update_edge = $realtime + ring_half;
+    @(negedge ring_clk);
+    cfg_update = 1'b0;
+    if (dut.u_ring.request !== 1'b1)
+      fail($sformatf("request %b after the update edge", dut.u_ring.request));
+
+    #(update_edge + 2.0 * ring_half - SETUP_WINDOW - $realtime);
+    ring_rst_n = 1'b0;
+    force dut.u_ring.u_ring_reset_sync.q = 1'bx;
+    #0.001;
+    term_unknown = $isunknown(dut.u_ring.ring_reset_sync_n);
+    #(2.0 * SETUP_WINDOW - 0.001);
+    force dut.u_ring.u_ring_reset_sync.q = 1'b0;
+    release dut.u_ring.u_ring_reset_sync.q;
+    if (!term_unknown)
+      fail("the ring reset synchronizer's output was known in the window");
+    if ($isunknown({dut.u_ring.ring, dut.u_ring.shadow, dut.u_ring.ack_sync}))
+      fail($sformatf("ring %h, shadow %b and ack_sync %b after ring_rst_n at the edge after the update edge", dut.u_ring.ring,
+                     dut.u_ring.shadow, dut.u_ring.ack_sync));
+    request_simulated = dut.u_ring.request;
+    force dut.u_ring.request = request_resolve;
+    release dut.u_ring.request;
+    reset_unknown = $isunknown(dut.u_ring.ring_reset_n);
+    if (reset_unknown) begin
+      force dut.u_ring.ring_reset_n = reset_resolve;
+      release dut.u_ring.ring_reset_n;
+    end
+
+    // the second edge after the fall
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (dut.u_ring.request !== 1'b0)
+      fail($sformatf("request %b after the second ring_clk edge after ring_rst_n fell", dut.u_ring.request));
+
+    // ring_rst_n low for its minimum length
+    #(update_edge + 2.0 * ring_half - SETUP_WINDOW + 8.0 * ring_half - $realtime);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+
+    $display("ring_rst_n at the edge after the update edge, request %b and resolved to %0d, ring_reset_n %s: shadow %0d, configuration %0d",
+             request_simulated, request_resolve,
+             reset_unknown ? $sformatf("unknown and resolved to %0d", reset_resolve) : "known", dut.u_ring.shadow[4:0],
+             dut.u_config.rows_code);
+    if (dut.u_ring.shadow !== 6'(NEW_CODE))
+      fail($sformatf("shadow %b after ring_rst_n at the edge after the update edge, expected rows code %0d", dut.u_ring.shadow,
+                     NEW_CODE));
+    if (dut.u_config.rows_code !== 5'(NEW_CODE))
+      fail($sformatf("configuration %b after ring_rst_n at the edge after the update edge, expected %0d", dut.u_config.rows_code,
+                     NEW_CODE));
+    fresh_update();
+  endtask
+
   // rst_n falls inside the setup window of the edge that takes the held pd_eof beat. The
-  // distribution stage is a retiming stage too and is set to resolve in the same way
-  task automatic core_window(input bit resolve, input int completed);
+  // distribution stage is a retiming stage too and is set to resolve in the same way. So is
+  // the register that takes the beat for the count from the port's gated valid, which reads
+  // that valid unknown, whatever value the simulator gave it
+  task automatic core_window(input bit reset_resolve, input bit eof_resolve, input int completed);
     logic [15:0] frames;
-    bit sampled_unknown;
+    logic eof_simulated;
+    logic eof_bit;
+    bit reset_unknown;
+    bit valid_unknown;
 
     write_config(0);
     hold_eof = 1'b1;
@@ -356,19 +438,35 @@ module hmp_reset_window_tb;
     #(CLK_HALF - SETUP_WINDOW);
     rst_n = 1'b0;
     force dut.u_reset.u_reset_sync.q = 1'bx;
-    #(2.0 * SETUP_WINDOW);
+    #0.001;
+    valid_unknown = $isunknown(dut.u_config.pd_valid);
+    #(2.0 * SETUP_WINDOW - 0.001);
     force dut.u_reset.u_reset_sync.q = 1'b0;
     release dut.u_reset.u_reset_sync.q;
-    sampled_unknown = $isunknown(dut.u_reset.partition_rst_n);
-    if (sampled_unknown) begin
-      force dut.u_reset.partition_rst_n = resolve;
+    reset_unknown = $isunknown(dut.u_reset.partition_rst_n);
+    if (reset_unknown) begin
+      force dut.u_reset.partition_rst_n = reset_resolve;
       release dut.u_reset.partition_rst_n;
     end
-    $display("rst_n at the pd_eof edge, partition_rst_n %s: frames completed %0d, %0d before",
-             sampled_unknown ? $sformatf("unknown and resolved to %0d", resolve) : "known", dut.u_config.frames, frames);
-    // the frame counts as completed, although pd_valid falls at once
-    if (dut.u_config.frames !== frames + 16'd1)
-      fail($sformatf("frames completed %b after rst_n at the pd_eof edge, expected %0d", dut.u_config.frames, frames + 16'd1));
+    if (!valid_unknown)
+      fail("pd_valid at the frame count was known in the window");
+    eof_simulated = dut.u_config.eof_taken;
+    force dut.u_config.eof_taken = eof_resolve;
+    release dut.u_config.eof_taken;
+    eof_bit = dut.u_config.eof_taken;
+    if ($isunknown(eof_bit))
+      fail($sformatf("eof_taken %b after the window", eof_bit));
+
+    // the count takes the beat on the next edge, before the reset clears it
+    @(posedge clk);
+    @(negedge clk);
+    $display("rst_n at the pd_eof edge, partition_rst_n %s, eof_taken %s: frames completed %0d, %0d before",
+             reset_unknown ? $sformatf("unknown and resolved to %0d", reset_resolve) : "known",
+             $sformatf("%b and resolved to %0d", eof_simulated, eof_resolve),
+             dut.u_config.frames, frames);
+    if (dut.u_config.frames !== frames + 16'(eof_bit))
+      fail($sformatf("frames completed %b after rst_n at the pd_eof edge, expected %0d", dut.u_config.frames,
+                     frames + 16'(eof_bit)));
     hold_eof = 1'b0;
     eof_held = 1'b0;
 
@@ -399,10 +497,16 @@ module hmp_reset_window_tb;
       "ring": begin
         ring_window(1'b0);
         ring_window(1'b1);
+        request_window(1'b0, 1'b0);
+        request_window(1'b1, 1'b1);
+        request_window(1'b0, 1'b1);
+        request_window(1'b1, 1'b0);
       end
       "core": begin
-        core_window(1'b0, 0);
-        core_window(1'b1, 1);
+        core_window(1'b0, 1'b0, 0);
+        core_window(1'b1, 1'b1, 1);
+        core_window(1'b0, 1'b1, 1);
+        core_window(1'b1, 1'b0, 1);
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -380,11 +380,13 @@ blocked; the status load and bits 31:8 unchanged; chain 23 one flop longer.
        flags with an old ``shadow[5]`` of 1 for a status that the ring, in
        reset, never loads.
      - serious
-     - The ring's logic takes its reset from a register after the
-       synchronizer, so the update term changes only at ``ring_clk`` edges,
-       and the reset table gives the outcome of an update in each cycle of
-       a ring reset. The frame count likewise reads the port's valid
-       without the core's reset synchronizer output.
+     - The ring register and the update term take their reset from a
+       register after the synchronizer, so the update term and the shadow
+       change only at ``ring_clk`` edges, and the reset table gives the
+       outcome of an update in each cycle of a ring reset. The request, a
+       single register, also reads the synchronizer output and resolves
+       whole. The frame count likewise takes each accepted ``pd_eof`` beat
+       through a single register.
      - The four-state reset window runs (``tests/hmp_reset_window_tb.sv``,
        ``make ci-reset-window``), which fail on the RTL without the
        register.

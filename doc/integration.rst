@@ -202,7 +202,12 @@ reset          minimum length   alone, it                         first accepted
                                                                   late). The first update is taken
                                                                   once the core has dropped its
                                                                   acknowledge.
-both           both lengths     both of the above                 both of the above
+both           both lengths,    both of the above, and a request  both of the above
+               ``ring_rst_n``   left high by power-up or by an
+               falling before   update cannot reach the
+               ``rst_n`` or at  configuration
+               most 7 ``clk``
+               cycles after it
 ============== ================ ================================= ===================================
 
 The reset bench (``tests/hmp_reset_tb.sv``) shows the following, with each
@@ -222,6 +227,15 @@ reset held for exactly its minimum length at a random phase:
   that the reset table gives at each point, and accepts either only within
   0.2 ns of an edge. A shift on the first edge after ``ring_rst_n`` falls
   is taken, and the ring reads 0 after every point.
+- From a power-up state with the ring's request and its logic's reset
+  register at 1 and a shadow of 8 or 16 rows, both resets at their minimum
+  lengths, ``ring_rst_n`` falling 0.5 ns after ``rst_n``, leave the next
+  frame at 256 rows and the ring at 0. The run deposits that state at time
+  0 and again at 12 phases of ``ring_clk`` over one cycle (run ``powerup``).
+- A held ``pd_eof`` beat is let go for the edge before the capture edge C of
+  an update, with ``rst_n`` falling in the cycle that ends at edge C-2,
+  C-1, C or C+1. The status read after the reset counts the beat exactly
+  when it was accepted before C (run ``eof_reset``).
 - ``depth_out`` equals ``depth_in`` of two cycles before on every edge,
   across every reset.
 - ``ring_rst_n`` asserted in any ``clk`` cycle
@@ -234,17 +248,24 @@ The four-state reset simulation (``scripts/xprop_reset.sh``) starts from an
 unknown state, holds both resets for their minimum lengths and finds no
 unknown value on any control output afterward. The four-state reset window
 runs (``make ci-reset-window``) let ``ring_rst_n`` fall inside the setup
-window of an update edge and ``rst_n`` inside that of the edge that takes
-a ``pd_eof`` beat, modelled as an unknown at the synchronizer's output
-around the edge. No register but a reset's retiming register reads an
-unknown term, the update is applied whole, and the frame count stays
-known and counts the frame.
+window of an update edge or of the edge after it, and ``rst_n`` inside
+that of the edge that takes a ``pd_eof`` beat, modelled as an unknown at
+the synchronizer's output around the edge. Only the reset's retiming
+register, the request and the ``pd_eof`` register read an unknown term, and
+each is set to either value after the edge. The update is applied whole
+in every case, the request is low after the second edge after the fall,
+and the frame count stays known and adds the beat as the ``pd_eof``
+register resolved.
 
 What rests on reading of the RTL (``rtl/hmp_reset.sv``,
 ``rtl/hmp_ring.sv``, ``rtl/hmp_config.sv``):
 
 - That the minimum lengths suffice at any phase. The bench holds each reset
   for exactly that length and does not try shorter ones.
+- That both resets leave the configuration at 256 rows with ``ring_rst_n``
+  falling anywhere from before ``rst_n`` to 7 ``clk`` cycles after it. The
+  power-up run has it 0.5 ns after ``rst_n`` alone, and deposits only the
+  request, the ring logic's reset register and the shadow.
 - Which of the two outcomes an update in flight gets when ``rst_n`` comes
   while the ring has seen the core's acknowledge. The request synchronizer
   in the core and the acknowledge synchronizer in the ring are never

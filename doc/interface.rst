@@ -171,7 +171,8 @@ ring                        ``ring_clk`` 32    ``ring_rst_n`` 0     the shift re
 shadow                      ``ring_clk`` 6     none                 ring bits 5:0 of the last update
 request                     ``ring_clk`` 1     ``ring_rst_n`` 0     update waiting for the core
 ring logic reset            ``ring_clk`` 1     none                 the ring reset synchronizer's output one
-                                                                    edge later, the reset of the three above
+                                                                    edge later, the reset of the ring and of
+                                                                    the update term
 configuration register      ``clk``      5     ``rst_n``      31    rows code for the next frame start
 acknowledge                 ``clk``      1     ``rst_n``      0     the configuration register holds the shadow
 frame configuration         ``clk``      2x5   ``rst_n``      31    rows code of the frames of each parity
@@ -179,11 +180,14 @@ frame starts of each slice  ``clk``      4x2   ``rst_n``      0     changes of t
                                                                     modulo 4
 frame starts of the leader  ``clk``      2     ``rst_n``      0     new frames started, modulo 4
 ``ctl_rows`` of each slice  ``clk``      4x5   ``rst_n``      31    the entry of the slice's ``stat_frame``
-frames completed            ``clk``      16    ``rst_n``      0     ``pd_eof`` beats accepted at the top's port
+accepted end of frame       ``clk``      1     ``rst_n``      0     a ``pd_eof`` beat accepted at the top's port
+                                                                    at the edge before
+frames completed            ``clk``      16    ``rst_n``      0     ``pd_eof`` beats accepted at the top's port,
+                                                                    counted one edge later
 framing flags               ``clk``      4     ``rst_n``      0     set by the slice's ``stat_sof_err``, held,
                                                                     cleared at a capture with ``sof_clear``
-captured status             ``clk``      20    none                 frames completed and framing flags at the
-                                                                    copy
+captured status             ``clk``      20    none                 frames completed with the accepted end of
+                                                                    frame, and framing flags, at the copy
 =========================== ============ ===== ============== ===== ============================================
 
 The status is captured once for each request. A copy that repeats a
@@ -213,12 +217,16 @@ from a register that rises one cycle after every partition has left reset.
 With ``rst_n`` released before rising edge 0, the first beat can be accepted
 at rising edge 5.
 
-``ring_rst_n`` clears a two-stage synchronizer on ``ring_clk`` at once, and
-the ring's logic takes its reset from a register after the synchronizer, so
-that this reset changes only at a ``ring_clk`` edge and no term of the ring's other registers sees the asynchronous fall. After ``ring_rst_n`` falls, a
-shift or update on the next rising ``ring_clk`` edge is still taken, and
-the ring and the request clear on the edge after it, or one edge later when
-the fall came within the setup window of the first. With edge 1 the first
+``ring_rst_n`` clears a two-stage synchronizer on ``ring_clk`` at once. The
+ring register and the update logic take their reset from a register after
+the synchronizer, so that they see this reset only at a ``ring_clk`` edge.
+After ``ring_rst_n`` falls, a shift or update on the next rising
+``ring_clk`` edge is still taken, and the ring clears on the edge after it,
+or one edge later when the fall came within the setup window of the first.
+The update request also reads the synchronizer output. It clears on the
+first rising ``ring_clk`` edge after the fall, or on the second when the
+fall came within the setup window of the first, and a request that an
+update sets on that edge clears on the next one. With edge 1 the first
 rising ``ring_clk`` edge after release, the first shift or update may come
 on edge 4, or edge 5 when the synchronizer resolves late. Shifts and
 updates on the earlier edges are ignored.
@@ -239,11 +247,12 @@ reset          effect
                is applied at edge 4, even if it had been acknowledged
                before the reset; one whose request fell before edge 2 is
                not, and a request falling within the synchronizer's
-               window of edge 2 may get either outcome. The frame count
-               reads the port's valid without the synchronizer output, so
-               a frame whose last beat is offered with ``pd_ready`` high
-               in the ``clk`` cycle in which ``rst_n`` falls counts as
-               completed, although ``pd_valid`` falls at once.
+               window of edge 2 may get either outcome. A ``pd_eof`` beat
+               offered in the ``clk`` cycle in which ``rst_n`` falls is
+               not accepted, because ``pd_valid`` falls at once, and is
+               not counted. One offered when ``rst_n`` falls inside the
+               setup window of the edge may be counted or not, whichever
+               the peak detector sees.
 ``ring_rst_n`` the ring register and the request clear. An update on the
                first rising ``ring_clk`` edge after ``ring_rst_n`` falls
                is applied whole: the shadow takes it, the request rises
@@ -264,17 +273,30 @@ reset          effect
                status load from a ring reset, so it cannot keep them. A ring
                reset after the load clears the loaded status in the ring
                with the same outcome.
-both           both of the above
+both           both of the above. With ``ring_rst_n`` falling before
+               ``rst_n`` or no more than 7 ``clk`` cycles after it, a
+               request that is high when the resets fall, whether left by
+               an update or by power-up, is low before edge 2 after the
+               release of ``rst_n``, so the configuration is 256 rows. An
+               update on the first ``ring_clk`` edge after ``ring_rst_n``
+               falls is applied at edge 4 when its request is still high at
+               edge 2, and is lost otherwise.
 ============== =============================================================
 
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``ring_rst_n`` low for
 4 ``ring_clk`` cycles. The ``rst_n`` figure covers the synchronizer (2), the
 distribution (2), the port gate (1) and the deepest pipeline, which clears in
-one cycle because the reset is synchronous, with margin. The ``ring_rst_n``
-figure covers the ring logic's reset register (1, or 2 when the fall comes
-within a setup window), the clear of the request (1) and the time the core
-needs to see the request fall and drop its acknowledge (under 5 ``clk``
-cycles), so the handshake is idle when the ring's logic leaves reset. ``ring_clk`` must run through every ring
+one cycle because the reset is synchronous, with margin. With both resets,
+it also covers the clear of a request that was high when they fell: the
+request is low one ``ring_clk`` period and a setup window after
+``ring_rst_n`` falls (10.0 ns at 100 MHz), and the core reads it through
+its two-stage synchronizer at edge 2 after release, at least 18 ``clk``
+cycles after ``rst_n`` falls, hence the 7 cycles by which ``ring_rst_n`` may
+follow. The ``ring_rst_n`` figure covers the ring logic's reset register (1,
+or 2 when the fall comes within a setup window), the clear of a request
+that an update sets on the first edge (1) and the time the core needs to
+see the request fall and drop its acknowledge (under 5 ``clk`` cycles), so
+the handshake is idle when the ring's logic leaves reset. ``ring_clk`` must run through every ring
 reset, since its length is counted in ``ring_clk`` cycles, also where the
 ring is never used. It may stop while the handshake is idle.
 

@@ -272,8 +272,13 @@ RC, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in the top. Apart from the port gates
-below, the logic takes each reset from a register after its synchronizer,
-so the reset changes only at an edge of its clock. The core reset reaches every
+below and two single-bit registers, the logic takes each reset from a
+register after its synchronizer, so the reset changes only at an edge of
+its clock. The ring's update request also reads the ring reset's
+synchronizer output, so that it clears on the first ``ring_clk`` edge after
+``ring_rst_n`` falls, and the frame count takes each ``pd_eof`` beat that
+the gated port accepts through one register. Each of the two is left whole
+by a reset that falls inside its setup window. The core reset reaches every
 register as a synchronous reset at the same depth, because ASAP7 has no scan
 flop with an asynchronous reset. The lane ready and output valid ports are
 gated by the synchronizer output, and the gate opens one cycle after the

@@ -1371,70 +1371,65 @@ module hmp_reset_tb;
     $display("ring_rst_n after the status load of a clearing update: the cleared flag is lost");
   endtask
 
-  // power-up state of the ring with an update waiting: the request and the ring logic's reset
-  // register at 1, and a shadow of 8 or 16 rows, so that a copy of it ends the next frame early
-  task automatic deposit_ring_state(output logic [5:0] shadow);
-    shadow = {1'(random32()), 4'b0000, 1'(random32())};
-    force dut.u_ring.request = 1'b1;
-    force dut.u_ring.ring_reset_n = 1'b1;
-    force dut.u_ring.shadow = shadow;
-    #0.001;
-    release dut.u_ring.request;
-    release dut.u_ring.ring_reset_n;
-    release dut.u_ring.shadow;
-    #0.001;
-    if (dut.u_ring.request !== 1'b1 || dut.u_ring.ring_reset_n !== 1'b1 || dut.u_ring.shadow !== shadow)
-      $fatal(1, "bench: the ring holds request %b, ring_reset_n %b and shadow %b after depositing 1, 1 and %b",
-             dut.u_ring.request, dut.u_ring.ring_reset_n, dut.u_ring.shadow, shadow);
-  endtask
-
-  // rst_n, then ring_rst_n 0.5 ns later, from the deposited state. At power-up the state is
-  // deposited before rst_n falls, and otherwise just after it, so that the core cannot copy the
-  // shadow before its reset takes hold
-  task automatic powerup_point(input bit at_power_up, input real ring_fall_phase);
+  // an update of 8 or 16 rows on ring_clk edge U, then rst_n before the clk edge after U and
+  // ring_rst_n 0.5 ns later. The core's reset takes hold at the second clk edge after rst_n falls,
+  // ahead of its copy at the third after U, and the request is still high when both resets fall.
+  // U and the fall are kept clear of clk edges to make the edge counts exact
+  task automatic powerup_point(input real update_phase, input real fall_fraction, output bit late_clear);
     logic [5:0] shadow;
+    logic [31:0] word;
     logic [31:0] read;
+    real update_edge;
+    real window;
+    real fall;
     real ring_fall;
-    real first_edge;
+    real second_edge;
     real edge_2;
     bit ended;
 
     lanes_idle();
-    if (at_power_up) begin
-      deposit_ring_state(shadow);
-      #(0.2 - $realtime);
-    end else begin
+    word = config_word(8 + 8 * int'(random32() % 2), 1'(random32()));
+    shadow = word[5:0];
+    ring_exchange(word, read);
+
+    update_edge = $realtime + update_lead(0.0);
+    for (int cycle = 0; clk_phase(update_edge) < update_phase || clk_phase(update_edge) >= update_phase + 0.05; cycle++) begin
+      if (cycle == 5000)
+        $fatal(1, "bench timing: no update edge within 0.05 ns after clk phase %0.2f ns in 5000 ring_clk cycles", update_phase);
       @(posedge ring_clk);
-      #(ring_period + ring_fall_phase - 0.5);
-      clear_of_clk_edge();
+      update_edge = $realtime + update_lead(0.0);
     end
-    reset_time = $realtime;
-    rst_n = 1'b0;
-    epoch++;
-    open_frame = -1;
-    if (at_power_up) begin
-      #0.001;
-      monitor_armed = 1'b1;
-    end else begin
-      deposit_ring_state(shadow);
-    end
-    #(reset_time + 0.5 - $realtime);
-    ring_rst_n = 1'b0;
-    ring_fall = $realtime;
-    first_edge = ring_edge_after(ring_fall);
-    if (first_edge < ring_start)
-      first_edge = ring_start;
-    edge_2 = clk_edge_after(reset_time + 16.0 * clk_period) + 2.0 * clk_period;
+    window = clk_edge_after(update_edge) - sync_window - update_edge - 0.05;
+    if (window <= 0.0)
+      $fatal(1, "bench timing: no room for rst_n between the update edge and the clk edge after it");
+    fall = update_edge + 0.05 + fall_fraction * window;
 
     fork
-      restart_lanes(8);
-      release_core();
+      ring_update_edge();
       begin
-        #(ring_fall + 4.0 * ring_period - $realtime);
-        ring_rst_n = 1'b1;
-        ring_release_time = $realtime;
+        #(fall - $realtime);
+        reset_time = $realtime;
+        rst_n = 1'b0;
+        epoch++;
+        open_frame = -1;
+        #0.5;
+        ring_rst_n = 1'b0;
+        ring_fall = $realtime;
+        fork
+          restart_lanes(8);
+          release_core();
+          begin
+            #(ring_fall + 4.0 * ring_period - $realtime);
+            ring_rst_n = 1'b1;
+            ring_release_time = $realtime;
+          end
+        join
       end
     join
+    second_edge = ring_edge_after(ring_fall) + ring_period;
+    edge_2 = clk_edge_after(reset_time + 16.0 * clk_period) + 2.0 * clk_period;
+    late_clear = second_edge > edge_2 + sync_window;
+
     wait_frame_end(open_frame, 1200, ended);
     if (!ended && out_count == 84 * 8) begin
       send_rows(open_frame, 8, 8, 0, 0);
@@ -1442,24 +1437,32 @@ module hmp_reset_tb;
       wait_frame_end(open_frame, 1200, ended);
     end
     if (ended)
-      fail($sformatf("frame %0d ended after %0d rows after both resets from a waiting request and shadow %b, expected 256 rows",
-                     open_frame, frame_rows[open_frame], shadow));
+      fail($sformatf("frame %0d ended after %0d rows after both resets, rst_n %0.2f ns after an update of shadow %b, expected 256 rows",
+                     open_frame, frame_rows[open_frame], reset_time - update_edge, shadow));
     if (out_count != 84 * open_rows)
       fail($sformatf("frame %0d has %0d histograms after %0d rows, expected %0d", open_frame, out_count, open_rows,
                      84 * open_rows));
 
     ring_exchange(random32(), read);
     if (read !== 32'h0)
-      fail($sformatf("ring read %h after both resets from a waiting request", read));
-    $display("ring_rst_n %0.2f ns before a ring_clk edge, the edge after it %0.2f ns from clk edge 2 after rst_n: shadow %b, frame %0d more than 16 rows, ring read 0",
-             first_edge - ring_fall, first_edge + ring_period - edge_2, shadow, open_frame);
+      fail($sformatf("ring read %h after both resets, rst_n %0.2f ns after an update", read, reset_time - update_edge));
+    $display("update edge at clk phase %0.2f ns, rst_n %0.2f ns after it, the second ring_clk edge after ring_rst_n %0.2f ns from clk edge 2 after release: shadow %b, frame %0d more than 16 rows, ring read 0",
+             clk_phase(update_edge), reset_time - update_edge, second_edge - edge_2, shadow, open_frame);
   endtask
 
-  // the ring_clk phase of ring_rst_n's fall swept over one cycle, after true power-up
+  // the update edge at four clk phases, and rst_n early, midway and late in the room before the
+  // clk edge after it
   task automatic test_powerup();
-    powerup_point(1'b1, 0.0);
-    for (int point = 0; point < 12; point++)
-      powerup_point(1'b0, ring_period * (real'(point) + 0.5) / 12.0);
+    int late_points;
+    bit late_clear;
+    late_points = 0;
+    for (int point = 0; point < 12; point++) begin
+      powerup_point(sync_window + (clk_period - 2.0 * sync_window) * real'(point / 3) / 4.0,
+                    (real'(point % 3) + 0.5) / 3.0, late_clear);
+      late_points += late_clear;
+    end
+    if (late_points == 0)
+      $fatal(1, "bench timing: at no point did the second ring_clk edge after ring_rst_n fell come after clk edge 2 after release");
   endtask
 
   // pd_eof beats accepted at the port, and their number when rst_n last fell
@@ -1578,8 +1581,7 @@ module hmp_reset_tb;
     setup_done = 1'b1;
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, clk_period, ring_period);
 
-    if (test_name != "powerup")
-      power_up();
+    power_up();
     case (test_name)
       "core": test_core();
       "ring": test_ring();

@@ -91,6 +91,8 @@ ci-xprop:
 
 # ring_rst_n inside the setup window of an update edge or of the edge after it, and rst_n inside
 # that of a pd_eof edge, in four states: the retiming stages, the request and the pd_eof register,
-# which read the unknown there, are resolved both ways, and every other ring and count term stays known
+# which read the unknown there, are resolved both ways, and every other ring and count term stays
+# known. The powerup runs reset both domains from the unknown start with a request and a shadow of
+# 8 or 16 rows deposited, at ring_clk phases set by the seed, and the configuration stays at 256 rows
 ci-reset-window:
 	SIM_RTL='$(SIM_RTL)' scripts/reset_window.sh

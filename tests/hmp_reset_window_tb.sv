@@ -172,12 +172,13 @@ module hmp_reset_window_tb;
   // every lane offers a beat in every cycle while it has beats left
   int beats_left [4] = '{default: 0};
   int lane_beat [4] = '{default: 0};
+  int frame_beats = FRAME_ROWS * ROW_BEATS;
 
   always @(posedge clk_sample)
     for (int lane = 0; lane < 4; lane++)
       if (fe_valid[lane] === 1'b1 && fe_ready[lane] === 1'b1) begin
         beats_left[lane]--;
-        lane_beat[lane] = (lane_beat[lane] + 1) % (FRAME_ROWS * ROW_BEATS);
+        lane_beat[lane] = (lane_beat[lane] + 1) % frame_beats;
       end
 
   always @(negedge clk)
@@ -484,15 +485,111 @@ module hmp_reset_window_tb;
     read_frames(1);
   endtask
 
+  // histograms out, and the configuration from rst_n's release on
+  int histograms = 0;
+  int eof_histogram = 0;
+  bit watch_config = 1'b0;
+  logic [4:0] config_seen = 5'd31;
+
+  always @(posedge clk_sample)
+    if (pd_valid === 1'b1 && pd_ready === 1'b1 && pd_last === 1'b1) begin
+      histograms++;
+      if (pd_eof === 1'b1 && eof_histogram == 0)
+        eof_histogram = histograms;
+    end
+
+  always @(posedge clk_sample)
+    if (watch_config && dut.u_config.rows_code !== 5'd31) begin
+      config_seen = dut.u_config.rows_code;
+      fail($sformatf("configuration %b after both resets from a waiting request, expected the 256-row code 31",
+                     config_seen));
+      watch_config = 1'b0;
+    end
+
+  // power-up with an update waiting: the request and the ring logic's reset register at 1 and a
+  // shadow of 8 or 16 rows, deposited over the unknown start before the clocks run. The first
+  // ring_clk edge comes at the seed's phase after ring_rst_n falls
+  task automatic powerup_window();
+    logic [5:0] shadow;
+    logic [31:0] read;
+    real clocks_start;
+    real ring_fall;
+    real release_time;
+    real edge_2;
+    real second_edge;
+
+    shadow = {1'(random32()), 4'b0000, 1'(random32())};
+    force dut.u_ring.request = 1'b1;
+    force dut.u_ring.ring_reset_n = 1'b1;
+    force dut.u_ring.shadow = shadow;
+    #0.001;
+    release dut.u_ring.request;
+    release dut.u_ring.ring_reset_n;
+    release dut.u_ring.shadow;
+    #0.001;
+    if (dut.u_ring.request !== 1'b1 || dut.u_ring.ring_reset_n !== 1'b1 || dut.u_ring.shadow !== shadow)
+      $fatal(1, "bench: the ring holds request %b, ring_reset_n %b and shadow %b after depositing 1, 1 and %b",
+             dut.u_ring.request, dut.u_ring.ring_reset_n, dut.u_ring.shadow, shadow);
+    clocks_start = $realtime;
+    clocks_on = 1'b1;
+
+    #(0.5 - $realtime);
+    rst_n = 1'b0;
+    #0.5;
+    ring_rst_n = 1'b0;
+    ring_fall = $realtime;
+    second_edge = clocks_start + ring_start + 2.0 * ring_half;
+    frame_beats = 256 * ROW_BEATS;
+    fork
+      begin
+        #8.0;
+        @(negedge clk);
+        beats_left = '{default: 16 * ROW_BEATS};
+      end
+      begin
+        #16.0;
+        rst_n = 1'b1;
+        release_time = $realtime;
+        watch_config = 1'b1;
+      end
+      begin
+        #(ring_fall + 8.0 * ring_half - $realtime);
+        ring_rst_n = 1'b1;
+        repeat (3) @(posedge ring_clk);
+        checking = 1'b1;
+      end
+    join
+    edge_2 = clocks_start + 2.0 * CLK_HALF * ($ceil((release_time - clocks_start) / (2.0 * CLK_HALF)) + 2.0);
+
+    // the frame offered from inside the reset must not end after 8 or 16 rows
+    for (int cycle = 0; cycle < 20000 && histograms < 84 * 16 && eof_histogram == 0; cycle++)
+      @(posedge clk);
+    ring_exchange(config_word(0), read);
+    $display("power-up with request 1 and shadow %b, ring_clk edges %0.2f and %0.2f ns after ring_rst_n, the second %0.2f ns from clk edge 2 after release: configuration %0d, %s, ring read %h",
+             shadow, second_edge - 2.0 * ring_half - ring_fall, second_edge - ring_fall, second_edge - edge_2, config_seen,
+             eof_histogram > 0 ? $sformatf("pd_eof on histogram %0d", eof_histogram) :
+             $sformatf("%0d histograms and no pd_eof", histograms), read);
+    if (eof_histogram > 0)
+      fail($sformatf("pd_eof on histogram %0d of the frame after both resets, shadow %b", eof_histogram, shadow));
+    else if (histograms < 84 * 16)
+      fail($sformatf("%0d histograms after 16 rows of the frame after both resets, expected %0d", histograms, 84 * 16));
+    if (read !== 32'h0)
+      fail($sformatf("ring read %h after both resets", read));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (32'(seed) * 32'h9e3779b9);
     ring_half = 5.0 + 0.001 * real'(seed % 5);
-    ring_start = 2.2 + 0.001 * real'(random32() % 5000);
+    if (test_name == "powerup")
+      ring_start = 1.1 + 0.001 * real'(random32() % 9800);
+    else
+      ring_start = 2.2 + 0.001 * real'(random32() % 5000);
     $display("test %s, seed %0d, ring_clk %0.3f ns", test_name, seed, 2.0 * ring_half);
 
-    power_up();
+    if (test_name != "powerup")
+      power_up();
     case (test_name)
       "ring": begin
         ring_window(1'b0);
@@ -508,6 +605,7 @@ module hmp_reset_window_tb;
         core_window(1'b0, 1'b1, 1);
         core_window(1'b1, 1'b0, 1);
       end
+      "powerup": powerup_window();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);

@@ -227,11 +227,16 @@ reset held for exactly its minimum length at a random phase:
   that the reset table gives at each point, and accepts either only within
   0.2 ns of an edge. A shift on the first edge after ``ring_rst_n`` falls
   is taken, and the ring reads 0 after every point.
-- From a power-up state with the ring's request and its logic's reset
-  register at 1 and a shadow of 8 or 16 rows, both resets at their minimum
-  lengths, ``ring_rst_n`` falling 0.5 ns after ``rst_n``, leave the next
-  frame at 256 rows and the ring at 0. The run deposits that state at time
-  0 and again at 12 phases of ``ring_clk`` over one cycle (run ``powerup``).
+- An update of 8 or 16 rows whose request is still high when both resets
+  fall is not applied. The bench places the update edge at four ``clk``
+  phases between 0.2 and 0.7 ns and lets ``rst_n`` fall at three offsets
+  after it, at least 0.2 ns before the next ``clk`` edge, so that the
+  core's reset takes hold ahead of its copy. ``ring_rst_n`` falls 0.5 ns
+  later, and both are held for their minimum lengths. At each of the 12
+  points the next frame runs past 16 rows and the ring reads 0 (run
+  ``powerup``). The run stops as a bench timing fault when no point has the
+  second ``ring_clk`` edge after the fall later than ``clk`` edge 2 after
+  release.
 - A held ``pd_eof`` beat is let go for the edge before the capture edge C of
   an update, with ``rst_n`` falling in the cycle that ends at edge C-2,
   C-1, C or C+1. The status read after the reset counts the beat exactly
@@ -255,7 +260,13 @@ register, the request and the ``pd_eof`` register read an unknown term, and
 each is set to either value after the edge. The update is applied whole
 in every case, the request is low after the second edge after the fall,
 and the frame count stays known and adds the beat as the ``pd_eof``
-register resolved.
+register resolved. The ``powerup`` window runs deposit the request and
+the ring logic's reset register at 1 and a shadow of 8 or 16 rows over the
+unknown start, let ``rst_n`` fall at 0.5 ns and ``ring_rst_n`` at 1 ns, and
+place the first ``ring_clk`` edge at a phase set by the seed. The
+configuration register holds the 256-row code from the release on, and the
+next frame runs past 16 rows. Seeds 1 and 5 put the second ``ring_clk``
+edge after the fall later than ``clk`` edge 2 after release.
 
 What rests on reading of the RTL (``rtl/hmp_reset.sv``,
 ``rtl/hmp_ring.sv``, ``rtl/hmp_config.sv``):
@@ -264,8 +275,9 @@ What rests on reading of the RTL (``rtl/hmp_reset.sv``,
   for exactly that length and does not try shorter ones.
 - That both resets leave the configuration at 256 rows with ``ring_rst_n``
   falling anywhere from before ``rst_n`` to 7 ``clk`` cycles after it. The
-  power-up run has it 0.5 ns after ``rst_n`` alone, and deposits only the
-  request, the ring logic's reset register and the shadow.
+  ``powerup`` runs of both benches have it 0.5 ns after ``rst_n`` alone,
+  and the window runs deposit only the request, the ring logic's reset
+  register and the shadow.
 - Which of the two outcomes an update in flight gets when ``rst_n`` comes
   while the ring has seen the core's acknowledge. The request synchronizer
   in the core and the acknowledge synchronizer in the ring are never

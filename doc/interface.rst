@@ -251,8 +251,8 @@ reset          effect
                offered in the ``clk`` cycle in which ``rst_n`` falls is
                not accepted, because ``pd_valid`` falls at once, and is
                not counted. One offered when ``rst_n`` falls inside the
-               setup window of the edge may be counted or not, whichever
-               the peak detector sees.
+               setup window of the edge may be counted or not, whether or
+               not the peak detector takes it.
 ``ring_rst_n`` the ring register and the request clear. An update on the
                first rising ``ring_clk`` edge after ``ring_rst_n`` falls
                is applied whole: the shadow takes it, the request rises

@@ -629,8 +629,8 @@ buffer tree of ``scan_en``.
 The tester shifts the 24 chains together, so a pattern load takes as many
 shift cycles as the longest chain holds flops. The chains of ``clk`` are
 therefore shared among the levels by flop count. The 23 chains of ``clk``
-hold 56,313 flops: 3,986 in each slice, 38,457 in the level engine and
-1,912 of the top's own. Their mean is 2,448 flops, and the longest chain
+hold 56,314 flops: 3,986 in each slice, 38,457 in the level engine and
+1,913 of the top's own. Their mean is 2,448 flops, and the longest chain
 may hold at most 1.2 times that, 2,937 flops. The four slices take the same
 number of chains each, and the top needs at least one for its own flops, so
 with ``s`` chains a slice, ``e`` in the level engine and ``t`` at the top,
@@ -639,11 +639,11 @@ with ``s`` chains a slice, ``e`` in the level engine and ``t`` at the top,
 === === === ============ ============== =========== ============ =====
 s   e   t   slice chain  engine chain   top chain   longest      ratio
 === === === ============ ============== =========== ============ =====
-1   18  1   3,986        2,136          1,912       3,986        1.63
-2   12  3   1,993        3,205          637         3,205        1.31
-2   13  2   1,993        2,959          956         2,959        1.21
-2   14  1   1,993        2,747          1,912       2,747        1.12
-3   10  1   1,329        3,846          1,912       3,846        1.57
+1   18  1   3,986        2,136          1,913       3,986        1.63
+2   12  3   1,993        3,205          638         3,205        1.31
+2   13  2   1,993        2,959          957         2,959        1.21
+2   14  1   1,993        2,747          1,913       2,747        1.12
+3   10  1   1,329        3,846          1,913       3,846        1.57
 === === === ============ ============== =========== ============ =====
 
 Only two chains a slice, 14 in the level engine and one at the top stay
@@ -672,7 +672,7 @@ slice        0 and 1 on ``clk``   1,984, 2,002 ``u_slice0`` 0, 1; ``u_slice1`` 4
                                                ``u_slice2`` 8, 9; ``u_slice3`` 12, 13
 level engine 0 to 13 on ``clk``   2,738 to     2, 3, 6, 7, 20, 16 to 19, 10, 11,
                                   2,753        14, 15, 22
-top          21 on ``clk``        1,912        21
+top          21 on ``clk``        1,913        21
 top          23 on ``ring_clk``   40           23
 ============ ==================== ============ ===================================
 

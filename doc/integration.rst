@@ -350,8 +350,8 @@ chains       level                clock        top ports                     par
 ============ ==================== ============ ============================= ======================
 
 The chains of ``clk`` are balanced for test time (``floorplan.rst``,
-"Scan"): in release 1.5 a slice's chains hold 1,995 and 1,991 flops, the
-level engine's 2,738 to 2,753, the top's chain 21 its 1,912 own flops and
+"Scan"): in release 1.6 a slice's chains hold 1,995 and 1,991 flops, the
+level engine's 2,738 to 2,753, the top's chain 21 its 1,913 own flops and
 chain 23 the ring's 40. A pattern load therefore takes 2,753 shift cycles, 27.5 us at
 100 MHz. Which flops a partition's chain holds may change from release to
 release, since the chains are cut along the leaf clusters of each new
@@ -407,14 +407,14 @@ on top of them. The limits are
 =========================== ====== ============= ======================================
 drop, worst per rail        limit  measured      run
 =========================== ====== ============= ======================================
-``hmp_slice``               1.0%   0.30%         ``signoff run`` (ir), release 1.5
-``hmp_level_engine``        1.0%   0.50%         ``signoff run`` (ir), release 1.5
-``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.5
-summed, top and partition   3%     2.12%         ``scripts/ir_sum.py``, release 1.5
+``hmp_slice``               1.0%   0.30%         ``signoff run`` (ir), release 1.6
+``hmp_level_engine``        1.0%   0.50%         ``signoff run`` (ir), release 1.6
+``hmp_top``                 2.0%   1.82%         ``signoff run`` (ir), release 1.6
+summed, top and partition   3%     2.12%         ``scripts/ir_sum.py``, release 1.6
 =========================== ====== ============= ======================================
 
-The figures are from the recorded sign-off runs of release 1.5, made from
-an empty build folder (``release.rst``, "Release 1.5"). The summed figure is at
+The figures are from the recorded sign-off runs of release 1.6
+(``release.rst``, "Release 1.6"). The summed figure is at
 ``u_slice3`` on ``VDD``.
 
 Estimates

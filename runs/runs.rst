@@ -489,7 +489,29 @@ r03 was a synthesis of an intermediate version whose RTL was not kept.
      - 
      - 
      - 6cbc10f
+   * - r21
+     - ``hmp_top``
+     - laid out anew from the mended RTL, signed off
+     - +86.8
+     - 0
+     - +11.4 ps (FF)
+     - 2
+     - 0
+     - OPEN (mutants), release FAIL (mutants)
+     - 83,282 die
+     - 41a9253
+   * - r21
+     - all levels
+     - flat timing, func
+     - +46.3
+     - 0
+     - +8.1 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - e91a79c
 
-Records: ``r20_frames_and_ring_reset.rst``, ``r19_eco1.rst``, ``r18_spare_cells.rst``, ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
+Records: ``r21_request_clear_and_frame_count.rst``, ``r20_frames_and_ring_reset.rst``, ``r19_eco1.rst``, ``r18_spare_cells.rst``, ``r16_hold_at_cause.rst``, ``r17_held_outlines.rst``, ``r15_scan_balance.rst``, ``r14_pin_plan.rst``, ``r13_partition_benches.rst`` (benches, no layout), ``r12_formal_covers.rst`` (formal, no layout), ``r11_middle_column.rst``, ``r09_partitions_to_gds.rst``, ``r10_top_to_gds.rst``, ``r01_slice_first_placement.rst``, ``r02_level_engine_first_placement.rst``,
 ``r03_level_engine_second_version.rst``, ``r04_latency.rst`` and
 ``r05_top_placement.rst``.

@@ -26,21 +26,21 @@ hmp_slice,wire_length_um,102127
 hmp_top,bench_merge_lanes,8
 hmp_top,bench_row_cycles,512
 hmp_top,bench_row_cycles_staggered,512
-hmp_top,cell_area_um2,1688.31
+hmp_top,cell_area_um2,1651.04
 hmp_top,core_area_um2,82009.4
 hmp_top,die_area_um2,83282.2
 hmp_top,excepted_endpoints,140
 hmp_top,exceptions,10
-hmp_top,hold_slack_ns,0.00851
+hmp_top,hold_slack_ns,0.011436
 hmp_top,max_delays_ns,1
 hmp_top,outline_aspect,1.55911
 hmp_top,period_ns,1
-hmp_top,power_mw,144.58
+hmp_top,power_mw,144.347
 hmp_top,row_cycles_at_eight_lanes,512
-hmp_top,setup_slack_ns,0.080876
-hmp_top,synth_cells,5955
-hmp_top,timed_endpoints,12576
-hmp_top,wire_length_um,379262
+hmp_top,setup_slack_ns,0.086778
+hmp_top,synth_cells,5947
+hmp_top,timed_endpoints,12580
+hmp_top,wire_length_um,371695
 hmp_top_eco,bench_merge_lanes,8
 hmp_top_eco,bench_row_cycles,512
 hmp_top_eco,bench_row_cycles_staggered,512

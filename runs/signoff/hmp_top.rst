@@ -1,7 +1,7 @@
 Sign-off of hmp_top
 ===================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``749e754`` checked out. Verdict: **OPEN**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_top/report.json``, a whole sign-off run, with commit ``41a9253`` checked out. Verdict: **OPEN**.
 
 Checks
 ------
@@ -159,7 +159,7 @@ The benches below ran against every mutant. A survivor is a mutant that every ru
      - extra
      - ``hmp_reset_tb``
      - ``tests/hmp_reset_tb.sv``
-     - ``test=both,seed=3``, ``test=clear_ring,seed=7``, ``test=core,seed=1``, ``test=ring,seed=2``, ``test=status_short,seed=6``, ``test=updates,seed=4``, ``test=writes,seed=5``
+     - ``test=both,seed=3``, ``test=clear_ring,seed=7``, ``test=core,seed=1``, ``test=eof_reset,seed=8``, ``test=powerup,seed=9``, ``test=ring,seed=2``, ``test=status_short,seed=6``, ``test=updates,seed=4``, ``test=writes,seed=5``
    * - bench2
      - extra
      - ``hmp_tb``
@@ -227,13 +227,13 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS
-     - 0.08088 ns
+     - 0.08678 ns
    * - setup slack, shift, SS
-     - 0.7532 ns
+     - 0.7557 ns
    * - hold slack, func, FF
-     - 0.00851 ns
+     - 0.01144 ns
    * - hold slack, shift, FF
-     - 0.00851 ns
+     - 0.01144 ns
    * - die width
      - 360.3 um
    * - die height
@@ -245,21 +245,21 @@ Figures
    * - core height
      - 229 um
    * - utilization
-     - 81.45 %
+     - 81.4 %
    * - cells after synthesis
-     - 5955
+     - 5947
    * - placed cells
-     - 12265
+     - 11996
    * - cells of all levels
-     - 130448
+     - 130440
    * - clock latency
-     - 0.4679 ns
+     - 0.4597 ns
    * - clock skew
-     - 0.0183 ns
+     - 0.01116 ns
    * - port register skew
-     - 0.0119 ns
+     - 0.006724 ns
    * - power
-     - 144.6 mW
+     - 144.3 mW
    * - worst static drop
      - 1.819 %
    * - router violations
@@ -269,7 +269,7 @@ Figures
    * - line coverage
      - 98.87 %
    * - branch coverage
-     - 98 %
+     - 97.99 %
    * - mutants caught
      - 83.33 %
 

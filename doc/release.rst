@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 lays the top out anew from RTL with two more mends of its
+configuration logic (``runs/r21_request_clear_and_frame_count.rst``), with
+the partitions of release 1.5 unchanged. The ring's update request also
+reads the ring reset's synchronizer output and clears on the first
+``ring_clk`` edge after ``ring_rst_n`` falls, so that both resets at their
+minimum lengths leave the configuration at 256 rows from any state. The
+frame count takes each ``pd_eof`` beat that the port accepts through one
+register, so a beat that ``rst_n`` keeps from the peak detector is not
+counted.
+
+It was recorded in the build folder of release 1.5, in which ``make``
+rebuilt the top from synthesis with the RTL of commit ``e91a79c`` and kept
+every stage of the partitions. ``make signoff
+SIGNOFF_RUNS="hmp_slice hmp_level_engine" SIGNOFF_CHECKS=
+SIGNOFF_FLAGS=--record`` ran the partitions' whole sign-off at commit
+``c92069d``. While the level engine's ran, the checkout moved to commit
+``7a980a1``, whose changes touch the reset benches, their scripts, a CI
+comment, documents and ``tools/README.rst`` alone. An earlier run of the
+top failed its ``levels`` check, because the level engine's run then at
+hand had started before the RTL change, and its mutants check, because the
+reset bench then reached into the design by name
+(``runs/r21_request_clear_and_frame_count.rst``). The top's whole sign-off
+then ran with ``--record`` at commit ``41a9253``, and ``make
+project-checks`` and ``make handoff``, which read back 11 views a level,
+ran on the same layouts. ``signoff run --release`` ran at every level at
+commit ``41a9253``.
+
+The design is **not signed off**. The slice and the level engine pass
+their whole sign-off and their release runs. The top's sign-off is OPEN
+on the mutant figure alone, and its release run fails on that item.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+==================== ========= =========== ====================================
+level                whole run release run open or failed
+==================== ========= =========== ====================================
+``hmp_slice``        PASS (28) PASS (29)   none
+``hmp_level_engine`` PASS (27) PASS (28)   none
+``hmp_top``          OPEN (28) FAIL (29)   mutants (83.3% against 85%), pending
+==================== ========= =========== ====================================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ==================== ====================
+figure                          ``hmp_slice``     ``hmp_level_engine`` ``hmp_top``
+=============================== ================= ==================== ====================
+hold cells (release 1.5)        514 (514)         4,128 (4,128)        280 (291)
+placed cells (release 1.5)      11,976 (11,976)   113,698 (113,698)    11,996 (12,265)
+cell area (release 1.5)         2,212.2 (2,212.2) 22,226.2 (22,226.2)  1,651.0 (1,688.3)
+                                um2               um2                  um2, own cells
+power (release 1.5)             27.71 (27.71) mW  22.52 (22.52) mW     144.35 (144.58) mW
+setup, SS ``func``              +57.2 ps          +15.9 ps             +86.8 ps
+hold, FF ``func``               +6.6 ps           +4.9 ps              +11.4 ps
+static drop, worst rail         0.30%             0.50%                1.82%
+global-route overflow           476 (476)         2,710 (2,710)        2 (1)
+lines and branches covered      100%, 100%        100%, 100%           98.9%, 98.0%
+mutants, all                    93.3%             86.7%                83.3%
+=============================== ================= ==================== ====================
+
+The top's power counts its partitions. Flat timing across the three levels
+(``make flat-timing``): ``func`` +46.3 ps at SS and +8.1 ps of hold at FF,
+``shift`` +753.4 ps and +8.1 ps. The drop of each partition added to the
+top's at its pins is at most 2.12% of the supply. The scan shift passes through
+all 24 chains, the top's chain 21 holding 1,913 flops and chain 23 40.
+CI from an empty build folder passed in 1,389 s at commit ``7a980a1``,
+on a machine shared with the level engine's sign-off run.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the ports, pins, outlines or supply pins changed. With both resets,
+``ring_rst_n`` must fall before ``rst_n`` or no more than 7 ``clk`` cycles
+after it for the minimum lengths to hold (``doc/interface.rst``, "Clocks
+and resets"). A ``pd_eof`` beat offered in the cycle in which ``rst_n``
+falls is no longer counted in the status. The top's timing views, netlist
+and parasitics are new, and its chain 21 holds one flop more, so the
+tester's patterns of the top must be made again; the partitions' views are
+those of release 1.5.
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The request's clear in ``rtl/hmp_ring.sv``; runs ``powerup`` of the reset
+  bench and of the four-state window runs, and the both-resets sweep on the
+  new clear.
+- The accepted end of frame in ``rtl/hmp_config.sv`` and the port's own
+  ``pd_valid`` into it; run ``eof_reset`` of the reset bench, and the
+  window runs with the new register resolved both ways.
+- The reset bench reaches the design through its ports alone, as the
+  mutant check's flattened copy requires.
+
 Release 1.5
 -----------
 

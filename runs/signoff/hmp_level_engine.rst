@@ -1,7 +1,7 @@
 Sign-off of hmp_level_engine
 ============================
 
-Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``6cbc10f`` checked out. Verdict: **PASS**.
+Written by ``scripts/signoff_excerpt.py`` from ``build/signoff/hmp_level_engine/report.json``, a whole sign-off run, with commit ``c92069d`` checked out. Verdict: **PASS**.
 
 Checks
 ------
